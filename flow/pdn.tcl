@@ -10,32 +10,42 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
-# Core grid: rails on M1 and M2, straps on M5 and M6, wide straps on M8 and
-# M9. M7 carries no strap. M6 and M8 both run east-west, so M8 reaches the
-# grid below by via stacks down to the M5 straps.
+# Core grid: rails on M1 and M2, straps on M5 to M9, every via joining two
+# adjacent layers. M5, M7 and M9 run north-south; M6 and M8 east-west.
+# - No via stack skips a layer: a stack from M5 to M8 leaves M6 pads as tall
+#   as the M8 strap is wide (1.6 um, against the deck's 0.64 um maximum of M6)
+#   and M7 pads too narrow to enclose V7.
+# - M7 straps (0.544 um, under the deck's 0.64 um maximum of M7) carry the
+#   current between M6 and M8 and add north-south reach under M9.
+# - M8 and M9 are the only wide layers and carry no signal: 2.0 um straps (the
+#   deck's maximum) 1.0 um apart (its spacing for wide metal), so that each
+#   rail covers a third of both layers. Their sheet resistance is no lower than
+#   M7's, so their coverage sets the drop between bump rows.
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# Cut pitches wider than pdngen's own: its V6 and V8 arrays break the
+# Cut pitches wider than pdngen's own: its V6, V7 and V8 arrays break the
 # spacing rules of the deck.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grids: the fakeram supply pins are M4 rails across the macro, so
-# every macro gets M5 and M6 straps at full density over it.
+# every macro gets M5 straps at full density over it, joined to the core
+# grid's M6 straps that cross it.
 define_pdn_grid -name macros -macro -cells $macro_masters -orient {R0 MY} -halo {1.08 1.08 1.08 1.08} -grid_over_boundary
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078
 
 pdngen
 

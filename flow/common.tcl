@@ -69,3 +69,33 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
 
 # cells the resizer must not pick, as in the platform
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Master and place of every instance, to find what a repair changed
+proc record_places {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
+  }
+  return $places
+}
+
+# Legalization after a repair on a placed or routed database: cells that
+# keep their master and place are locked, so that only new and resized cells
+# move. Supplies of the new cells are connected after it.
+proc legalize_changed {block places} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [lindex [dict get $places $name] 0] eq [$inst getMaster]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+}

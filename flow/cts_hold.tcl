@@ -7,6 +7,12 @@ source flow/constraints.tcl
 set mode $::env(MODE)
 set ::clock_tree_built 1
 read_constraints constraints/$mode.sdc cts_$mode
+# In shift, scan_en holds the test enable of every clock gate at 1, and
+# OpenSTA passes no clock edge through a gate held so: the gated branches
+# would go untimed here, as they did in the ECO until it freed the pin.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement

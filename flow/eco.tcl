@@ -45,32 +45,14 @@ if {$worst_hold >= $margin && $worst_setup >= 0} {
 }
 
 # Cells and places before the repair, to find what it changed
-set places [dict create]
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
-}
+set places [record_places $block]
 
 if {$worst_setup < 0} {
   repair_timing -setup -skip_last_gasp
 }
 repair_timing -hold -hold_margin $margin
 
-# Only new and resized cells may move in legalization
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $places $name] && [lindex [dict get $places $name] 0] eq [$inst getMaster]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
+legalize_changed $block $places
 
 set changed 0
 foreach inst [$block getInsts] {

@@ -18,30 +18,12 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 
 set block [ord::get_db_block]
-set places [dict create]
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
-}
+set places [record_places $block]
 
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 repair_design -slew_margin 10 -cap_margin 10
 
-# Only new and resized cells may move in legalization
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $places $name] && [lindex [dict get $places $name] 0] eq [$inst getMaster]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-global_connect
+legalize_changed $block $places
 
 set added 0
 foreach inst [$block getInsts] {

@@ -45,6 +45,7 @@ repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
 detailed_placement
+global_connect
 global_route -end_incremental -congestion_report_file $report_dir/${stage}_incremental_congestion.rpt
 
 estimate_parasitics -global_routing

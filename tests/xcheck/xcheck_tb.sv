@@ -3,7 +3,8 @@
 
 module xcheck_tb;
 
-  // Every flop starts unknown. The resets are asserted at time zero with all
+  // Every flop starts unknown, except the few that xcheck.mk gives a power-up
+  // value in the netlist run. The resets are asserted at time zero with all
   // clocks running, and the control outputs are judged from CHECK_START on:
   // the domain clocks settle within 50 ns of power-up in func, and a reset is
   // seen at the third domain clock edge after its port falls.

@@ -285,14 +285,48 @@ fakeram input needs.
 Power grid
 ----------
 
-M1 and M2 carry the rails, M5 and M6 the straps, and M8 and M9 wide straps.
-M7 carries only signals and via stacks. Eight of the nine SRAMs (16 mW) sit in
-the east half, so the M5 and M6 straps run at full density over the macro
-columns and M8 and M9 straps cross every column (design review R8). Static
-drop is analysed with 2.0 mW added for each SRAM, fed at points spread over
-each bump pad's footprint on M9, at bump sites 50 um apart per rail. The limit
-of 2% per rail is shared out as 1.4% to the grid above M8 and 0.4% to the grid
-below it, with the rest kept as margin for the chip level.
+M1 and M2 carry the rails, and straps run on every layer from M5 to M9, each
+joined only to the layers next to it. M5, M7 and M9 run north-south, M6 and M8
+east-west. The table gives the straps of each rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch
+     - Share of the layer for both rails
+   * - M5
+     - 0.12 um
+     - 5.4 um
+     - 4%
+   * - M6
+     - 0.288 um
+     - 5.4 um
+     - 11%
+   * - M7
+     - 0.544 um
+     - 5.4 um
+     - 20%
+   * - M8, M9
+     - 2.0 um
+     - 6.0 um
+     - 67%
+
+We first skipped M7 and joined M5 to M8 by via stacks. A stack leaves an M6
+pad as tall as the M8 strap is wide, and the deck allows M6 only 0.64 um
+across its run, so the stacks broke that rule (148 markers in the 45 windows
+that the deck ran on, run route-2 A). M8 and M9 carry
+no signals, so they get the deck's widest strap, 2.0 um, at its wide-metal
+spacing of 1.0 um. Their sheet resistance in sign-off is no lower than M7's,
+so it is their coverage that sets the drop between bump rows. Eight of the
+nine SRAMs (16 mW) sit in the east half, and every macro gets M5 straps at
+1.08 um over its M4 supply rails, joined to the M6 straps that cross it
+(design review R8). Static drop is analysed with 2.0 mW added for each SRAM,
+fed at points spread over each bump pad's footprint on M9, at bump sites
+50 um apart per rail. The limit of 2% per rail is shared out as 1.4% to the
+grid above M8 and 0.4% to the grid below it, with the rest kept as margin for
+the chip level.
 
 Clock trees
 -----------

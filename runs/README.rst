@@ -250,3 +250,13 @@ nine macros (4,253 um²).
      - 47,996
      - 7,026
      - `route-2 <route-2.rst>`_
+   * - route-2 B, NTAPS 10, every mode (sign-off)
+     - second route, fill, GDS, views, whole sign-off run
+     - +171.0
+     - 0
+     - -35.2 (shift, FF); func +2.2 (FF)
+     - 0
+     - 173 (two rules, 45 of 225 windows)
+     - 48,242
+     - 7,074
+     - `route-2 <route-2.rst>`_

@@ -21,7 +21,8 @@ if {$mode eq "shift"} {
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+source flow/extract.tcl
+extract_wires eco_$mode
 
 proc slack_line {label} {
   global mode

@@ -10,12 +10,15 @@ PNR_ENV := PNR_DIR=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS) NETLIST=$(PNR_NETLIST)
 OPENROAD := openroad -no_init -no_splash -exit
 
 # $(call pnr_stage,SCRIPT,LOG,ENV): runs one script, keeps its log and its
-# run time, and shows the log's end when it fails
+# run time, and shows the log's end when it fails. OpenROAD runs in the
+# background of the recipe's shell, which stops it when make is stopped:
+# under a pipe, a stopped make's router once ran on and wrote its database.
 define pnr_stage
 mkdir -p $(PNR_DIR)/logs
-set -o pipefail; start=$$SECONDS; \
-  $(PNR_ENV) $(3) $(OPENROAD) $(1) 2>&1 | tee $(PNR_DIR)/logs/$(2).log > /dev/null \
-  || { tail -n 40 $(PNR_DIR)/logs/$(2).log; exit 1; }; \
+start=$$SECONDS; \
+  $(PNR_ENV) $(3) $(OPENROAD) $(1) > $(PNR_DIR)/logs/$(2).log 2>&1 & stage=$$!; \
+  trap 'kill $$stage 2>/dev/null' INT TERM; \
+  wait $$stage || { tail -n 40 $(PNR_DIR)/logs/$(2).log; exit 1; }; \
   echo "$(2) $$((SECONDS - start)) s" | tee -a $(PNR_DIR)/logs/runtime.txt
 endef
 
@@ -155,19 +158,21 @@ $(PNR_DIR)/5_route.odb: $(BUILD)/stamps/route $(PNR_DIR)/5_1_grt.odb
 
 # Timing ECO on the extracted wires of the first route, one mode a round,
 # with the port buffers and the scan_en tree before the shift round, then a
-# second route of the whole design with the repaired cells
-ECO_HOLD_MARGIN := 10
+# second route of the whole design with the repaired cells. The second route
+# moves the trees' wires under the repairs, so hold is repaired with 20 ps of
+# margin.
+ECO_HOLD_MARGIN := 20
 ECO_ENV = MODE=$(1) ECO_HOLD_MARGIN=$(2) ECO_INPUT_DB=$(3) ECO_OUTPUT_DB=$(4) ECO_LAST=$(5)
 
 $(BUILD)/stamps/eco: FORCE
-	@$(STAMP) $@ flow/common.tcl flow/constraints.tcl flow/eco.tcl \
+	@$(STAMP) $@ flow/common.tcl flow/constraints.tcl flow/eco.tcl flow/extract.tcl \
 	  constraints/func.sdc constraints/capture.sdc constraints/shift.sdc constraints/common.tcl
 
 $(BUILD)/stamps/eco-ports: FORCE
 	@$(STAMP) $@ flow/common.tcl flow/constraints.tcl flow/eco_ports.tcl constraints/func.sdc constraints/common.tcl
 
 $(BUILD)/stamps/eco-shift: FORCE
-	@$(STAMP) $@ flow/common.tcl flow/constraints.tcl flow/eco.tcl \
+	@$(STAMP) $@ flow/common.tcl flow/constraints.tcl flow/eco.tcl flow/extract.tcl \
 	  constraints/shift.sdc constraints/common.tcl
 
 $(PNR_DIR)/5_3_eco_func.odb: $(BUILD)/stamps/eco $(PNR_DIR)/5_route.odb

@@ -221,6 +221,28 @@ on route-2 A (2 of 810 samples), which traced to gate-level pessimism on the
 unreset tap address, and passes with those six flops given a power-up value in
 the check's own simulation (commit 4ebc715).
 
+Why the ECO missed shift hold
+-----------------------------
+
+A hold ECO on route-2 B's routed database was tried, with only the touched
+nets routed again. Its first timing read shift hold +31.3 ps at SS where
+sign-off reads -23.4 ps. The ECO sessions ran ``extract_parasitics`` and then
+timed, but OpenRCX keeps its result in the database and STA never reads it
+from there, so every ECO round of route-2 had timed the design without wires.
+With the SPEF written and read back for both corners, the same session reads
+what sign-off reads::
+
+    eco_route: shift before: ss setup 604.7, ss hold -23.4, ff setup 809.0, ff hold -35.2 ps
+    [INFO RSZ-0032] Inserted 152 hold buffers.
+    eco_route: shift rerouting 303 nets
+
+The detailed router then worked on the whole die rather than the 303 nets,
+reached 472,828 markers at 30% of its first pass with 20 GB in use beside the
+next run's router, and was stopped. The ECO rounds before the second route now
+time the extracted wires (``flow/extract.tcl``, commit 3822fd4) and repair
+hold with 20 ps of margin against the second route. The routed-database ECO
+was not kept.
+
 Not run or not checked
 ----------------------
 

@@ -67,44 +67,7 @@ module xcheck_tb;
   wire  [15:0] scan_out;
   logic        occ_trigger;
 
-  txeq u_dut (
-    .dac_clk      (dac_clk),
-    .dac_rst_n    (dac_rst_n),
-    .in_data      (in_data),
-    .in_valid     (in_valid),
-    .dac_data     (dac_data),
-    .temp_code    (temp_code),
-    .frame_strobe (frame_strobe),
-    .fb_clk       (fb_clk),
-    .fb_rst_n     (fb_rst_n),
-    .obs_data     (obs_data),
-    .ctl_clk      (ctl_clk),
-    .ctl_rst_n    (ctl_rst_n),
-    .axi_awaddr   (axi_awaddr),
-    .axi_awvalid  (axi_awvalid),
-    .axi_awready  (axi_awready),
-    .axi_wdata    (axi_wdata),
-    .axi_wstrb    (axi_wstrb),
-    .axi_wvalid   (axi_wvalid),
-    .axi_wready   (axi_wready),
-    .axi_bresp    (axi_bresp),
-    .axi_bvalid   (axi_bvalid),
-    .axi_bready   (axi_bready),
-    .axi_araddr   (axi_araddr),
-    .axi_arvalid  (axi_arvalid),
-    .axi_arready  (axi_arready),
-    .axi_rdata    (axi_rdata),
-    .axi_rresp    (axi_rresp),
-    .axi_rvalid   (axi_rvalid),
-    .axi_rready   (axi_rready),
-    .irq          (irq),
-    .scan_clk     (scan_clk),
-    .scan_mode    (scan_mode),
-    .scan_en      (scan_en),
-    .scan_in      (scan_in),
-    .scan_out     (scan_out),
-    .occ_trigger  (occ_trigger)
-  );
+  txeq u_dut (.*);
 
   // clocks: ctl_clk rises with every other dac_clk edge, fb_clk has its own phase
   always #0.5 dac_clk = ~dac_clk;

@@ -320,13 +320,18 @@ foreach net [$block getNets] {
   }
 }
 set strap_layers [lsort -unique $strap_layers]
-check [expr {"M8" in $strap_layers && "M9" in $strap_layers && "M7" ni $strap_layers}] "supply straps" \
-  "on [join $strap_layers {, }] (M8 and M9 needed, none on M7)"
+set missing_straps {}
+foreach layer {M5 M6 M7 M8 M9} {
+  if {$layer ni $strap_layers} {
+    lappend missing_straps $layer
+  }
+}
+check [expr {[llength $missing_straps] == 0}] "supply straps" \
+  "on [join $strap_layers {, }] (M5 to M9 needed)"
 
 # Scan chains: scan_in[i] to scan_out[i] through SI and QN, every scan flop on
 # exactly one chain, and each chain inside one clock domain
-proc buffered_sinks {net} {
-  set sinks {}
+proc buffered_nets {net} {
   set pending [list $net]
   set seen {}
   while {[llength $pending]} {
@@ -337,22 +342,39 @@ proc buffered_sinks {net} {
     }
     lappend seen $net
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet]
           }
         }
-      } else {
+      }
+    }
+  }
+  return $seen
+}
+
+proc buffered_sinks {net} {
+  set sinks {}
+  foreach reached [buffered_nets $net] {
+    foreach iterm [$reached getITerms] {
+      if {[$iterm isInputSignal] && ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
         lappend sinks $iterm
       }
     }
   }
   return $sinks
+}
+
+# The port buffers stand between a chain's last gate and its scan_out
+proc reaches_port {net port} {
+  foreach reached [buffered_nets $net] {
+    if {[lsearch -exact [$reached getBTerms] $port] >= 0} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc flop_clock {inst} {
@@ -391,13 +413,14 @@ for {set index 0} {$index < $chain_count} {incr index} {
         lappend next $inst
       } else {
         foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getBTerms] ne ""} {
-            if {[lsearch -exact [[$output getNet] getBTerms] $scan_out] >= 0} {
-              lappend end $inst
-            }
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches_port [$output getNet] $scan_out]} {
+            lappend end $inst
           }
         }
       }
+    }
+    if {[reaches_port $net $scan_out]} {
+      lappend end $net
     }
     if {[llength $next] > 1} {
       set problem "[llength $next] flops share one scan input"

@@ -18,10 +18,11 @@ if ! grep -q '^pass' "$out/build.result"; then
   exit 1
 fi
 
-# SIGNOFF OPEN also exits 0, so the step reads the verdict line
+# SIGNOFF OPEN also exits 0, so the step reads the verdict line, which goes
+# on after the verdict ("SIGNOFF PASS txeq: 29 passed; ...")
 sign_off() {
   signoff run signoff/txeq.toml ${SIGNOFF_ARGS:-} | tee "$out/sign_off.txt"
-  tail -n 1 "$out/sign_off.txt" | grep -qx 'SIGNOFF PASS'
+  tail -n 1 "$out/sign_off.txt" | grep -q '^SIGNOFF PASS '
 }
 
 own_scripts() {

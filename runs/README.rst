@@ -260,3 +260,13 @@ nine macros (4,253 um²).
      - 48,242
      - 7,074
      - `route-2 <route-2.rst>`_
+   * - route-3, NTAPS 10, every mode (SIGNOFF PASS)
+     - new grid, ECO on extracted wires, second route, fill, GDS, views, whole sign-off run
+     - +146.1
+     - 0
+     - +9.2 (FF, every mode)
+     - 0
+     - 0
+     - 51,086
+     - 7,281
+     - `route-3 <route-3.rst>`_

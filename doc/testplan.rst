@@ -431,6 +431,28 @@ Two mutants survive:
   cycles in ``func`` and of one trigger and more in ``capture`` do not show
   it, and we take it as equivalent at the ports.
 
+Four-state reset check
+----------------------
+
+``make xcheck`` runs a short Icarus simulation of the RTL and of a netlist
+(the synthesized one by default, the final one in ``make signoff``) with the
+kit's cell models. Every flop starts unknown. After the power-up reset
+sequence the bench samples the outputs 810 times (the AXI handshakes and
+responses, ``irq``, ``axi_rdata`` while ``axi_rvalid`` is high, ``dac_data``
+and ``scan_out``) across a register write and read, a tap memory round trip
+and a DAC reset pulse, and fails on any unknown bit.
+
+Until the tap memory address register ``mem_addr`` got its reset, the netlist
+run failed on the synthesized netlist of commit 1cf5aa3 with 2 of 810 samples
+(``axi_rdata is 00Xxxxxx with axi_rvalid high``). Synthesis folds the AXI
+address load into the load increment as a mux on the old address bit whose
+legs are equal for an AXI access, so the unknown power-up value reached the
+read data in simulation. The check then needed a hand-kept list of
+registers with a forced power-up value. With the reset, the synthesized
+netlist passes with no such list. A netlist synthesized from a copy of the
+RTL with ``axi_bvalid``'s reset removed fails (``axi_bvalid is x``, and an
+AXI handshake high during control reset).
+
 What is not checked
 -------------------
 

@@ -185,13 +185,22 @@ module txeq_taps #(
     end
   end
 
+  // The address is reset although the macro's enable already is: in gates, its
+  // unknown power-up value leaked through the load increment into the AXI hit test.
   always_ff @(posedge clk) begin
-    if (load_start) begin
+    if (rst) begin
+      mem_addr <= '0;
+    end else if (load_start) begin
       mem_addr <= WIDE ? {selected[1:0], 4'd0} : {selected, 3'd0};
     end else if (loading && mem_ce && !mem_axi) begin
       mem_addr <= mem_addr + 1'b1;
     end else if (axi_issue) begin
-      mem_addr  <= tap_req ? tap_addr : pending_addr;
+      mem_addr <= tap_req ? tap_addr : pending_addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (axi_issue && !(load_start || (loading && mem_ce && !mem_axi))) begin
       mem_wdata <= tap_req ? tap_wdata : pending_wdata;
     end
   end

@@ -110,3 +110,9 @@ min = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 8
+
+# outline at RTL freeze: 56% starting utilization on a 140.8 x 141.5 um core,
+# with its margin to the die edge
+[[goal]]
+figure = "die_area_um2"
+max = 21200

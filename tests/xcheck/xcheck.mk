@@ -51,24 +51,11 @@ $(XCHECK_BUILD)/netlist.v: $(XCHECK_NETLIST)
 	@mkdir -p $(XCHECK_BUILD)
 	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $< > $@
 
-# The tap memory address has no reset, and the RTL loads it whole for an AXI
-# access. The synthesized logic folds that load into the increment of a tap
-# load, as a mux on the old address bit whose two legs are equal for an AXI
-# access, so an unknown old bit makes the AXI address unknown in simulation
-# though never on a chip. These flops alone start at 0 in the netlist run.
-# Every other flop starts unknown, so a control register that loses its reset
-# still fails the check.
-XCHECK_POWER_UP := u_taps/mem_addr
-
-$(XCHECK_BUILD)/power_up.v: tests/xcheck/xcheck.mk tests/xcheck/power_up.py $(XCHECK_BUILD)/netlist.v
-	python3 tests/xcheck/power_up.py $(XCHECK_BUILD)/netlist.v $@ $(XCHECK_POWER_UP)
-
 $(XCHECK_BUILD)/netlist.vvp: tests/xcheck/xcheck.mk tests/xcheck/xcheck_tb.sv $(XCHECK_BUILD)/netlist.v $(XCHECK_MACROS) \
-    $(XCHECK_BUILD)/power_up.v $(addprefix $(XCHECK_BUILD)/cells/,$(XCHECK_CELL_FILES))
+    $(addprefix $(XCHECK_BUILD)/cells/,$(XCHECK_CELL_FILES))
 	@rm -f $@
 	grep -c 'buf #0.01' $(XCHECK_BUILD)/cells/asap7sc7p5t_SEQ_RVT_TT_220101.v
-	iverilog -g2012 -o $@ -s xcheck_tb -s xcheck_power_up tests/xcheck/xcheck_tb.sv $(XCHECK_BUILD)/power_up.v \
-	  $(XCHECK_BUILD)/netlist.v $(XCHECK_MACROS) \
+	iverilog -g2012 -o $@ -s xcheck_tb tests/xcheck/xcheck_tb.sv $(XCHECK_BUILD)/netlist.v $(XCHECK_MACROS) \
 	  $(addprefix -l $(XCHECK_BUILD)/cells/,$(XCHECK_CELL_FILES)) -l $(XCHECK_CELL_DIR)/empty.v \
 	  2>&1 | grep -v '$(XCHECK_QUIET)' || true
 	@test -s $@

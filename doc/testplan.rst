@@ -453,6 +453,199 @@ netlist passes with no such list. A netlist synthesized from a copy of the
 RTL with ``axi_bvalid``'s reset removed fails (``axi_bvalid is x``, and an
 AXI handshake high during control reset).
 
+Clock controllers on the final netlist
+--------------------------------------
+
+The clock controller unit test (``make occ-test``) runs ``txeq_occ`` alone,
+on the RTL and on its own SS netlist. ``make occ-final`` runs both
+controllers as they are placed and routed, and judges the pulses where the
+registers see them. ``make signoff`` runs it on the final netlist and SPEF of
+the build. The netlist, the SPEF and the build folder can be given as
+``OCC_FINAL_NETLIST``, ``OCC_FINAL_SPEF`` and ``OCC_FINAL_BUILD``.
+
+For each corner (SS and FF), OpenSTA reads the netlist with that corner's
+Liberty for all three threshold flavors and the fakeram views, the SPEF and
+the port drivers of the constraints. It writes SDF and reports the rise and
+fall clock arrival at every register clock pin of ``dac_clk`` and
+``fb_clk``. ``tests/occ/clock_paths.py`` then picks the registers by their SS
+rise insertion. In each domain it takes the earliest, the latest, those at
+the quartiles, and the register with the largest duty-cycle distortion
+(fall insertion less rise insertion). It cuts out the two controllers whole,
+every cell that drives them back to the ports, and the clock path from each
+controller to each chosen register. The cut netlist goes to Icarus with the
+SDF of those cells and wires, taking the late value of each delay and
+dropping the COND arcs, which Icarus does not read. On run route-3 that is
+194 cells and 269 wires, and the registers are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Register clock pin
+     - Insertion at SS without derate, rise and fall (ps)
+   * - DAC
+     - ``u_corr/u_dac_re/result[21]`` (earliest)
+     - 267.4, 288.8
+   * - DAC
+     - ``u_taps/shadow_taps[118]``
+     - 283.7, 312.0
+   * - DAC
+     - ``u_corr/u_obs_re/carry_row[4]``
+     - 288.5, 311.0
+   * - DAC
+     - ``u_corr/obs_word[31]``
+     - 298.2, 324.1
+   * - DAC
+     - ``u_fir/dac_data[28]`` (latest)
+     - 327.7, 358.5
+   * - DAC
+     - ``u_fir/cap_data[16]`` (largest distortion)
+     - 318.2, 349.1
+   * - feedback
+     - ``u_capture/u_fb/write_word[48]`` (earliest)
+     - 171.1, 184.8
+   * - feedback
+     - ``u_capture/u_fb/write_word[36]``
+     - 174.1, 187.8
+   * - feedback
+     - ``u_capture/u_fb/write_word[8]``
+     - 175.0, 188.8
+   * - feedback
+     - ``u_sync_dac_rst/q``
+     - 176.4, 195.0
+   * - feedback
+     - ``u_rst_fb/meta[0]`` (latest)
+     - 180.0, 198.6
+   * - feedback
+     - ``u_capture/u_fb/u_sync_request/q`` (largest distortion)
+     - 176.6, 195.2
+
+The outputs of ``u_occ_dac`` and ``u_occ_fb`` are watched as well. Six of
+the registers sit behind clock gates: the three correlator registers behind
+its two gates, and the three ``write_word`` registers behind the feedback
+capture's gate. The enables of those gates come from logic that the cut
+leaves out, so they are held high, while each gate's test enable follows
+``scan_en``.
+
+A fast phase is 500 ps. The controller and the tree stretch the high phase by
+their distortion d, so a register sees 500 + d high and 500 - d low. The
+runt limit is 90% of a phase, 450 ps, as the interface specification sets it
+under Test modes, which leaves the path 50 ps of distortion. STA puts the
+largest d at 30.9 ps at SS (``u_fir/cap_data[16]``) and 14.7 ps at FF
+(``u_fir/dac_data[28]``). The simulation starts at the fast gate's clock pin
+and measures 31.4 and 14.7 ps there. Any phase under 450 ps at any time is a
+runt. In steady ``func`` and ``capture`` every fast phase must also stay
+under 550 ps, and every edge must match the STA insertion to within 2 ps.
+That match fails if a cell or a wire on the path has lost its delay.
+
+The bench runs every change between the three modes. For each change it
+places a trigger at one of 19 offsets from the pin edge that makes the change
+(``scan_en`` between ``shift`` and ``capture``, ``scan_mode`` to and from
+``func``): -30, -12, -4, -1, 0, 1, 2, 4, 6, 8, 10, 12, 16, 20, 30, 40, 50,
+60 and 100 ns. Each ``capture`` dwell also gets one trigger in steady
+``capture`` ahead of the change. A trigger is judged as follows:
+
+- with ``capture`` held from 50 ns before it to the end of its 20 ns
+  window, every watched pin of each domain sees exactly two full-width pulses;
+- with ``shift`` held over the same span, no pin sees a fast pulse;
+- near a change between ``shift`` and ``capture``, the pins of a domain all
+  see two pulses or all see none, since the specification lets the clocks
+  settle for 50 ns;
+- when ``func`` lies within 10 ns of the window, the free-running clock
+  fills it, and only runts are judged.
+
+In steady ``capture`` no rising edge may fall outside a trigger's window. In
+steady ``shift`` every phase lies within 10% of 5 ns. ``fb_clk`` runs 0.02%
+slow and ``scan_clk`` sweeps against both fast clocks. Each corner runs two
+seeds, which move the start phases of the three clocks. A run fails without
+its PASS line, on an SDF message from Icarus, or after 10 minutes.
+
+On run route-3 all four runs pass, with 152 triggers each, and the edges
+match STA to within 0.77 ps. The triggers gave these counts at both corners
+and with both seeds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Triggers with two pulses
+     - Triggers with none
+   * - ``shift`` to ``capture``
+     - +20 ns and later
+     - -30 to +16 ns
+   * - ``func`` to ``capture``
+     - +10 ns and later (before that, the ``func`` clock)
+     - none
+   * - ``capture`` to ``shift``
+     - -30 to 0 ns
+     - +1 ns and later
+   * - ``capture`` to ``func``
+     - -30 ns (later, the ``func`` clock)
+     - none
+   * - ``func`` to ``shift``, ``shift`` to ``func``
+     - none
+     - every trigger in ``shift``
+
+The one exception was the trigger at 0 ns from ``capture`` to ``shift`` at FF
+with seed 2, where the DAC controller saw ``scan_en`` first and gave none,
+while the feedback controller gave two.
+
+The counts follow the controller's quiet window. Coming from ``shift``, the
+fast leg opens only after the scan leg has been seen off (its enable clears
+at the next ``scan_clk`` rising edge, then two synchronizer cycles) and 8
+quiet fast cycles have passed. A trigger before that is dropped whole, so
+none came before +16 ns and both came from +20 ns, well inside the 50 ns
+that the specification allows. Coming from ``func`` the scan leg is already
+off, so the first trigger that clears the ``func`` clock, at +10 ns, gets its
+two pulses. A trigger that the controller has taken always completes, so
+both pulses came for triggers up to the ``scan_en`` edge into ``shift``. The shortest phase seen was 468.6 ps
+at SS and 485.3 ps at FF, both low phases at the DAC registers.
+
+``make occ-final-broken`` writes three broken copies from the build of
+``make occ-final`` with ``tests/occ/final_mutants.py`` and runs the SS bench
+on each. All three failed on run route-3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Change in the copy
+     - Failure seen
+   * - the DAC merge cell's rise from its fast input 100 ps later in the
+       SDF, so every DAC pulse is about 420 ps wide
+     - runt at every DAC register, high phase of 0.4213 ns at
+       ``u_corr/u_dac_re/result[21]``
+   * - the feedback fast gate replaced in the netlist by an AND of the
+       clock and its enable, with the gate's delays
+     - runt at the ``u_occ_fb`` output (0.1390 ns high) and at every
+       feedback register where the fast leg turns off after ``func``
+   * - every wire left out of the SDF
+     - insertion off STA by 29.67 to 42.38 ps at the DAC registers
+
+An SDF that names a cell missing from the netlist also fails, on Icarus's
+"SDF ERROR: Unable to find". The SDF step stops when a driver other than a
+tie cell or an unused port has no extracted wire. It did so on a copy of the
+route-3 SPEF with one net left out (``final_sdf: 1 drivers without
+parasitics``), and ``clock_paths.py`` stops when a kept cell or wire has no
+delay in the SDF.
+
+Limits of this check:
+
+- Only the clock paths to the 12 chosen registers are simulated. The other
+  branches of each tree load those paths through the SDF, but their pulses
+  are not simulated, and their distortion is known only from the STA rise
+  and fall insertion.
+- The clock gates of the correlator and the feedback capture are held open,
+  so a pulse that one of them cuts short when its enable changes is not
+  looked for.
+- The 8 wires from the ports to the first cells (up to 8.6 ps at SS) are
+  not annotated, because Icarus cannot annotate a wire that starts at a
+  module port. Insertion is counted from the fast gate's clock pin.
+- Delays are the late values of each corner without the 5% OCV derate. At
+  1.05 the largest SS distortion would be about 33 ps, still inside 50 ps.
+- The kit has cell models for RVT only, so the LVT and SLVT cells run on the
+  RVT models with their own delays from the SDF.
+
 What is not checked
 -------------------
 

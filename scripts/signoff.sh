@@ -29,6 +29,7 @@ own_scripts() {
   step scan_shift make scan-shift SCAN_ODB=$pnr/6_final.odb SHIFT_BUILD=build/shift-final
   step four_state make xcheck XCHECK_NETLIST=$pnr/6_final.v XCHECK_BUILD=build/xcheck-final
   step clock_trees make check-clocks CLOCK_DB=$pnr/6_final.odb CLOCK_SPEF=$pnr/6_final.spef
+  step clock_controllers make occ-final OCC_FINAL_NETLIST=$pnr/6_final.v OCC_FINAL_SPEF=$pnr/6_final.spef OCC_FINAL_BUILD=build/occ-final
   step floorplan_targets make check-floorplan CHECK_DB=$pnr/6_final.odb
 }
 

@@ -87,3 +87,5 @@ occ-broken: $(OCC_RTL)
 	    echo "occ broken $$broken: NOT caught"; exit 1; \
 	  fi; \
 	done
+
+include tests/occ/occ_final.mk

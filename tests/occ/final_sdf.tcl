@@ -1,0 +1,118 @@
+# SDF of the final netlist at one corner, and the clock arrival at every fast register
+set out $::env(OCC_FINAL_OUT)
+set corner $::env(OCC_CORNER)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tag [string toupper $corner]
+
+# Kit libraries of the corner, as the flow reads them
+suppress_msg 1212
+foreach vt {RVT LVT SLVT} {
+  foreach pattern {
+    AO_%s_%s_nldm_211120.lib.gz
+    INVBUF_%s_%s_nldm_220122.lib.gz
+    OA_%s_%s_nldm_211120.lib.gz
+    SEQ_%s_%s_nldm_220123.lib
+    SIMPLE_%s_%s_nldm_211120.lib.gz
+  } {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $pattern $vt $tag]
+  }
+}
+foreach master {fakeram7_64x21 fakeram_256x64 fakeregfile_128x64 fakeram7_256x32 fakeram_256x128} {
+  read_liberty $platform/lib/NLDM/$master.lib
+}
+
+read_verilog $::env(OCC_NETLIST)
+link_design txeq
+read_spef $::env(OCC_SPEF)
+
+# Every driver must have its extracted wire, but for tie cells and unused ports
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found 0 partially unannotated drivers} $annotation]} {
+  error "final_sdf: partially annotated drivers\n$annotation"
+}
+set unannotated 0
+foreach line [lrange [split $annotation \n] 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set port [get_ports -quiet $name]
+  set pin [get_pins -quiet $name]
+  if {$port ne ""} {
+    set net [get_nets -quiet $name]
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] == 0} {
+      continue
+    }
+  } elseif {$pin ne "" && [string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  puts "final_sdf: no parasitics for the driver $name"
+  incr unannotated
+}
+if {$unannotated > 0} {
+  error "final_sdf: $unannotated drivers without parasitics in $::env(OCC_SPEF)"
+}
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+write_sdf -divider / -digits 4 -no_timestamp $out/final_$corner.sdf
+
+# Arrivals with no derate, since the simulation runs the SDF as written
+create_clock -name dac_clk -period 1000 [get_ports dac_clk]
+create_clock -name fb_clk -period 1000 [get_ports fb_clk]
+set_propagated_clock [all_clocks]
+set_case_analysis 0 [get_ports scan_mode]
+sta::find_timing
+
+# Clock edges only: the gate enables and the unclocked ports also reach
+# these pins, as data.
+proc arrival_ps {pin transition} {
+  set worst ""
+  foreach vertex [$pin vertices] {
+    if {$vertex eq "NULL"} {
+      continue
+    }
+    set iterator [$vertex path_iterator $transition max]
+    while {[$iterator has_next]} {
+      set path [$iterator next]
+      if {[string match "*(clock prop)*" [$path tag]] && ($worst eq "" || [$path arrival] > $worst)} {
+        set worst [$path arrival]
+      }
+    }
+    $iterator finish
+  }
+  if {$worst eq ""} {
+    error "final_sdf: no $transition clock arrival at [get_full_name $pin]"
+  }
+  return [format %.2f [expr {1e12 * $worst}]]
+}
+
+set file [open $out/arrivals_$corner.txt w]
+foreach clock {dac_clk fb_clk} {
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property [get_lib_cells -of_objects $cell] is_memory]} {
+      continue
+    }
+    puts $file "$clock [get_full_name $pin] [arrival_ps $pin rise] [arrival_ps $pin fall]"
+    incr count
+  }
+  if {$count == 0} {
+    error "final_sdf: $clock reaches no register"
+  }
+  puts "final_sdf: $clock $count register clock pins"
+}
+
+# Each controller's fast gate input, where the simulation's clock edges start,
+# and its output
+foreach {clock controller} {dac_clk u_occ_dac fb_clk u_occ_fb} {
+  foreach pin [get_pins "$controller/u_fast_gate/u_icg/CLK $controller/u_merge/u_or/Y"] {
+    puts $file "$clock [get_full_name $pin] [arrival_ps $pin rise] [arrival_ps $pin fall]"
+  }
+}
+close $file
+puts "final_sdf: PASS $corner"

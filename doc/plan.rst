@@ -231,6 +231,306 @@ scan replacement fails on ASAP7, plain flops are swapped for ``SDFH`` by a
 database script after the floorplan, and chains are stitched by location after
 global placement. ``SDFHx1`` has only an inverted output, so the chains invert.
 
+Constraints
+-----------
+
+Each mode has a short constraint file that names the mode and reads
+``constraints/common.tcl``, which holds the rest: the clocks of the mode,
+uncertainty and derates, the port budgets and every exception. The block has
+no multicycle paths, clock groups, minimum delays or disabled arcs. Case
+analysis sets the mode pins, stops the clocks that a mode does not time and
+holds a few internal pins whose value the timer cannot carry through a flop.
+Path exceptions bound the asynchronous inputs and the synchronizer crossings to
+one fast period without a hold check, and cut the scan input where ``scan_en``
+is low.
+
+The table gives every exception and every case analysis by its line in the
+shared file, which is how sign-off names them. For a path exception, the count
+in each mode is the number of endpoints whose paths it matches, as recorded by
+sign-off's timing audit at SS in the whole sign-off run of route-3 (commit
+f7e2722). Sign-off does not count case analysis. For a case, the count comes
+from our own session instead (``scripts/case_counts.tcl`` on route-3's final
+database and extracted wires): it lifts that one case and counts the endpoints
+of the mode that the case then holds constant. A dash means that the line is
+not read in that mode.
+
+.. list-table:: Exceptions and case analysis
+   :header-rows: 1
+   :widths: 6 16 22 20 24 4 4 4
+
+   * - Line
+     - Constraint, modes
+     - From and to
+     - Reason
+     - Proof or check
+     - func
+     - shift
+     - capture
+   * - 162
+     - ``set_false_path``, func and capture
+     - ``scan_in`` to the SI pin of each chain's first flop, inside the
+       chain's clock
+     - ``scan_en`` is held low, so no scan flop selects SI
+     - The floorplan and scan check (``make check-floorplan``) finds
+       ``scan_en`` on every SE pin through buffers only, and passes on
+       route-3. No testbench assertion and no formal proof
+     - 16
+     - –
+     - 16
+   * - 170
+     - ``set_max_delay 1000``, every mode
+     - the three reset ports to the eight set pins of the reset
+       synchronizers and the three bypass gates that ``scan_mode`` closes
+       (func), and through the bypass to 1,277 register inputs, five clock
+       gate enables, two SRAM enables and the same eight set pins (shift,
+       capture)
+     - asserted asynchronously, with no input delay, so held to one fast
+       period
+     - not inside one clock, since the ports have none
+     - 11
+     - 1,292
+     - 1,292
+   * - 171
+     - ``set_false_path -hold``, every mode
+     - from the three reset ports, the same endpoints
+     - no hold check on an asynchronous input
+     - not inside one clock
+     - 11
+     - 1,292
+     - 1,292
+   * - 172
+     - ``set_max_delay 1000``, every mode
+     - ``occ_trigger`` to the first stage of each controller's trigger
+       synchronizer, whose clock is stopped in shift
+     - asynchronous input, held to one fast period
+     - not inside one clock
+     - 2
+     - 0
+     - 2
+   * - 174
+     - ``set_false_path -hold``, every mode
+     - from ``occ_trigger``, the same endpoints
+     - no hold check on an asynchronous input
+     - not inside one clock
+     - 2
+     - 0
+     - 2
+   * - 184
+     - ``set_max_delay 1000 -ignore_clock_latency``, func and capture
+     - ``dac_clk`` to the first stage of the feedback side's request
+       synchronizer and, in func, of the DAC reset level synchronizer
+     - asynchronous clocks, and the synchronized level must be at most one
+       cycle old
+     - Between two clocks. Sign-off's crossing check finds each at a
+       two-flop synchronizer
+     - 2
+     - –
+     - 1
+   * - 185
+     - ``set_false_path -hold``, func and capture
+     - the same
+     - no hold check between asynchronous clocks
+     - between two clocks
+     - 2
+     - –
+     - 1
+   * - 186
+     - ``set_max_delay 1000 -ignore_clock_latency``, func and capture
+     - ``fb_clk`` to the first stage of the acknowledge and done
+       synchronizers and, in func, of the feedback reset level synchronizer
+     - as line 184
+     - between two clocks, as line 184
+     - 3
+     - –
+     - 2
+   * - 187
+     - ``set_false_path -hold``, func and capture
+     - the same
+     - no hold check between asynchronous clocks
+     - between two clocks
+     - 3
+     - –
+     - 2
+   * - 195
+     - ``set_max_delay 1000 -ignore_clock_latency``, capture
+     - ``scan_clk`` to the first stage of each controller's scan leg
+       synchronizer
+     - the controller sees its scan leg off on its own fast clock
+     - between two clocks
+     - –
+     - –
+     - 2
+   * - 196
+     - ``set_false_path -hold``, capture
+     - the same
+     - no hold check between asynchronous clocks
+     - between two clocks
+     - –
+     - –
+     - 2
+   * -
+     - path exceptions, sum
+     -
+     -
+     -
+     - 52
+     - 2,584
+     - 2,614
+   * - 40
+     - ``set_case_analysis 0``, func
+     - ``scan_mode``
+     - tied low on the chip
+     - mode pin, static in the mode
+     - 10
+     - –
+     - –
+   * - 41
+     - ``set_case_analysis 0``, func
+     - ``scan_en``
+     - tied low on the chip
+     - mode pin, static in the mode
+     - 4,678
+     - –
+     - –
+   * - 45
+     - ``set_case_analysis 0``, func
+     - ``scan_clk``, which then stops 5 register clock pins
+     - held low, and it reaches only the controllers' scan legs and the
+       control mux's scan leg, which are off in func
+     - stopped clock
+     - 4
+     - –
+     - –
+   * - 48
+     - ``set_case_analysis 1``, shift
+     - ``scan_mode``
+     - selects the test modes
+     - mode pin, static in the mode
+     - –
+     - 10
+     - –
+   * - 49
+     - ``set_case_analysis 1``, shift
+     - ``scan_en``
+     - selects shift, in which every scan flop takes SI
+     - mode pin, static in the mode
+     - –
+     - 4,662
+     - –
+   * - 54
+     - ``set_case_analysis 0``, shift
+     - ``dac_clk``, ``fb_clk`` and ``ctl_clk``, which then stop 41 register
+       clock pins
+     - held low, and they reach only the controllers' fast legs and the
+       control mux's ``ctl_clk`` leg, which are off in shift
+     - stopped clocks
+     - –
+     - 4
+     - –
+   * - 57
+     - ``set_case_analysis 1``, capture
+     - ``scan_mode``
+     - selects the test modes
+     - mode pin, static in the mode
+     - –
+     - –
+     - 10
+   * - 58
+     - ``set_case_analysis 0``, capture
+     - ``scan_en``
+     - low while the controllers issue the fast pulses
+     - mode pin, static in the mode
+     - –
+     - –
+     - 4,678
+   * - 62
+     - ``set_case_analysis 0``, capture
+     - ``ctl_clk``, which then stops 3 register clock pins
+     - held low, and it reaches only the control mux's ``ctl_clk`` leg,
+       which ``scan_mode`` clears
+     - stopped clock
+     - –
+     - –
+     - 2
+   * - 68
+     - ``set_case_analysis 0``, capture
+     - input B of the merge cell of both clock controllers
+       (``u_occ_dac/u_merge/u_or``, ``u_occ_fb/u_merge/u_or``), which then
+       takes ``scan_clk`` off 4,506 register clock pins
+     - the scan leg's enable is cleared on the first ``scan_clk`` edge
+       with ``scan_en`` low, through a flop that case analysis does not
+       cross, so ``scan_clk`` must be kept off the fast domains
+     - ``make occ-test`` fails on any controller output edge outside the
+       two pulses of a trigger once capture has held for 50 ns, on the RTL
+       (8 seeds) and on the SS netlist with SDF delays (4 seeds)
+     - –
+     - –
+     - 0
+   * - 205
+     - ``set_case_analysis 1``, func
+     - QN of ``u_ctl_mux/leg1_on``
+     - the control mux's scan leg enable stays at its reset value
+     - The flop is cleared asynchronously while ``scan_mode`` is low, and
+       its clock is stopped by line 45. No testbench assertion
+     - 2
+     - –
+     - –
+   * - 207
+     - ``set_case_analysis 1``, shift and capture
+     - QN of ``u_ctl_mux/leg0_on``
+     - the control mux's ``ctl_clk`` leg enable stays at its reset value
+     - The flop is cleared asynchronously while ``scan_mode`` is high, and
+       its clock is stopped by lines 54 and 62. No testbench assertion
+     - –
+     - 2
+     - 2
+
+The 4,678 endpoints that ``scan_en`` holds in func and in capture are the SE
+pins of the 4,642 scan flops and of 16 clock gates, the 16 ``scan_out`` ports,
+which ``scan_en`` gates, and four inputs of the clock controllers. In shift the
+``scan_out`` ports stay timed, which leaves 4,662.
+
+The path exception rows add up to sign-off's figure of 5,250 excepted
+endpoints exactly: 52 in func, 2,584 in shift and 2,614 in capture. Sign-off
+counts an endpoint once for each exception and each mode that match it, just
+as its 30,361 timed endpoints are 10,121 in func, 10,118 in shift and 10,122
+in capture. Every hold cut matches the same endpoints as the maximum delay
+above it, so without the hold cuts 2,641 remain (34 in func, 1,292 in shift
+and 1,315 in capture). The two reset rows alone give 5,190 of the 5,250,
+because the bypass takes the reset ports to 1,292 endpoints in shift and again
+in capture.
+
+No exception touches a path between two registers of the same clock, and the
+only false path inside one clock is line 162, from the scan inputs to the SI
+pins at the heads of the 16 chains, which SE deselects in func and capture.
+Every other path exception is a bound with its hold check removed, from an
+input that no clock launches (the resets and ``occ_trigger``) or between
+clocks with no phase relation, and its setup side stays timed against 1.0 ns.
+The register crossing between ``ctl_clk`` and ``dac_clk`` carries no exception
+and is timed as a 2:1 synchronous crossing in func (134 endpoints from
+``ctl_clk`` to ``dac_clk`` and 43 back, in sign-off's census of route-3). In
+capture the same paths are timed between ``scan_clk`` and ``dac_clk``, again
+with no exception, and sign-off's crossing check lists them with a written
+reason, which it does not verify. Case analysis takes out only logic that a
+mode does not use. The mode pins hold the SE pins, the reset bypass and the
+clock legs, and the stopped clocks reach only legs that are off in that mode,
+each of which is timed in the modes that use it.
+
+Some of this rests on less than a proof:
+
+- Line 162 rests on the structural check of ``scan_en`` and on ``scan_en``
+  being low in func and capture. No testbench assertion or formal proof
+  covers it.
+- Lines 205 and 207 rest on the control mux's asynchronous clear, read from
+  its RTL. No assertion covers them.
+- The ``scan_en`` network to the 4,658 SE pins is held constant in every mode,
+  so no mode times it. Its delay matters only where the mode changes between
+  shift and capture, and there the controllers hold the fast pulses back until
+  they have synchronized ``scan_en`` and seen a trigger. No check bounds it.
+- The comment on the reset bounds in the constraints speaks only of the
+  reset synchronizers. In shift and capture the bypass carries the same 1.0 ns
+  bound to 1,292 endpoints, which that comment does not mention.
+
 Floorplan
 ---------
 
@@ -281,6 +581,117 @@ the east IO strip. The strip holds the ``obs_data`` registers, both clock
 controllers and the ``dac_data`` output registers. Macros are never rotated,
 only mirrored about the Y axis, and get halos for the hold buffers that each
 fakeram input needs.
+
+Spare cells
+-----------
+
+The block carries spare cells so that chip integration can make small logic
+fixes by changing metal only. They are grouped in clusters of 12 cells, and 43
+clusters give 516 cells, about 1% of the 51,086 placed cells of route-3. They
+take 62.7 um², 0.3% of the core.
+
+.. list-table:: One cluster
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Inputs
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - clock on the DAC register clock net, D, SI and SE tied low
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - tied low
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - tied low
+   * - ``INVx1_ASAP7_75t_L``
+     - 2
+     - tied low
+   * - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - tied low
+   * - ``AO22x1_ASAP7_75t_L`` (mux)
+     - 1
+     - tied low
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - drives every tied input of the cluster
+   * - ``TIEHIx1_ASAP7_75t_L``
+     - 1
+     - output open, a spare constant
+
+The flops are the scan flop of the DAC domain's registers and hang on the net
+that those registers use behind ``u_occ_dac``, so the tree builder clocks and
+balances them with the rest of the DAC tree. They are on no scan chain. A
+spare flop that an ECO puts to use therefore stays unscanned, and the ECO's
+record must say so. ASAP7 has no 2:1 mux cell, so the AO22 serves as one, with
+one of the cluster's inverters on its select. Outputs are left open.
+
+Clusters are shared out in proportion to the logic of each region. The cells
+of route-3's placed database (after repair, taps and macros left out) were
+counted by their centres with the region bounds below, which the place stage
+also takes from the core and the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Bounds
+     - Placed cells on route-3
+     - Clusters
+   * - FIR field
+     - west of the macro column's halo, south of the north band
+     - 26,792
+     - 26
+   * - north band
+     - the 22 um along the north edge, west of the macro column's halo
+     - 4,192
+     - 4
+   * - channel
+     - from the macro column's halo to the register files' east halo
+     - 10,345
+     - 10
+   * - east strip
+     - east of the register files' halo
+     - 2,711
+     - 3
+
+The 43 clusters are split by largest remainder (26.2, 4.1, 10.1 and 2.6). The
+north band is as deep as the gap that the floorplan leaves between the west
+pins and the north edge, and holds the register block and the tap memory
+together with the north end of the FIR slices. The channel includes the open
+ground south of the macro column, the response table and the register files.
+
+The place stage inserts the clusters right after global placement and the
+scan stitch, ahead of repair and detailed placement. Each region gets a grid
+of its own shape, made finer until enough points keep a cluster 1.08 um clear
+of every macro, and the clusters take points spread evenly over those. A
+cluster is one row of cells, and detailed placement legalizes it with the
+rest. Gates, tie cells and the tie nets are dont_touch, so repair leaves them
+alone. The flops are not, because the tree builder must move their clock pins
+onto its leaves and refuses to on a dont_touch cell (ODB-0370). The place log
+gives the count and area by region, in a line that starts with
+``place: 516 spare cells``.
+
+An ECO finds the spares by name and property. Every spare is named
+``spare_REGION_CLUSTER_KIND`` (for example ``spare_fir_12_nand2_0`` and its
+tie net ``spare_fir_12_tie_low``) and carries the database properties
+``spare`` (true) and ``spare_region``:
+
+.. code-block:: tcl
+
+   foreach inst [[ord::get_db_block] getInsts] {
+     if {[odb::dbBoolProperty_find $inst spare] ne "NULL"
+         && [[odb::dbStringProperty_find $inst spare_region] getValue] eq "channel"} {
+       puts "[$inst getName] [[$inst getMaster] getName] [$inst getLocation]"
+     }
+   }
+
+The floorplan and scan check leaves the spares out of the utilization and of
+the chain and ``scan_en`` walks. It fails when a region has no spares, when
+the name and the property disagree, or when a spare flop is on a chain or has
+D, SI or SE off its tie cell.
 
 Power grid
 ----------

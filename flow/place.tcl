@@ -54,6 +54,9 @@ foreach {controller clock} {u_occ_dac dac_clk u_occ_fb fb_clk} {
   puts "place: [llength $cells] cells of $controller moved to the $clock pin"
 }
 
+# Spare cells, after the stitch so that no chain takes a spare flop
+source flow/spares.tcl
+
 # electrical repair: slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10

@@ -36,7 +36,7 @@ $(BUILD)/stamps/pdn: FORCE
 	@$(STAMP) $@ flow/common.tcl flow/pdn.tcl flow/bumps.tcl
 
 $(BUILD)/stamps/place: FORCE
-	@$(STAMP) $@ flow/common.tcl flow/constraints.tcl flow/place.tcl flow/check_constraints.tcl flow/scan_stitch.tcl \
+	@$(STAMP) $@ flow/common.tcl flow/constraints.tcl flow/place.tcl flow/spares.tcl flow/check_constraints.tcl flow/scan_stitch.tcl \
 	  flow/scan_domain.tcl constraints/func.sdc constraints/capture.sdc constraints/shift.sdc constraints/common.tcl
 
 $(BUILD)/stamps/cts: FORCE

@@ -24,6 +24,11 @@ proc microns {value} {
   return [expr {double($value) / $dbu}]
 }
 
+# Spare cells carry the spare property from the place stage
+proc is_spare {inst} {
+  return [expr {[odb::dbBoolProperty_find $inst spare] ne "NULL"}]
+}
+
 proc box_microns {box} {
   return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
 }
@@ -43,14 +48,14 @@ set top_signal_layer M7
 set chain_count 16
 
 # Utilization at the start of placement, from the floorplan database: cells
-# (after the scan swap) and macros over the core
+# (after the scan swap) and macros over the core, spares left out
 set floorplan [odb::dbDatabase_create]
 odb::read_db $floorplan $::env(FLOORPLAN_DB)
 set floorplan_block [[$floorplan getChip] getBlock]
 set used 0.0
 foreach inst [$floorplan_block getInsts] {
   set master [$inst getMaster]
-  if {[string match TAPCELL* [$master getName]]} {
+  if {[string match TAPCELL* [$master getName]] || [is_spare $inst]} {
     continue
   }
   set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -69,14 +74,57 @@ check [expr {$aspect <= $aspect_limit}] "aspect ratio" [format "%.3f (limit %.1f
 check [expr {$core eq $floorplan_core}] "core unchanged since the floorplan" "$core"
 
 set placed_used 0.0
+set spare_area [dict create]
+set spare_count [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[string match FILLER* [$master getName]]} {
     continue
   }
-  set placed_used [expr {$placed_used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[is_spare $inst]} {
+    set region [odb::dbStringProperty_find $inst spare_region]
+    set region [expr {$region eq "NULL" ? "none" : [$region getValue]}]
+    if {![dict exists $spare_area $region]} {
+      dict set spare_area $region 0.0
+    }
+    dict incr spare_count $region
+    dict set spare_area $region [expr {[dict get $spare_area $region] + $area}]
+    continue
+  }
+  set placed_used [expr {$placed_used + $area}]
 }
-puts [format "check: info  placed utilization %.1f%% with taps and repair buffers" [expr {100 * $placed_used / (($ux - $lx) * ($uy - $ly))}]]
+puts [format "check: info  placed utilization %.1f%% with taps and repair buffers, spares left out" [expr {100 * $placed_used / (($ux - $lx) * ($uy - $ly))}]]
+
+# Spares: name prefix and property agree, and every region has its clusters
+set spare_total 0
+set spare_total_area 0.0
+set spare_regions {}
+dict for {region count} $spare_count {
+  incr spare_total $count
+  set spare_total_area [expr {$spare_total_area + [dict get $spare_area $region]}]
+  lappend spare_regions [format "%s %d (%.1f um2)" $region $count [dict get $spare_area $region]]
+}
+puts [format "check: info  spares %d cells, %.1f um2: %s" $spare_total $spare_total_area \
+  [expr {[llength $spare_regions] ? [join $spare_regions {, }] : "none"}]]
+set misnamed {}
+foreach inst [$block getInsts] {
+  if {[is_spare $inst] != [string match spare_* [$inst getName]]} {
+    lappend misnamed [$inst getName]
+  }
+}
+check [expr {[llength $misnamed] == 0}] "spare names" "[llength $misnamed] cells where the spare_ prefix and the spare property disagree [lrange $misnamed 0 2]"
+set region_problems {}
+foreach region {fir north channel east} {
+  if {![dict exists $spare_count $region]} {
+    lappend region_problems "none in $region"
+  }
+}
+if {[dict exists $spare_count none]} {
+  lappend region_problems "[dict get $spare_count none] without a region"
+}
+check [expr {[llength $region_problems] == 0}] "spare regions" \
+  [expr {[llength $region_problems] ? [join $region_problems {, }] : "spares in fir, north, channel and east"}]
 
 # SLVT share of the standard cells, taps and filler left out
 set slvt_limit 25.0
@@ -386,8 +434,14 @@ proc flop_clock {inst} {
 }
 
 set scan_flops 0
+set spare_flops {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[is_spare $inst]} {
+    lappend spare_flops $inst
+  } else {
     incr scan_flops
   }
 }
@@ -464,7 +518,26 @@ for {set index 0} {$index < $chain_count} {incr index} {
   }
 }
 check [expr {$chains_found == $chain_count}] "scan chain count" "$chains_found whole chains (target $chain_count)"
-check [expr {[dict size $on_chains] == $scan_flops}] "every scan flop on a chain" "[dict size $on_chains] of $scan_flops"
+
+# Spare flops stay off the chains with SE, SI and D held by a tie cell
+set spare_on_chains 0
+set spare_untied {}
+foreach inst $spare_flops {
+  if {[dict exists $on_chains [$inst getName]]} {
+    dict unset on_chains [$inst getName]
+    incr spare_on_chains
+  }
+  foreach pin {SE SI D} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"
+        || ![string match TIELO* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+      lappend spare_untied [$inst getName]/$pin
+    }
+  }
+}
+check [expr {$spare_on_chains == 0 && [llength $spare_untied] == 0}] "spare flops off the chains" \
+  "[llength $spare_flops] spare flops, $spare_on_chains on a chain, [llength $spare_untied] pins not tied low [lrange $spare_untied 0 2]"
+check [expr {[dict size $on_chains] == $scan_flops}] "every scan flop on a chain" "[dict size $on_chains] of $scan_flops, spares left out"
 
 # scan_en reaches every SE pin, which the constraints' cut of scan_in rests on
 set enabled {}
@@ -475,7 +548,7 @@ foreach sink [buffered_sinks [[$block findBTerm scan_en] getNet]] {
 }
 set not_enabled {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $enabled [$inst getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst] && ![dict exists $enabled [$inst getName]]} {
     lappend not_enabled [$inst getName]
   }
 }

@@ -38,14 +38,18 @@ def read_chains(path):
 
 
 def scan_flops(path):
-    """Instance names of every SDFH in a flat netlist"""
+    """Instance names of every SDFH in a flat netlist but the spares"""
     pattern = re.compile(r"^\s*(SDFHx\d_ASAP7_75t_\w+)\s+(\\\S+|\w+)\s*\(")
     names = set()
     with open(path) as file:
         for line in file:
             match = pattern.match(line)
             if match:
-                names.add(match.group(2).lstrip("\\"))
+                name = match.group(2).lstrip("\\")
+
+                # Spare flops for metal-only ECOs are on no chain
+                if not name.startswith("spare_"):
+                    names.add(name)
     return names
 
 

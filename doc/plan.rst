@@ -801,3 +801,14 @@ Budgets
 
 The per-stage figure comes from 1000 ps less 30 ps of uncertainty, about 45 ps
 of derate on the path, about 50 ps of clock-to-output and 25 ps of setup.
+
+Hold after the second route gets a margin of its own. The ECO rounds repair
+hold to 20 ps on the first route's extracted wires, and all three ended at
+20.0 ps at FF in run route-3. The second route then rerouted every net, the
+trees included, and sign-off read +9.2 ps at FF in every mode, so a full
+reroute moved hold by 10.8 ps. The post-route stage repairs on the second
+route's own wires and reroutes only the nets that the repairs touched, so its
+margin needs to cover that partial reroute alone, which moves less. Until a
+run measures it, we take the full reroute's 10.8 ps as the bound and set
+``ECO_POST_HOLD_MARGIN`` to 11 ps. Route-3 itself sits below that at 9.2 ps,
+so on route-3 the stage repairs.

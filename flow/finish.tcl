@@ -1,6 +1,6 @@
 # Filler, supply connections and the final database
 
-set input_db $::env(PNR_DIR)/5_5_route.odb
+set input_db $::env(PNR_DIR)/5_6_eco.odb
 source flow/common.tcl
 
 # Filler in every free site, of each threshold flavour, since the placer

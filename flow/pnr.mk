@@ -125,10 +125,11 @@ check-clocks: $(CLOCK_DB)
 	@grep -A12 "^check_clocks: SS" $(PNR_DIR)/logs/check_clocks.log
 
 # Routing, fill, GDS and the hand-off views
-.PHONY: grt route eco final gds views
+.PHONY: grt route eco eco-route final gds views
 
 grt: $(PNR_DIR)/5_1_grt.odb
 eco: $(PNR_DIR)/5_3_eco.odb
+eco-route: $(PNR_DIR)/5_6_eco.odb
 route: $(PNR_DIR)/5_route.odb
 final: $(PNR_DIR)/6_final.odb
 gds: $(PNR_DIR)/6_final.gds
@@ -198,7 +199,34 @@ $(PNR_DIR)/5_5_route.odb: $(BUILD)/stamps/route $(PNR_DIR)/5_4_grt.odb
 	$(call pnr_stage,flow/detail_route.tcl,5_5_route,PNR_THREADS=$(ROUTE_THREADS) ROUTE_STAGE=5_5_route ROUTE_INPUT_DB=$(PNR_DIR)/5_4_grt.odb)
 	@cat $(PNR_DIR)/reports/5_5_route.summary.rpt
 
-$(PNR_DIR)/6_final.odb: $(BUILD)/stamps/final $(PNR_DIR)/5_5_route.odb
+# Hold, setup and slew repaired on the second route's own wires, one mode a
+# session, then only the nets that the repairs touched are routed again. Each
+# database is extracted in a session of its own (see flow/eco_route.tcl).
+# Hold margin: the full second route's loss of 10.8 ps at FF, rounded up
+ECO_POST_HOLD_MARGIN ?= 11
+ECO_ROUTE_ENV = ECO_ROUTE_STEP=$(1) MODE=$(2) ECO_INPUT_DB=$(3) ECO_OUTPUT_DB=$(4) \
+  ECO_POST_HOLD_MARGIN=$(ECO_POST_HOLD_MARGIN)
+
+$(BUILD)/stamps/eco-route: FORCE
+	@$(STAMP) $@ flow/common.tcl flow/constraints.tcl flow/eco_route.tcl \
+	  constraints/func.sdc constraints/capture.sdc constraints/shift.sdc constraints/common.tcl
+
+$(PNR_DIR)/5_6_eco.odb: $(BUILD)/stamps/eco-route $(PNR_DIR)/5_5_route.odb
+	$(call pnr_stage,flow/eco_route.tcl,5_6_eco_extract_route,$(call ECO_ROUTE_ENV,extract,,$(PNR_DIR)/5_5_route.odb))
+	$(call pnr_stage,flow/eco_route.tcl,5_6_eco_func,$(call ECO_ROUTE_ENV,repair,func,$(PNR_DIR)/5_5_route.odb,$(PNR_DIR)/5_6_eco_func.odb))
+	$(call pnr_stage,flow/eco_route.tcl,5_6_eco_extract_func,$(call ECO_ROUTE_ENV,extract,,$(PNR_DIR)/5_6_eco_func.odb))
+	$(call pnr_stage,flow/eco_route.tcl,5_6_eco_capture,$(call ECO_ROUTE_ENV,repair,capture,$(PNR_DIR)/5_6_eco_func.odb,$(PNR_DIR)/5_6_eco_capture.odb))
+	$(call pnr_stage,flow/eco_route.tcl,5_6_eco_extract_capture,$(call ECO_ROUTE_ENV,extract,,$(PNR_DIR)/5_6_eco_capture.odb))
+	$(call pnr_stage,flow/eco_route.tcl,5_6_eco_shift,$(call ECO_ROUTE_ENV,repair,shift,$(PNR_DIR)/5_6_eco_capture.odb,$(PNR_DIR)/5_6_eco_shift.odb))
+	$(call pnr_stage,flow/eco_route.tcl,5_6_eco_route,PNR_THREADS=$(ROUTE_THREADS) $(call ECO_ROUTE_ENV,route,,$(PNR_DIR)/5_6_eco_shift.odb,$@.part))
+	$(call pnr_stage,flow/eco_route.tcl,5_6_eco_extract_final,$(call ECO_ROUTE_ENV,extract,,$@.part))
+	$(call pnr_stage,flow/eco_route.tcl,5_6_eco_report_func,ECO_BASE_DB=$(PNR_DIR)/5_5_route.odb $(call ECO_ROUTE_ENV,report,func,$@.part))
+	$(call pnr_stage,flow/eco_route.tcl,5_6_eco_report_capture,ECO_BASE_DB=$(PNR_DIR)/5_5_route.odb $(call ECO_ROUTE_ENV,report,capture,$@.part))
+	$(call pnr_stage,flow/eco_route.tcl,5_6_eco_report_shift,ECO_BASE_DB=$(PNR_DIR)/5_5_route.odb $(call ECO_ROUTE_ENV,report,shift,$@.part))
+	mv $@.part $@
+	@cat $(PNR_DIR)/reports/5_6_eco.summary.rpt
+
+$(PNR_DIR)/6_final.odb: $(BUILD)/stamps/final $(PNR_DIR)/5_6_eco.odb
 	$(call pnr_stage,flow/finish.tcl,6_final)
 	@grep "^finish:" $(PNR_DIR)/logs/6_final.log
 

@@ -1,0 +1,290 @@
+# Post-route ECO on the second route: repair rounds, incremental route, report
+
+set step $::env(ECO_ROUTE_STEP)
+set input_db $::env(ECO_INPUT_DB)
+
+# A database that the stage left as it was keeps the figures read before
+if {$step eq "report" && ![catch {exec cmp -s $::env(ECO_BASE_DB) $input_db}]} {
+  set summary [open $::env(PNR_DIR)/reports/5_6_eco.summary.rpt a]
+  puts $summary "$::env(MODE) after: database unchanged, figures as before"
+  close $summary
+  puts "eco_route: $::env(MODE) after: database unchanged, figures as before"
+  exit
+}
+
+source flow/common.tcl
+source flow/constraints.tcl
+
+set block [ord::get_db_block]
+set summary_file $report_dir/5_6_eco.summary.rpt
+
+proc report_line {text} {
+  global summary_file
+  puts "eco_route: $text"
+  set summary [open $summary_file a]
+  puts $summary $text
+  close $summary
+}
+
+# Worst slack of the loaded mode in ps, by corner and check
+proc slack_line {label} {
+  global mode
+  set fields {}
+  foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    foreach {kind check} {max setup min hold} {
+      lappend fields [format "%s %s %.1f" $corner $check [expr {1e12 * [sta::worst_slack_scene $scene $kind]}]]
+    }
+  }
+  report_line "$mode $label: [join $fields {, }] ps"
+}
+
+# Extracted wires of a database, written beside it by the extract step
+proc spef_of {db} {
+  return [file rootname $db].spef
+}
+
+# One mode's constraints. In shift, scan_en is left free, because a clock
+# gate whose test enable is held at 1 passes no clock edge in OpenSTA and the
+# gated branches would go untimed.
+proc load_mode {mode} {
+  set ::clock_tree_built 1
+  read_constraints constraints/$mode.sdc eco_route_$mode
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+  }
+  foreach corner {ss ff} {
+    read_spef -corner $corner [spef_of $::env(ECO_INPUT_DB)]
+  }
+}
+
+# Terms of every signal net, to find the nets that a repair changed
+proc net_terms {block} {
+  set terms [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set terms [$net getName] [lsort $names]
+  }
+  return $terms
+}
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Extraction runs in a session of its own, which never writes the database.
+# extract_parasitics re-encodes the wire of every net it reads (axi_arvalid
+# went from 28 wire entries to 6 on route-3) and the result is not the same
+# geometry, so a database written after it sent the first pass of the
+# detailed router to 455,006 markers at 30% (run eco-route-1). Routed from the
+# untouched wires, 195 nets took it to 188 markers after that pass.
+if {$step eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef [spef_of $input_db]
+  exit
+}
+
+if {$step eq "repair"} {
+  set output_db $::env(ECO_OUTPUT_DB)
+  set mode $::env(MODE)
+  set margin $::env(ECO_POST_HOLD_MARGIN)
+  if {$mode eq "func"} {
+    file delete $summary_file
+  }
+  load_mode $mode
+  slack_line "before"
+
+  set worst_hold [expr {1e12 * [sta::worst_slack_cmd min]}]
+  set worst_setup [expr {1e12 * [sta::worst_slack_cmd max]}]
+  set slew_violations [sta::max_slew_violation_count]
+  set cap_violations [sta::max_capacitance_violation_count]
+  report_line [format "%s: %d slew and %d capacitance violations, hold margin %s ps" \
+    $mode $slew_violations $cap_violations $margin]
+
+  # A mode that meets everything leaves the database as it was read
+  if {$worst_hold >= $margin && $worst_setup >= 0 && $slew_violations == 0 && $cap_violations == 0} {
+    report_line "$mode: nothing violates, database unchanged"
+    file copy -force $input_db $output_db
+    exit
+  }
+
+  set places [record_places $block]
+  set terms [net_terms $block]
+
+  if {$slew_violations > 0 || $cap_violations > 0} {
+    repair_design
+  }
+  if {$worst_setup < 0} {
+    repair_timing -setup -skip_last_gasp
+  }
+  if {$worst_hold < $margin} {
+    repair_timing -hold -hold_margin $margin
+  }
+
+  legalize_changed $block $places
+  slack_line "repaired, on the old wires"
+
+  # Cells added, resized or moved
+  set inserted 0
+  set resized 0
+  set changed_insts {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name]} {
+      incr inserted
+      lappend changed_insts $inst
+    } elseif {[dict get $places $name] ne [list [$inst getMaster] {*}[$inst getLocation]]} {
+      if {[lindex [dict get $places $name] 0] ne [$inst getMaster]} {
+        incr resized
+      }
+      lappend changed_insts $inst
+    }
+  }
+
+  # Wires of the nets whose pins changed or moved. The resizer already drops
+  # the wire of every net that it edits, and the rest go here. The next
+  # round's extraction and the route step treat a net without a wire as one
+  # to route.
+  set changed_nets [dict create]
+  foreach inst $changed_insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set changed_nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name terms_now} [net_terms $block] {
+    if {![dict exists $terms $name] || [dict get $terms $name] ne $terms_now} {
+      dict set changed_nets $name [$block findNet $name]
+    }
+  }
+  set stripped 0
+  dict for {name net} $changed_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr stripped
+    }
+  }
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      incr unrouted
+    }
+  }
+  report_line "$mode: $inserted cells inserted, $resized resized, $unrouted nets without a wire ($stripped stripped here)"
+  write_db $output_db
+  exit
+}
+
+if {$step eq "route"} {
+  set output_db $::env(ECO_OUTPUT_DB)
+
+  # Nets left without a wire by the repair rounds
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend unrouted $net
+    }
+  }
+  if {[llength $unrouted] == 0} {
+    report_line "route: no net to reroute, database unchanged"
+    file copy -force $input_db $output_db
+    exit
+  }
+
+  # Same layers and adjustments as the flow's global route, so that the
+  # rerouted nets see the capacities that the others were routed with
+  set_global_routing_layer_adjustment M2 0.5
+  set_global_routing_layer_adjustment M3 0.4
+  set_global_routing_layer_adjustment M4-M7 0.15
+
+  remove_fillers
+  global_route -start_incremental
+
+  # The repairs ran in earlier sessions, so the incremental global route has
+  # not seen them. Disconnecting and reconnecting one pin of each net marks it
+  # for rerouting.
+  foreach net $unrouted {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  global_route -end_incremental -congestion_report_file $report_dir/5_6_eco_congestion.rpt
+
+  # The database keeps the global-route guides of every net, and the detailed
+  # router assigns tracks to every guide that it reads, wired or not (211,568
+  # vertical wires in a trial, as many as a full route). Only the rerouted
+  # nets keep their guides while it runs, and the others get theirs back
+  # afterwards.
+  set kept_guides {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach guide [$net getGuides] {
+      lappend kept_guides [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    $net clearGuides
+  }
+  report_line "route: [llength $unrouted] nets to reroute, guides of the other nets set aside ([llength $kept_guides])"
+
+  set start [clock seconds]
+  detailed_route \
+    -output_drc $report_dir/5_6_eco_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+  set minutes [expr {([clock seconds] - $start) / 60.0}]
+
+  foreach entry $kept_guides {
+    lassign $entry net layer via_layer box congested jumper on_term
+    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $on_term
+  }
+
+  set violations 0
+  set report [open $report_dir/5_6_eco_drc.rpt]
+  foreach line [split [read $report] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $report
+  set still_open 0
+  foreach net $unrouted {
+    if {[$net getWire] eq "NULL"} {
+      incr still_open
+    }
+  }
+  report_line [format "route: detailed route took %.1f min, %d router violations, %d nets left without a wire" \
+    $minutes $violations $still_open]
+  if {$violations > 0 || $still_open > 0} {
+    write_db [file rootname $output_db]_failed.odb
+    error "eco_route: $violations router violations and $still_open unrouted nets left"
+  }
+  write_db $output_db
+  exit
+}
+
+if {$step eq "report"} {
+  set mode $::env(MODE)
+  load_mode $mode
+  slack_line "after"
+  exit
+}
+
+error "eco_route: unknown step $step"

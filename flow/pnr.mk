@@ -2,9 +2,9 @@
 PNR_DIR := $(BUILD)/pnr
 PNR_NETLIST := $(BUILD)/synth/txeq.v
 
-# OpenROAD runs on six threads whatever THREADS says, so a stage's result does
-# not move with the machine
-PNR_THREADS := 6
+# OpenROAD runs on eight threads whatever THREADS says, so a stage's result
+# does not move with the machine
+PNR_THREADS := 8
 
 PNR_ENV := PNR_DIR=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS) NETLIST=$(PNR_NETLIST)
 OPENROAD := openroad -no_init -no_splash -exit
@@ -149,9 +149,9 @@ $(BUILD)/stamps/gds: FORCE
 $(PNR_DIR)/5_1_grt.odb: $(BUILD)/stamps/grt $(PNR_DIR)/4_cts.odb
 	$(call pnr_stage,flow/global_route.tcl,5_1_grt)
 
-# The detailed router runs on eight threads, which cuts its time against the
-# other stages' six. Its result is repeatable at that count only.
-ROUTE_THREADS := 8
+# The detailed router runs on twelve threads, which cuts its time against the
+# other stages' eight. Its result is repeatable at that count only.
+ROUTE_THREADS := 12
 
 $(PNR_DIR)/5_route.odb: $(BUILD)/stamps/route $(PNR_DIR)/5_1_grt.odb
 	$(call pnr_stage,flow/detail_route.tcl,5_2_route,PNR_THREADS=$(ROUTE_THREADS))

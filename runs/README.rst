@@ -270,3 +270,13 @@ nine macros (4,253 um²).
      - 51,086
      - 7,281
      - `route-3 <route-3.rst>`_
+   * - eco-route-1, post-route ECO on route-3
+     - ECO detailed route, stopped
+     - +135.3 (before)
+     - 0
+     - +9.2 (FF, before)
+     - n/a
+     - 1,161,639 router markers
+     - 51,086 + 3,054 inserted
+     - n/a
+     - `eco-route-1 <eco-route-1.rst>`_

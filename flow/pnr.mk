@@ -250,31 +250,103 @@ $(PNR_DIR)/6_final.gds: $(BUILD)/stamps/gds $(PNR_DIR)/6_final.odb
 	  && mv $@.part $@; \
 	  status=$$?; echo "6_gds $$((SECONDS - start)) s" | tee -a $(PNR_DIR)/logs/runtime.txt; exit $$status
 
-# Hand-off views: abstract, netlist, SPEF per corner, Liberty per mode and
-# corner, SDC per mode. Each mode's constraints are written once, with a copy
-# for the models. Each corner's func session extracts the SPEF that its shift
-# and capture sessions read.
+# Hand-off views: GDS, abstract, netlist, SPEF per corner, Liberty per mode
+# and corner with the boundary SDC of its mode and corner, SDC per mode. Each
+# mode's constraints are written once, with a copy for the models. Each
+# corner's func session extracts the SPEF that its shift and capture sessions
+# read, and writes the abstract and netlist at SS.
 VIEW_DIR := $(BUILD)/views
 VIEW_MODES := func capture shift
-VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,ss ff,$(VIEW_DIR)/txeq_$(mode)_$(corner).lib))
+VIEW_CORNERS := ss ff
+VIEW_NAMES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+VIEW_LIBS := $(foreach name,$(VIEW_NAMES),$(VIEW_DIR)/txeq_$(name).lib)
+VIEW_BOUNDARIES := $(foreach name,$(VIEW_NAMES),$(VIEW_DIR)/boundary/txeq_$(name).sdc)
+VIEW_CHECK_DIR := $(VIEW_DIR)/checks
+VIEW_CHECKS := $(VIEW_CHECK_DIR)/lef.ok $(VIEW_CHECK_DIR)/gds.ok \
+  $(foreach name,$(VIEW_NAMES),$(VIEW_CHECK_DIR)/liberty_$(name).ok $(VIEW_CHECK_DIR)/context_$(name).ok)
 
-views: $(VIEW_LIBS)
+# The view sessions and checks run three at a time on two threads each, which
+# keeps them on six threads: 10 minutes on route-3, against 21 one after
+# another.
+VIEW_JOBS := 3
+VIEW_THREADS := 2
+
+views: $(PNR_DIR)/6_final.gds
+	@$(MAKE) --no-print-directory -j$(VIEW_JOBS) view-files
+	@cat $(VIEW_CHECKS)
+
+.PHONY: view-files
+view-files: $(VIEW_DIR)/txeq.lef $(VIEW_DIR)/txeq.v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/txeq_$(corner).spef) $(VIEW_LIBS) $(VIEW_BOUNDARIES) $(VIEW_CHECKS)
+
+.SECONDARY: $(foreach name,$(VIEW_NAMES),$(VIEW_CHECK_DIR)/block_$(name).txt)
 
 $(BUILD)/stamps/views: FORCE
-	@$(STAMP) $@ flow/views_setup.tcl flow/views_sdc.tcl flow/views.tcl \
+	@$(STAMP) $@ flow/views_setup.tcl flow/views_sdc.tcl flow/views.tcl flow/views_boundary.tcl \
 	  constraints/func.sdc constraints/capture.sdc constraints/shift.sdc constraints/common.tcl
 
+$(VIEW_DIR)/txeq.lef $(VIEW_DIR)/txeq.v: $(VIEW_DIR)/txeq_func_ss.lib ;
+$(VIEW_DIR)/txeq_%.spef: $(VIEW_DIR)/txeq_func_%.lib ;
+$(VIEW_DIR)/boundary/txeq_%.sdc: $(VIEW_DIR)/txeq_%.lib ;
+
 $(VIEW_DIR)/txeq_%.sdc: $(BUILD)/stamps/views $(PNR_DIR)/6_final.odb
-	$(call pnr_stage,flow/views_sdc.tcl,views_sdc_$*,VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=ss VIEW_MODE=$*)
+	$(call pnr_stage,flow/views_sdc.tcl,views_sdc_$*,PNR_THREADS=$(VIEW_THREADS) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=ss VIEW_MODE=$*)
 
 $(VIEW_DIR)/txeq_func_%.lib: $(VIEW_DIR)/txeq_func.sdc
-	$(call pnr_stage,flow/views.tcl,views_func_$*,VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* VIEW_MODE=func)
+	$(call pnr_stage,flow/views.tcl,views_func_$*,PNR_THREADS=$(VIEW_THREADS) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* VIEW_MODE=func)
 
 $(VIEW_DIR)/txeq_capture_%.lib: $(VIEW_DIR)/txeq_capture.sdc $(VIEW_DIR)/txeq_func_%.lib
-	$(call pnr_stage,flow/views.tcl,views_capture_$*,VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* VIEW_MODE=capture)
+	$(call pnr_stage,flow/views.tcl,views_capture_$*,PNR_THREADS=$(VIEW_THREADS) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* VIEW_MODE=capture)
 
 $(VIEW_DIR)/txeq_shift_%.lib: $(VIEW_DIR)/txeq_shift.sdc $(VIEW_DIR)/txeq_func_%.lib
-	$(call pnr_stage,flow/views.tcl,views_shift_$*,VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* VIEW_MODE=shift)
+	$(call pnr_stage,flow/views.tcl,views_shift_$*,PNR_THREADS=$(VIEW_THREADS) VIEW_DIR=$(VIEW_DIR) VIEW_CORNER=$* VIEW_MODE=shift)
+
+# Every view read back by the tool that takes it, and each model timed with
+# its boundary SDC against the block's own timing on the hand-off netlist and
+# SPEF. A check writes its .ok file only when it passes.
+VIEW_STA := sta -no_init -no_splash -exit
+view_mode = $(word 1,$(subst _, ,$(1)))
+view_corner = $(word 2,$(subst _, ,$(1)))
+
+# $(call view_check,COMMAND,LOG,ENV): one check, logged beside the stages
+define view_check
+mkdir -p $(PNR_DIR)/logs $(VIEW_CHECK_DIR)
+start=$$SECONDS; \
+  PNR_THREADS=$(VIEW_THREADS) $(3) $(1) > $(PNR_DIR)/logs/$(2).log 2>&1 & check=$$!; \
+  trap 'kill $$check 2>/dev/null' INT TERM; \
+  wait $$check || { tail -n 30 $(PNR_DIR)/logs/$(2).log; exit 1; }; \
+  echo "$(2) $$((SECONDS - start)) s" | tee -a $(PNR_DIR)/logs/runtime.txt
+endef
+
+$(BUILD)/stamps/views-check: FORCE
+	@$(STAMP) $@ flow/views_ports.tcl flow/views_lef.tcl flow/views_gds.py flow/views_liberty.tcl \
+	  flow/views_block.tcl flow/views_context.tcl \
+	  constraints/func.sdc constraints/capture.sdc constraints/shift.sdc constraints/common.tcl
+
+# The LEF reader only warns about much that it skips, so a warning fails.
+$(VIEW_CHECK_DIR)/lef.ok: $(BUILD)/stamps/views-check $(VIEW_DIR)/txeq.lef $(VIEW_DIR)/txeq.v $(PNR_DIR)/6_final.odb
+	$(call view_check,$(OPENROAD) flow/views_lef.tcl,views_check_lef,VIEW_DIR=$(VIEW_DIR) VIEW_DIE_DEF=$(PNR_DIR)/6_final.def)
+	@! grep -E '^\[(WARNING|ERROR)' $(PNR_DIR)/logs/views_check_lef.log
+	@grep "^views:" $(PNR_DIR)/logs/views_check_lef.log > $@
+
+$(VIEW_CHECK_DIR)/gds.ok: $(BUILD)/stamps/views-check $(PNR_DIR)/6_final.gds
+	$(call view_check,$(GDS_PYTHON) flow/views_gds.py $(PNR_DIR)/6_final.gds $(PNR_DIR)/6_final.def,views_check_gds)
+	@grep "^views:" $(PNR_DIR)/logs/views_check_gds.log > $@
+
+$(VIEW_CHECK_DIR)/liberty_%.ok: $(BUILD)/stamps/views-check $(VIEW_DIR)/txeq_%.lib $(VIEW_DIR)/txeq.v
+	$(call view_check,$(VIEW_STA) flow/views_liberty.tcl,views_check_liberty_$*,VIEW_DIR=$(VIEW_DIR) VIEW_LIBRARY=txeq_$*)
+	@grep "^views:" $(PNR_DIR)/logs/views_check_liberty_$*.log > $@
+
+# The block's timing reads the netlist and the corner's SPEF, which the
+# model's session has written or read before.
+$(VIEW_CHECK_DIR)/block_%.txt: $(BUILD)/stamps/views-check $(VIEW_DIR)/txeq_%.lib $(VIEW_DIR)/txeq.v
+	$(call view_check,$(VIEW_STA) flow/views_block.tcl,views_block_$*,\
+	  VIEW_DIR=$(VIEW_DIR) VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*))
+
+$(VIEW_CHECK_DIR)/context_%.ok: $(VIEW_CHECK_DIR)/block_%.txt $(VIEW_DIR)/boundary/txeq_%.sdc
+	$(call view_check,$(VIEW_STA) flow/views_context.tcl,views_context_$*,\
+	  VIEW_DIR=$(VIEW_DIR) VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*))
+	@grep "^views:" $(PNR_DIR)/logs/views_block_$*.log $(PNR_DIR)/logs/views_context_$*.log | cut -d: -f2- > $@
 
 # Picture of the final GDS for the run records
 GDS_IMAGE ?= runs/final-gds.png

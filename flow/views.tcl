@@ -1,5 +1,5 @@
-# Abstract, netlist, parasitics and timing model of the final block for one
-# corner and one mode
+# Abstract, netlist, parasitics, and the timing model with its boundary
+# constraints, of the final block for one corner and one mode
 
 source flow/views_setup.tcl
 
@@ -15,16 +15,27 @@ if {$corner eq "ss" && $mode eq "func"} {
 
 # Parasitics. The func session of each corner extracts and the other modes
 # read its SPEF. ASAP7 has one set of extraction rules, so the two corners'
-# files hold the same values.
+# files hold the same values. The func session reads its SPEF back too,
+# because STA does not take what OpenRCX leaves in the database: the func
+# models of route-3 were written without wires.
 set spef $view_dir/txeq_$corner.spef
 if {$mode eq "func"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
-} else {
-  read_spef $spef
 }
+read_spef $spef
 
 read_sdc $view_dir/model/txeq_$mode.sdc
+
+# In shift, scan_en held at 1 stops the clock at every clock gate inside the
+# domains in OpenSTA, which would leave the ports of the chains behind them
+# out of the model. It is left free, as in the block's own timing reports.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 write_timing_model -library_name txeq_${mode}_$corner -cell_name txeq $view_dir/txeq_${mode}_$corner.lib
 puts "views: txeq_${mode}_$corner.lib written"
+
+source flow/views_boundary.tcl

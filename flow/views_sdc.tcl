@@ -3,6 +3,9 @@
 
 source flow/views_setup.tcl
 
+# The port budgets' reference registers are picked on the extracted wires, as
+# in the final report.
+read_spef $pnr_dir/6_final.spef
 read_sdc constraints/$mode.sdc
 write_sdc -no_timestamp $view_dir/txeq_$mode.sdc
 

@@ -13,6 +13,7 @@ include model/model.mk
 include tb/tb.mk
 include tests/occ/occ.mk
 include tests/xcheck/xcheck.mk
+include tests/mutants/mutants.mk
 include tests/scan/scan.mk
 include flow/synth.mk
 include flow/pnr.mk

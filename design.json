@@ -43,7 +43,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=taps", "+test=capture", "+test=meetings", "+test=resets", "+test=testmodes"]
+    "plusargs": ["+test=workload", "+test=taps", "+test=capture", "+test=meetings", "+test=resets", "+test=testmodes", "+test=control_reset"]
   },
   "spec": "doc/plan.rst",
   "model": "model/txeq_model.py",

@@ -3,7 +3,7 @@ Test plan
 
 The top-level testbench ``txeq_tb`` drives ``txeq`` only through its ports and
 is written from the interface specification. It is one Verilator bench with
-six runs, each selected by ``+test=NAME``. ``make bench`` builds it with the
+seven runs, each selected by ``+test=NAME``. ``make bench`` builds it with the
 RTL, the macro models and the ASAP7 cell models, and runs every entry of the
 bench section of ``design.json``. Sign-off runs the same entries.
 
@@ -91,7 +91,9 @@ from the first ``scan_clk`` edge after the port falls, and ``dac_data`` is 0
 from the first pulse in reset to the fifth pulse after the last one. Words taken in reset enter the
 filter as zeros with the identity taps. A reset in ``capture`` is held across
 triggers, so that the DAC side follows the request toggle during a control
-reset as it does in ``func``.
+reset as it does in ``func``. The ``control_reset`` run drops that hold. It
+releases control resets before any trigger and then judges every transfer
+that follows, and it fails on the RTL (see Results).
 
 The feedback domain is seen through a capture that starts in ``func`` and runs
 on into ``capture``. Its first 128 observation entries are read back in
@@ -200,6 +202,19 @@ Runs
        default, ``dac_data`` 0, then the identity filter over 12 triggers.
        ``func``: set 1 written again, loaded and swapped, and a capture
      - Test modes, Resets, exit criterion on two pulses per trigger
+   * - ``control_reset``
+     - ``capture`` entered after set 1 is swapped in ``func``. Three rounds,
+       each begun by a control reset held across triggers. First,
+       ``RELOAD`` as the only crossing transfer and ten triggers for its
+       load, then a control reset of three ``scan_clk`` edges with no
+       trigger, four triggers, ``TAP_STATUS`` 0x29 (set 1 held, valid and
+       ready, not armed, not stale), ``ENGINE_STATUS`` and ``IRQ_STATUS`` 0,
+       and a tap write in set 3's block read back. Second, the same with a
+       tap read before the ``RELOAD``. Third, a tap write, the control reset
+       with no trigger, and a second tap write in its first cycle, with the
+       triggers held back four ``scan_clk`` edges, then both words read
+       back. ``func`` again and a tap read
+     - Resets, Test modes, Transfers
    * - all
      - ``dac_data`` in every ``func`` cycle, ``scan_out`` low in every cycle
        with ``scan_en`` low, AXI handshakes low during control reset,
@@ -365,10 +380,62 @@ Two changes did not fail. With the blanking after a DAC reset in ``capture``
 expected to end one pulse earlier, ``testmodes`` still passes, because the
 output at that pulse is that of the last word taken in reset, which is 0 with
 the identity taps either way. The same reasoning holds for the short resets
-in ``func``, and it is why the blanking mutant below survives. A DAC reset
+in ``func``, and it is why the blanking mutant below is equivalent. A DAC reset
 expected one pulse late does not fail either, because both pulses of a
 trigger see the same port level and ``dac_data`` is judged only after the
 second.
+
+Control reset in ``capture``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``control_reset`` run fails on the RTL of commit 93ef4fa. It fails the
+same way in sign-off's gate-level check (``--only gatesim``) on the netlist
+synthesized from that RTL and on the final netlist of route-3, built at
+commit 3822fd4 before the tap address got its reset, from three random starts
+and from all ones on each. That check ran on a copy of the tree whose bench
+list held only this run. The run takes 0.2 s on the RTL. Every one of these
+runs reports three errors at the same cycles. On the RTL they read:
+
+.. code-block:: text
+
+   ERROR 1365000 ns dac cycle 1365: read of 0010 gave 000000a9, expected 00000029 under mask 000000ff
+   ERROR 1885000 ns dac cycle 1885: read of 0010 gave 000000a9, expected 00000029 under mask 000000ff
+   ERROR 4135000 ns dac cycle 4135: read of 01cc gave 00000000, expected 0013c3c3 under mask ffffffff
+   BENCH FAIL 3 errors in test control_reset
+
+On the netlists the last read returns the word's power-up content instead of
+0 (000d35a5 from the first random start, 001fffff from all ones).
+
+The first round repeats a transfer. After the control reset ``TAP_STATUS``
+reads 0xA9 where 0x29 is expected. Bit 7 says that the held set is stale, so
+the ``RELOAD`` taken before the reset was carried out again at the first pulse
+after it. The selection is disarmed, so no load clears the bit, and it still
+reads 0xA9 after the tap write and read. The second round passes. The third
+round loses a transfer: the tap write into word 51 (0x01CC) in the first cycle
+after the reset answers OKAY, but the word reads back with its old content.
+
+The cause is in the crossing. In the test modes the control reset reaches
+``txeq_mem_access`` straight from its port, but that module acts on it only at
+a DAC pulse, where its seen and acknowledge registers follow the request
+toggle. ``txeq_regs`` clears the request toggle in reset and keeps the request
+fields, which have no reset. After a control reset with no pulse, the DAC side
+still holds the old toggle. When that was 1, the first pulse finds the toggle
+at 0, unequal to seen, and takes the old request fields once more. If the
+control side issues a crossing transfer before any pulse instead, its toggle
+returns to 1, equal to seen and acknowledge, so the request is never taken and
+the control side finishes at once with the response of the previous transfer.
+The toggle is 1 after an odd number of crossing transfers since the last
+control reset that the DAC side saw, which is why the second round, with two,
+passes. In ``func`` the control reset lasts at least three ``ctl_clk`` cycles
+and ``dac_clk`` runs, so the DAC side follows it. A control reset in ``func``
+with ``dac_clk`` stopped would lose step in the same way, and no run tries it.
+
+The run's expectations were checked against a crossing that stays in step.
+In a scratch copy of the RTL in which ``txeq_regs`` keeps its request toggle
+through a control reset, ``control_reset`` passes, and so do ``testmodes``,
+``resets`` and ``meetings``. That copy only tests the bench and is not a
+proposed change. The run stays in the bench list, failing, until the crossing
+is changed.
 
 Mutants
 -------
@@ -395,15 +462,24 @@ control logic (14 must be caught).
      - ``testmodes`` for the netlists
      - 29 of 30
      - 19 of 20
+   * - with the tap address reset
+     - RTL of commit 93ef4fa, the six runs before ``control_reset`` joined
+       the list
+     - 29 of 30
+     - 19 of 20
 
-The verdict lines of the last run:
+The last run was made with ``control_reset`` not yet in the bench list,
+because the check needs every run to pass on the RTL. Its verdict lines:
 
 .. code-block:: text
 
-   PASS  mutants      2 of 2 items passed, 363 s
+   PASS  mutants      2 of 2 items passed, 477 s
            note: survivor 15 (all): rtl/clock_mux.sv:25: u_ctl_mux.leg1_seen is never reset
-           note: control: set aside by rule, without proof, and redrawn: 106. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+           note: control: set aside by rule, without proof, and redrawn: 107. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
            note: survivor 98 (control): rtl/txeq_fir.sv:82: bit 0 of a constant inverted in 'live <= '0;', in the logic of u_fir.live (Yosys's $mux, pin B, bit 0 of 4)
+
+With ``control_reset`` in the list, the check cannot pass until that run
+passes on the RTL.
 
 The DAC reset with ``dac_clk`` stopped in ``capture`` catches mutant 12
 (``u_rst_dac.rst_level`` with the port stuck high in the test-mode bypass): the
@@ -413,23 +489,49 @@ takes its bound from the plan (a side whose partner is in reset ends its
 capture) and from the three pulses that the synchronizer and the acknowledge
 register take, with one pulse to spare.
 
-Two mutants survive:
+Two mutants survive in sign-off, and no run catches either. ``make
+mutant-proof`` makes each one from the RTL in the build folder and proves
+what it changes. Each proof also runs on a broken copy, which it must reject.
 
-- ``u_ctl_mux.leg1_seen`` never reset. While ``scan_mode`` is high the mutant
-  still shifts the scan leg's enable into ``leg1_seen`` on every ``ctl_clk``
-  edge, so after a few edges it holds the value that the reset would have
-  set. It differs only when ``scan_mode`` is high for fewer than about three
-  ``scan_clk`` edges or when ``ctl_clk`` stops during the test mode, and then
-  the control leg opens two ``ctl_clk`` edges sooner after ``scan_mode``
-  falls. That lies inside the 50 ns in which the specification lets the
-  domain clocks settle, and a runt where both legs overlap cannot be seen
-  without delays, so no check at the ports follows from the specification.
-- ``u_fir.live`` with its reset value at 4'b0001, which ends the ``dac_data``
-  blanking one cycle early. The first output that it releases is always that
-  of the last word sampled in reset, which enters the filter as zero and
-  meets the identity taps, so it is 0 either way. DAC resets of one and two
-  cycles in ``func`` and of one trigger and more in ``capture`` do not show
-  it, and we take it as equivalent at the ports.
+Mutant 98 is equivalent at the ports. In ``rtl/txeq_fir.sv`` line 82,
+``live <= '0;`` becomes ``live <= 4'b0001;``, which ends the ``dac_data``
+blanking one cycle early after a DAC reset. The first output that it
+releases is that of the last word sampled in reset, which enters the filter
+as zero and meets the identity taps, so it is 0 either way. ``make
+mutant-proof-fir`` proves this with Yosys: ``equiv_make`` matches the original
+and the mutated FIR by name, leaving ``live`` unmatched, and ``equiv_simple
+-seq 6`` proves all 117,091 matched signals equal from equal starting
+states, the outputs among them ("Equivalence successfully proven", 959 s on
+one thread). The FIR
+alone would not be equivalent, because a swap in the first cycle after a
+reset would give the released word other taps (this was reasoned, not run).
+In ``txeq`` the swap comes from a register of the tap loader that the same
+reset clears, so the proof drives both filters from ``txeq_taps`` as ``txeq``
+does, with the tap memory's contents left free. A copy that releases the
+blanking two cycles early (``4'b0011``) is rejected with 112 unproven
+signals, the 56 bits of ``cap_data`` in the filter and at the top of the
+proof. Sign-off still lists the mutant, since its own proof over
+the whole block stops undecided at its limit of 8 time frames.
+
+Mutant 15 is not equivalent and stays a survivor. In ``rtl/clock_mux.sv``
+line 25, ``leg1_seen`` loses its asynchronous set by ``select`` and shifts
+``leg1_on`` in on every ``clk0`` edge. ``make mutant-proof-mux`` proves with
+SymbiYosys (multiclock, ``abc pdr``), for any waveforms of ``ctl_clk``,
+``scan_clk`` and ``scan_mode`` after a start of zeros with both clocks low,
+that the mutant's clock output equals the original's at every instant except
+from a fall of ``scan_mode`` to the end of the third ``ctl_clk`` high phase
+after it, or to the end of the high phase in which ``scan_mode`` rises again
+if that comes first. The same proof with the window cut to two edges fails at
+step 6, so the mutant does differ inside the window, where it opens the
+control leg up to two ``ctl_clk`` edges sooner. With ``ctl_clk`` running, the
+window ends within 7 ns, inside the 50 ns that the specification gives the
+domain clocks to settle after a mode change, so no check at the ports
+follows from the specification. The proof has no delays and does not show
+whether the earlier opening can meet the scan leg's last high phase and make
+a runt. By reasoning that needs ``ctl_clk`` stopped while the scan leg is
+open, because the scan leg first passes a pulse a whole ``scan_clk`` period
+after its enable rises, and a running ``ctl_clk`` shifts that enable into
+``leg1_seen`` well before then. The bench never stops ``ctl_clk``.
 
 Four-state reset check
 ----------------------
@@ -688,4 +790,5 @@ What is not checked
   order of the two pulses is not seen.
 - ``ctl_clk`` keeps running in the test modes. The bench does not stop it.
 - ``dac_clk`` is stopped only in ``capture``, for one DAC reset. A DAC reset
-  with ``dac_clk`` stopped in ``func`` is not tried.
+  with ``dac_clk`` stopped in ``func`` is not tried, and neither is a control
+  reset with ``dac_clk`` stopped in ``func``.

@@ -3147,10 +3147,128 @@ module txeq_tb;
     $display("FIGURE cycles %0d", dac_edge);
   endtask
 
+  // ------------------------------------------------------------------
+  // control_reset: control resets in capture mode with no DAC pulse during
+  // them
+
+  task automatic write_with_triggers(input logic [13:0] address, input logic [31:0] data,
+                                     input logic [1:0] expected);
+    access_done = 0;
+    fork
+      begin
+        write_expect(address, data, 4'hF, expected);
+        access_done = 1;
+      end
+      begin
+        triggers_during_access();
+      end
+    join
+  endtask
+
+  // The first triggers wait until the control side has handed the write to
+  // the DAC domain, so no pulse comes between the reset and the request.
+  task automatic write_with_late_triggers(input logic [13:0] address, input logic [31:0] data,
+                                          input logic [1:0] expected);
+    access_done = 0;
+    fork
+      begin
+        write_expect(address, data, 4'hF, expected);
+        access_done = 1;
+      end
+      begin
+        repeat (4) @(posedge bus_clk);
+        triggers_during_access();
+      end
+    join
+  endtask
+
+  // held across triggers, so the DAC domain sees it
+  task automatic ctl_reset_with_pulses();
+    ctl_reset_assert();
+    triggers(2);
+    @(posedge bus_clk);
+    #0.05;
+    ctl_rst_n = 1;
+    ctl_in_reset = 0;
+  endtask
+
+  // Three scan_clk edges in reset and no trigger, so the DAC domain gets no
+  // pulse while the port is low. Returns in the first cycle after it.
+  task automatic ctl_reset_without_pulses();
+    ctl_reset_assert();
+    repeat (3) @(posedge bus_clk);
+    #0.05;
+    ctl_rst_n = 1;
+    ctl_in_reset = 0;
+  endtask
+
+  // RELOAD as the last transfer before the reset, after extra_reads tap
+  // reads. The load it starts ends before the reset, which then disarms the
+  // selection, so a RELOAD taken again would leave the held set stale.
+  task automatic reload_then_reset(input int extra_reads, input logic [13:0] offset, input logic [20:0] value);
+    ctl_reset_with_pulses();
+    write_reg(A_SET_SEL, 32'd1);
+    for (int i = 0; i < extra_reads; i++) begin
+      read_with_triggers(A_TAPS + 14'(4 * (SET_STRIDE + i)), {11'h0, tap_image[SET_STRIDE + i]}, OKAY);
+    end
+    command_with_triggers(CMD_RELOAD, OKAY);
+    triggers(10);
+    ctl_reset_without_pulses();
+    triggers(4);
+    read_expect(A_TAP_STATUS, {24'h0, tap_status_word(1, 1, 0, 1, 0, 0)}, 32'hFF, OKAY);
+    read_expect(A_ENGINE_STATUS, 32'h0, 32'h7, OKAY);
+    read_expect(A_IRQ_STATUS, 32'h0, 32'hF, OKAY);
+    write_with_triggers(A_TAPS + offset, {11'h0, value}, OKAY);
+    read_with_triggers(A_TAPS + offset, {11'h0, value}, OKAY);
+    triggers(4);
+    read_expect(A_TAP_STATUS, {24'h0, tap_status_word(1, 1, 0, 1, 0, 0)}, 32'hFF, OKAY);
+  endtask
+
+  task automatic run_control_reset();
+    int unsigned strobe_edge;
+    logic [13:0] first_word;
+    logic [13:0] second_word;
+    source = SRC_RANDOM;
+    write_taps(1, case_random, 0);
+    write_reg(A_SET_SEL, 32'd1);
+    wait_shadow_ready(1);
+    expect_swap(taps_of_set(1));
+    strobe_once(1, strobe_edge);
+    dac_cycles(20);
+    hold_word({$urandom, $urandom});
+    enter_capture();
+    triggers(4);
+
+    // RELOAD last before the reset, as the first and as the second crossing
+    // transfer since the previous control reset
+    reload_then_reset(0, 14'(4 * (3 * SET_STRIDE)), 21'h1A5A5);
+    reload_then_reset(1, 14'(4 * (3 * SET_STRIDE + 1)), 21'h05A5A);
+
+    // an access in the first cycle after the reset, before any pulse
+    first_word = 14'(4 * (3 * SET_STRIDE + 2));
+    second_word = 14'(4 * (3 * SET_STRIDE + 3));
+    ctl_reset_with_pulses();
+    write_with_triggers(A_TAPS + first_word, 32'h0_0C3C3, OKAY);
+    ctl_reset_without_pulses();
+    write_with_late_triggers(A_TAPS + second_word, 32'h1_3C3C3, OKAY);
+    read_with_triggers(A_TAPS + first_word, 32'h0_0C3C3, OKAY);
+    read_with_triggers(A_TAPS + second_word, 32'h1_3C3C3, OKAY);
+    read_expect(A_TAP_STATUS, {24'h0, tap_status_word(1, 1, 0, 1, 0, 0)}, 32'hFF, OKAY);
+
+    // func again, with a tap read through the crossing
+    resume_func();
+    source = SRC_RANDOM;
+    dac_cycles(40);
+    read_expect(A_TAPS + first_word, 32'h0_0C3C3, 32'hFFFFFFFF, OKAY);
+    $display("control_reset: %0d triggers checked", triggers_checked);
+    $display("FIGURE cycles %0d", dac_edge);
+  endtask
+
   initial begin
     wait (setup_done);
     bench_start();
-    if (test_name == "workload" || test_name == "taps" || test_name == "resets" || test_name == "testmodes") begin
+    if (test_name == "workload" || test_name == "taps" || test_name == "resets" || test_name == "testmodes"
+        || test_name == "control_reset") begin
       load_fir_cases();
     end
     case (test_name)
@@ -3160,6 +3278,7 @@ module txeq_tb;
       "meetings": run_meetings();
       "resets": run_resets();
       "testmodes": run_testmodes();
+      "control_reset": run_control_reset();
       default: fail({"unknown test ", test_name});
     endcase
     dac_cycles(12);

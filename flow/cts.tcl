@@ -12,7 +12,7 @@ set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 set tree_buffer BUFx12f_ASAP7_75t_L
-set delay_buffer BUFx4_ASAP7_75t_L
+set delay_buffer BUFx12f_ASAP7_75t_L
 
 proc master {name} {
   set found [[ord::get_db] findMaster $name]
@@ -249,6 +249,37 @@ foreach inst $controller_cells {
   $inst setPlacementStatus PLACED
 }
 
+# DAC register tree root
+# The builder splits the registers off the merge net behind a buffer of their
+# own (clkbuf_regs_*), placed beside the register tree's root buffer with
+# nothing else to drive. That is a whole buffer stage on every ungated DAC
+# register. The root buffer is moved onto the merge net and the split buffer
+# removed, so the merge drives the same trunk wire as before.
+set dac_root_net [[[instance u_occ_dac/u_merge/u_or] findITerm Y] getNet]
+foreach iterm [$dac_root_net getITerms] {
+  set split [$iterm getInst]
+  if {![string match clkbuf_regs_* [$split getName]]} {
+    continue
+  }
+  set split_net [[$split findITerm Y] getNet]
+  set loads {}
+  foreach load [$split_net getITerms] {
+    if {[$load getInst] ne $split} {
+      lappend loads $load
+    }
+  }
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    error "cts: [$split getName] drives [llength $loads] loads, not one root buffer"
+  }
+  set root_pin [lindex $loads 0]
+  $root_pin disconnect
+  $root_pin connect $dac_root_net
+  puts "cts: [[$root_pin getInst] getName] moved onto [$dac_root_net getName], [$split getName] removed"
+  odb::dbInst_destroy $split
+  odb::dbNet_destroy $split_net
+  break
+}
+
 # SRAM clock pins back on the nearest leaf net of their own tree
 proc center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -318,10 +349,15 @@ foreach inst [$block getInsts] {
 # The builder gives each gated branch its own tree and balances none of them
 # against the rest. A branch that arrives late has its gate moved one tree
 # level up, and one that arrives early gets a delay buffer ahead of its gate,
-# until every branch mean is within half a buffer stage of its domain's
-# ungated registers. A gate only ever moves one way, so that a branch which
-# overshoots stops there rather than swinging back and forth.
+# until every branch mean is within half a step of its domain's ungated
+# registers. A move up skips about 34 ps of tree and a BUFx12f delay buffer
+# adds about 21 ps at SS, so the two get tolerances of their own. Only the
+# branch furthest off is changed in a pass, because a move also shifts the
+# branches that share its tree net. A gate that has taken a delay buffer never
+# moves up again, so that a branch cannot swing back and forth, but a gate
+# that has moved up may still be padded.
 set tolerance 15.0
+set delay_tolerance 10.0
 foreach {clock merge} {dac_clk u_occ_dac/u_merge/u_or fb_clk u_occ_fb/u_merge/u_or} {
   set root [instance $merge]
   set branches [dict create]
@@ -340,37 +376,42 @@ foreach {clock merge} {dac_clk u_occ_dac/u_merge/u_or fb_clk u_occ_fb/u_merge/u_
     }
   }
   set direction [dict create]
-  for {set pass 1} {$pass <= 8} {incr pass} {
+  for {set pass 1} {$pass <= 40} {incr pass} {
     set target [mean_arrival [dict get $branches $root]]
-    set moved 0
+    set worst ""
+    set worst_offset 0.0
     dict for {gate pins} $branches {
       if {$gate eq $root} {
         continue
       }
       set offset [expr {[mean_arrival $pins] - $target}]
-      set clock_pin [$gate findITerm CLK]
-      set driver [[$clock_pin getNet] getFirstOutput]
+      set driver [[[$gate findITerm CLK] getNet] getFirstOutput]
       set way [expr {[dict exists $direction $gate] ? [dict get $direction $gate] : ""}]
-      if {$offset > $tolerance && $way ne "down" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        dict set direction $gate up
-        set upper [[[$driver getInst] findITerm A] getNet]
-        $clock_pin disconnect
-        $clock_pin connect $upper
-        incr moved
-        puts [format "cts: %s %+.1f ps, clock moved up to %s" [$gate getName] $offset [$upper getName]]
-      } elseif {$offset < -$tolerance && $way ne "up"} {
-        dict set direction $gate down
-        lassign [center [$gate getBBox]] x y
-        set dbu [$block getDbUnitsPerMicron]
-        insert_buffer -buffer_cell $delay_buffer -load_pins [list [get_pins [$gate getName]/CLK]] \
-          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-          -buffer_name clock_delay_buffer -net_name clock_delay
-        incr moved
-        puts [format "cts: %s %+.1f ps, delay buffer added" [$gate getName] $offset]
+      set late [expr {$offset > $tolerance && $way ne "down" && [string match BUF* [[[$driver getInst] getMaster] getName]]}]
+      set early [expr {$offset < -$delay_tolerance}]
+      if {($late || $early) && abs($offset) > abs($worst_offset)} {
+        set worst $gate
+        set worst_offset $offset
       }
     }
-    if {$moved == 0} {
+    if {$worst eq ""} {
       break
+    }
+    set clock_pin [$worst findITerm CLK]
+    if {$worst_offset > 0} {
+      dict set direction $worst up
+      set upper [[[[[$clock_pin getNet] getFirstOutput] getInst] findITerm A] getNet]
+      $clock_pin disconnect
+      $clock_pin connect $upper
+      puts [format "cts: %s %+.1f ps, clock moved up to %s" [$worst getName] $worst_offset [$upper getName]]
+    } else {
+      dict set direction $worst down
+      lassign [center [$worst getBBox]] x y
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $delay_buffer -load_pins [list [get_pins [$worst getName]/CLK]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name clock_delay_buffer -net_name clock_delay
+      puts [format "cts: %s %+.1f ps, delay buffer added" [$worst getName] $worst_offset]
     }
     estimate_parasitics -placement
   }

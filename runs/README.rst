@@ -280,3 +280,13 @@ nine macros (4,253 um²).
      - 51,086 + 3,054 inserted
      - n/a
      - `eco-route-1 <eco-route-1.rst>`_
+   * - cts-4, DAC tree without its split buffer
+     - clock tree, global route
+     - +188.7
+     - 0
+     - +9.9 (FF)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - `cts-4 <cts-4.rst>`_

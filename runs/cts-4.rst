@@ -34,9 +34,9 @@ the east edge, 5 um from the clock controller's merge cell. Their clock runs
      - 0.4 / 0.2
      - 0.4 um, one load
    * - five tree levels
-     - 143.2 / 141.8
-     - 35.9 / 46.4
-     - 258 um
+     - 144.0 / 141.8
+     - 35.9 / 47.0
+     - 256 um by bounding box, 300 um routed
    * - leaf BUFx16f
      - 35.9 / 36.7
      - 0.8 / 3.8

@@ -1,124 +1,515 @@
 Integration notes
 =================
 
-These notes are for the chip team that places eight copies of ``txeq``, one per
-DAC. The ports and registers are specified in the interface specification; this
-page covers what the block needs from its surroundings.
+``txeq`` is a flat hard block, and the chip places eight copies of it, one
+beside each DAC. These notes give what the chip team needs to place, clock,
+power and test a copy. The ports and registers themselves are specified in the
+interface specification. Every figure here comes from run route-3, the
+database that was signed off (flow of commit 3822fd4, sign-off run at commit
+f7e2722), unless the text names another source.
+
+Outline and pins
+----------------
+
+The die is 145.152 um wide and 145.800 um tall (21,163 um²), and the rows start
+2.16 um inside each edge. The abstract (``views/txeq.lef``) has class
+``BLOCK`` with its origin at the lower left corner. On route-3 it obstructs the
+whole outline on every layer from M1 to M9, so no chip signal can be routed
+over the block. The supply pins are the M9 straps given under Power.
+
+Every signal pin is a rectangle of 0.024 by 0.084 um at the die edge, on M4 at
+the west and east edges and on M5 at the north and south edges, with pins at
+least 0.096 um apart. The table gives the pin centres of route-3, as y on the
+west and east edges and x on the north and south edges. They were read from the
+final DEF, and the abstract has the same 326 pins at the same places.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 22 32
+
+   * - Edge, layer
+     - Ports
+     - Position (um)
+     - Order
+   * - west, M4
+     - ``in_data[63:0]``, ``in_valid``
+     - y 69.852 to 75.996
+     - 65 adjacent pins, bits in no fixed order, ``in_valid`` at 71.196
+   * - east, M4
+     - ``dac_data[55:0]``
+     - y 65.244 to 70.620
+     - bit 0 at the south end, rising with the bit
+   * - east, M4
+     - ``dac_clk``
+     - y 67.932
+     - between ``dac_data[27]`` and ``dac_data[28]``
+   * - east, M4
+     - ``obs_data[47:0]``
+     - y 72.924 to 77.532
+     - bit 0 at the south end, rising with the bit
+   * - east, M4
+     - ``fb_clk``
+     - y 75.228
+     - between ``obs_data[23]`` and ``obs_data[24]``
+   * - north, M5
+     - ``axi_awaddr[13:0]``, ``axi_araddr[13:0]``
+     - x 59.292 to 70.428
+     - all 119 north pins are adjacent and interleaved over x 59.292 to
+       70.620
+   * - north, M5
+     - ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``
+     - x 62.172 to 70.620
+     -
+   * - north, M5
+     - ``axi_rdata[31:0]``, ``axi_rresp[1:0]``, ``axi_bresp[1:0]``
+     - x 59.772 to 70.524
+     -
+   * - north, M5
+     - ``axi_awvalid``, ``axi_wvalid``, ``axi_arvalid``, ``axi_rready``,
+       ``axi_bready``
+     - x 62.076 to 69.180
+     -
+   * - north, M5
+     - ``axi_awready``, ``axi_wready``, ``axi_bvalid``, ``axi_arready``,
+       ``axi_rvalid``
+     - x 60.252 to 68.700
+     -
+   * - north, M5
+     - ``irq``, ``ctl_clk``
+     - x 65.340, 66.588
+     -
+   * - north, M5
+     - ``temp_code[2:0]``, ``frame_strobe``
+     - x 61.884 to 67.452, 70.044
+     -
+   * - north, M5
+     - ``ctl_rst_n``, ``fb_rst_n``, ``dac_rst_n``
+     - x 59.964, 61.980, 64.764
+     -
+   * - south, M5
+     - ``scan_in[15:0]``
+     - x 2.172 to 3.612
+     - by name: ``scan_in[0]``, ``[10]`` to ``[15]``, ``[1]`` to ``[9]``
+   * - south, M5
+     - ``scan_out[15:0]``
+     - x 71.868 to 73.500
+     - bits in no fixed order, with ``scan_clk`` and ``scan_mode`` among
+       them
+   * - south, M5
+     - ``scan_en``, ``occ_trigger``, ``scan_clk``, ``scan_mode``
+     - x 71.676, 71.772, 72.156, 73.404
+     -
+
+The floorplan fixes the edge and layer of every port, keeps ``dac_data`` and
+``obs_data`` in bit order with their clocks in the middle, and holds
+``dac_data`` to the south half of the east edge and ``obs_data`` to the north
+half. The pin placer picks the tracks inside those limits from the placement,
+so a rebuild can move pins along their edge. The abstract of each build gives
+its own positions.
 
 Clocks
 ------
 
+Every clock enters at its own pin. The block generates no clock and forwards
+none.
+
 .. list-table::
    :header-rows: 1
+   :widths: 12 18 32 20 18
 
    * - Port
-     - Edge
+     - Pin
      - Requirement
+     - First cell inside
+     - Register and SRAM clock pins
    * - ``dac_clk``
-     - east
+     - east, M4, y 67.932
      - 1.0 GHz, the DAC sample clock divided by four in the PHY
-   * - ``ctl_clk``
-     - north
-     - 500 MHz from the same root as ``dac_clk``, rising edges aligned with every other ``dac_clk`` rising edge
+     - clock controller ``u_occ_dac``
+     - 4,438
    * - ``fb_clk``
-     - east
-     - 1.0 GHz, forwarded by the observation ADC with ``obs_data``; any phase
+     - east, M4, y 75.228
+     - 1.0 GHz, forwarded by the observation ADC with ``obs_data``, any phase
+     - clock controller ``u_occ_fb``
+     - 72
+   * - ``ctl_clk``
+     - north, M5, x 66.588
+     - 500 MHz from the same root as ``dac_clk``, rising edges aligned with
+       every other ``dac_clk`` rising edge
+     - glitch-free clock mux ``u_ctl_mux``
+     - 164
    * - ``scan_clk``
-     - south
-     - 100 MHz from the tester; may be stopped in functional mode
+     - south, M5, x 72.156
+     - 100 MHz from the tester, may be stopped in functional mode
+     - scan legs of both controllers and of ``u_ctl_mux``
+     - every register, in the test modes
 
-``dac_clk`` and ``ctl_clk`` are timed together inside the block, so the chip
-must deliver them with the 2:1 phase relation above and balance their insertion
-at the block pins. The block's own trees are balanced to 350 ps of insertion at
-the slow corner, the figure of the neighbouring transmit chains.
+The pin counts are those that each tree reaches in ``func``. They leave out the
+controllers' own flops (19 in each clock controller, 3 in the mux), which run
+on the port clock ahead of the gate and feed only its enable.
 
-Each fast clock enters a clock controller at its pin. In functional mode the
+Each fast clock enters its clock controller at the pin. In functional mode the
 controller passes the clock through one gating cell and one merge cell. The
 same cells carry the at-speed pulses in capture mode, so both modes see one
 tree.
 
-Resets
-------
+Insertion
+~~~~~~~~~
 
-``dac_rst_n``, ``fb_rst_n`` and ``ctl_rst_n`` are active low and may be asserted
-asynchronously in any order. Each is synchronized inside the block and takes
-effect about three clock edges after the port falls, and the logic leaves reset
-at the fourth to fifth edge after the port rises. A domain may be reset alone,
-with the effects listed in the interface specification. ``fb_rst_n`` may be
-pulsed while ``fb_clk`` is stopped.
+The neighbouring transmit chains are matched to the insertion below.
+Each figure is the late rising arrival at a clock pin, from the edge at the
+port, on route-3's final database with its extracted wires and the ``func``
+constraints. It includes the constraints' 5% late derate on cells and wires, so
+the figure without derate is the table's divided by 1.05 (for example, the DAC
+tree's mean at SS is 290.6 ps without it).
+
+.. list-table:: Insertion and skew on route-3's final wires (ps)
+   :header-rows: 1
+
+   * - Tree
+     - SS min
+     - SS mean
+     - SS max
+     - SS skew
+     - FF min
+     - FF mean
+     - FF max
+     - FF skew
+   * - ``dac_clk``
+     - 280.7
+     - 305.1
+     - 344.1
+     - 63.4
+     - 168.0
+     - 190.9
+     - 227.6
+     - 59.6
+   * - ``fb_clk``
+     - 169.1
+     - 183.4
+     - 189.0
+     - 19.9
+     - 83.5
+     - 109.3
+     - 115.0
+     - 31.4
+   * - ``ctl_clk``
+     - 314.3
+     - 317.1
+     - 319.1
+     - 4.7
+     - 189.4
+     - 192.1
+     - 194.0
+     - 4.6
+   * - ``dac_clk`` and ``ctl_clk`` together
+     - 280.7
+     - 305.5
+     - 344.1
+     - 63.4
+     - 168.0
+     - 190.9
+     - 227.6
+     - 59.6
+
+The specification's limits are 350 ps of insertion and 80 ps of skew, held at
+SS. The SS columns are the tree check, ``make check-clocks`` with
+``CLOCK_DB`` and ``CLOCK_SPEF`` set to route-3's ``6_final.odb`` and
+``6_final.spef``, which passes and repeats the figures of route-3's sign-off
+run. The tree check reports SS only. The FF columns therefore come from the
+same script in an OpenROAD session that loads the FF Liberty alone, on the
+same database and SPEF. That session is not a make target. With the SS Liberty
+alone in its place, it gives the SS columns to the last digit.
+
+The DAC to control skew is the DAC tree's own, because every control sink lies
+inside the DAC tree's spread. The control tree's mean is 12.0 ps later than the
+DAC tree's at SS and 1.2 ps later at FF. ``scan_clk`` has no insertion limit,
+and the tree check does not measure it.
+
+Control and DAC clock alignment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``dac_clk`` and ``ctl_clk`` are created at their pins with no latency and timed
+together, so the block assumes that their rising edges meet at its pins. Any
+skew between the two pins adds to the paths between the domains. In ``func`` on
+route-3's final wires, those paths have the slack below. It was read with the
+``func`` constraints in an OpenROAD session on the final database and SPEF,
+which gave the flow's final report exactly on the paths inside ``dac_clk``
+(+135.3 ps setup at SS, +9.2 ps hold at FF).
+
+.. list-table:: Crossing slack, route-3, ``func`` (ps)
+   :header-rows: 1
+
+   * - Paths
+     - Setup at SS
+     - Hold at SS
+     - Hold at FF
+   * - ``ctl_clk`` to ``dac_clk``
+     - +325.0
+     - +152.1
+     - +62.9
+   * - ``dac_clk`` to ``ctl_clk``
+     - +473.8
+     - +79.9
+     - +32.4
+
+Hold sets the bound, and it is tightest at FF. There the edge at ``ctl_clk``
+may come at most 32.4 ps after the edge at ``dac_clk`` and at most 62.9 ps
+before it, and at SS at most 79.9 ps after and 152.1 ps before. The chip must
+keep its own skew between the two pins inside that window. The figures already
+include the 10 ps hold uncertainty.
 
 Port timing
 -----------
 
+Every budget below is written in ``constraints/common.tcl``. A budget against a
+mean arrival counts from the clock edge as it reaches the block's registers on
+average, not from the pin. For example, a chip register that launches
+``in_data`` on a clock that arrives together with the block's mean DAC arrival
+may use 400 ps of the cycle up to the pin.
+
 .. list-table::
    :header-rows: 1
+   :widths: 28 16 28 28
 
    * - Ports
+     - Modes
      - Reference
      - Budget outside the block
    * - ``in_data``, ``in_valid``
-     - ``dac_clk``, mean arrival at the block's registers
+     - ``func``, ``capture``
+     - ``dac_clk``, mean arrival
      - input 400 ps
    * - ``dac_data``
+     - ``func``, ``capture``
      - ``dac_clk``, mean arrival
      - output 500 ps
    * - ``obs_data``
+     - ``func``, ``capture``
      - ``fb_clk`` at its pin
      - input 450 ps
    * - ``temp_code``, ``frame_strobe``
+     - ``func``, ``capture``
      - ``dac_clk``, mean arrival
      - input 500 ps
    * - AXI4-Lite, ``irq``
+     - ``func``
      - ``ctl_clk``, mean arrival
      - 800 ps each way
-   * - scan pins
-     - ``scan_clk``
+   * - AXI4-Lite, ``irq``
+     - ``capture``, ``shift``
+     - ``scan_clk``, mean arrival
      - 3.0 ns each way
-   * - ``occ_trigger``, reset ports
+   * - ``in_data``, ``in_valid``, ``obs_data``, ``temp_code``,
+       ``frame_strobe``, ``dac_data``
+     - ``shift``
+     - ``scan_clk``, mean arrival
+     - 3.0 ns each way
+   * - ``scan_in``, ``scan_out``
+     - ``shift``
+     - ``scan_clk``, mean arrival
+     - 3.0 ns each way
+   * - ``occ_trigger``
+     - every mode
      - asynchronous
-     - 1.0 ns bound to the first synchronizer stage
+     - 1.0 ns to the first stage of each controller's trigger synchronizer
+   * - ``dac_rst_n``, ``fb_rst_n``, ``ctl_rst_n``
+     - every mode
+     - asynchronous
+     - 1.0 ns to the reset synchronizers and their bypass gates, and in
+       ``shift`` and ``capture`` through the bypass to 1,292 endpoints
+   * - ``scan_mode``, ``scan_en``
+     - every mode
+     - static
+     - none, held by case analysis
 
-Hold budgets are zero at every port. Inputs are timed with a ``BUFx4`` driver
+Hold budgets are zero at every port, and the asynchronous inputs have no hold
+check. Inputs are timed with a ``BUFx4_ASAP7_75t_R`` driver, clocks included,
 and outputs with a 10 fF load.
 
-Power
------
+Some ports are not timed in every mode. ``scan_in`` has a false path in
+``func`` and ``capture``, where ``scan_en`` is low and no scan flop selects SI,
+and ``scan_out`` is held low there by ``scan_en``. The constraints give
+``scan_en`` a budget of 3.0 ns, but every mode holds it constant, so no mode
+times it, and no check bounds its delay to the 4,658 SE pins.
 
-The block has one supply pair, ``VDD`` and ``VSS``, and its grid ends in wide
-M9 straps that the chip's bump array feeds from above. The drop figures of the
-block assume this feed model, so the chip's bump plan must be at least as dense:
+Resets
+------
+
+``dac_rst_n``, ``fb_rst_n`` and ``ctl_rst_n`` are active low and may be
+asserted asynchronously in any order. Each is synchronized inside the block.
+The domain's logic sees the assertion at its third clock edge after the pin
+falls and leaves reset at the fourth to fifth edge after the pin rises. At
+power-up each pin must be held low for at least 16 cycles of its clock,
+because the domain clocks start through the clock controllers a few cycles
+after the pin clocks.
+
+While a domain's logic is in reset, none of its ports takes a transfer. The
+table gives what each port does during the reset and right after it.
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 22 33 33
 
-   * - Item
-     - Model
-   * - Bump pitch
-     - 50 um square grid for each rail
-   * - Rail offset
-     - ``VSS`` bumps sit 25 um from ``VDD`` bumps in x and in y
-   * - Placement
-     - both grids centred on the block's die
-   * - Pad
-     - 16 um square, feeding every M9 strap of its rail that runs under it
-   * - Feed points
-     - one every 2 um along each such strap under the pad
-   * - SRAM power
-     - 2.0 mW for each of the nine SRAMs, added to the cells' own power
+   * - Reset
+     - Ports
+     - During reset
+     - Right after it
+   * - DAC
+     - ``in_data``, ``in_valid``
+     - words are taken as zeros
+     - the word at the first edge after release is filtered with zero
+       history and the identity taps
+   * - DAC
+     - ``dac_data``
+     - 0
+     - 0 for six more cycles, then the output of the first word taken
+       after release
+   * - DAC
+     - ``temp_code``, ``frame_strobe``
+     - no load starts and a strobe does nothing
+     - an armed selection is loaded in NTAPS cycles, and the next strobe
+       after the load swaps it in
+   * - DAC
+     - AXI4-Lite accesses to the memories and ``COMMAND``
+     - answer SLVERR with no effect
+     - served as usual
+   * - control
+     - AXI4-Lite, ``irq``
+     - every ready and valid output low, no transfer taken, ``irq`` low
+     - registers at their reset values and the selection disarmed, and an
+       access in the first cycle after release is served
+   * - feedback
+     - ``obs_data``
+     - ignored, and a running capture ends with the abort status
+     - a new capture records ``obs_data`` once the DAC side has seen the
+       release with ``fb_clk`` running
 
-The power grid stage writes these feed points for the block's own drop
-analysis and for sign-off (``signoff/power_sources.toml``, generated by
-``flow/bumps.tcl``). The chip-level drop above the M9 straps is not part of
-the block's figures.
+A domain may be reset alone, with the effects listed in the interface
+specification. A DAC reset leaves the registers alone, and a control reset
+leaves the active taps and a running capture or correlator alone.
+``fb_rst_n`` may be pulsed while ``fb_clk`` is stopped.
+
+A control reset must see DAC clock edges while it is held. The DAC side of the
+register crossing follows the control reset only at a ``dac_clk`` edge, and a
+control reset that meets none leaves the crossing out of step, so that the
+next crossing transfer is repeated or lost. In ``func`` this means keeping
+``dac_clk`` running through a control reset, and in ``capture`` giving at least
+one trigger while ``ctl_rst_n`` is low. The testbench run ``control_reset``
+shows the fault and fails on the RTL (test plan, section Control reset in
+``capture``).
+
+In ``shift`` and ``capture`` the synchronizers pass their pin straight through,
+so a reset acts at the next edge of the domain's clock. The tester must change
+a reset pin at least 1.0 ns before that edge, the bound to which the
+constraints time the reset paths, and not at the edge itself, since no hold is
+checked on them.
 
 Test
 ----
 
-The block has 16 scan chains on ``scan_in`` and ``scan_out``. Each chain stays
-inside one clock domain and inverts, because the ASAP7 scan flop has only an
-inverted output. ``scan_out`` is low whenever ``scan_en`` is low. In capture
-mode the tester raises ``occ_trigger`` once per pattern, and each fast domain
-receives two pulses of its own clock.
+The block has 16 scan chains on ``scan_in`` and ``scan_out``. Each chain
+stays inside one clock domain, so no lockup latches are needed, and every
+flop inverts, because the ASAP7 scan flop has only an inverted output. A chain
+of odd length is therefore inverted from end to end. The flops of the clock
+controllers, the clock mux and the reset synchronizers, the first stage of
+every synchronizer and the spare flops are on no chain.
+
+.. list-table:: Scan chains of route-3
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Flops in each
+     - From ``scan_in`` to ``scan_out``
+   * - 0
+     - control
+     - 160
+     - not inverted
+   * - 1 to 9, 11, 14
+     - DAC
+     - 316
+     - not inverted
+   * - 10, 12, 13
+     - DAC
+     - 315
+     - inverted
+   * - 15
+     - feedback
+     - 61
+     - inverted
+
+That makes 4,642 flops, and a full load takes 316 ``scan_clk`` cycles, 3.16 us
+at 100 MHz. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The scan
+stitch writes the list of every chain's flops with their positions and
+polarities (``pnr/scan_chains.txt`` in the build folder), and the chains can
+change with each build. ``make scan-shift`` shifted through all 16 chains of
+route-3's final netlist and passed.
+
+``scan_mode`` selects the test modes and ``scan_en`` selects shift. In
+functional operation the chip ties both low, as the ``func`` constraints
+assume.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - each domain on its own clock
+   * - ``shift``
+     - 1
+     - 1
+     - every domain on ``scan_clk``
+   * - ``capture``
+     - 1
+     - 0
+     - each fast domain gets two pulses of its own clock per trigger, and
+       the control domain runs on ``scan_clk``
+
+``scan_out`` is low whenever ``scan_en`` is low. The reset pins act directly
+in both test modes, as described under Resets.
+
+At-speed capture
+~~~~~~~~~~~~~~~~
+
+Both fast clocks must run during capture, since each controller synchronizes
+``occ_trigger`` and ``scan_en`` on its own fast clock. One pattern goes as
+follows.
+
+1. Load the chains in ``shift`` at up to 100 MHz.
+2. Lower ``scan_en`` and give at least one more ``scan_clk`` rising edge.
+   Each controller closes its scan leg at that edge and keeps its fast leg shut
+   until it has seen the scan leg closed. The edge itself still passes to the
+   fast domains as a full pulse, with ``scan_en`` already low, so every domain
+   takes one capture on ``scan_clk`` before the fast pulses, and pattern
+   generation must count it. This follows from the controller's RTL (the
+   clock gate's latch holds its enable while the clock is high). No simulation checks
+   the data that this pulse captures.
+3. Wait 50 ns. After a change of ``scan_mode`` or ``scan_en`` the domain clocks
+   may still pulse for up to 50 ns, so the functional inputs are held steady
+   over that time.
+4. Raise ``occ_trigger`` and hold it high for at least 4 ns, then low for at
+   least 4 ns before the next trigger. Each fast domain receives exactly two
+   full-width pulses of its own clock within 20 ns of the rising edge.
+5. Wait at least 20 ns after the last trigger's rising edge, raise
+   ``scan_en`` and unload the chains in ``shift``.
+
+The 50 ns in step 3 covers the controller's own quiet window. Coming from
+``shift``, the fast leg opens only after the scan leg's enable has cleared at a
+``scan_clk`` edge, crossed a two-flop synchronizer and been followed by eight
+quiet fast cycles. A trigger before that is dropped whole. On route-3's final
+netlist with SDF at SS and FF, no trigger got pulses before 16 ns after the
+fall of ``scan_en``, and every trigger from 20 ns on got both (``make
+occ-final``, test plan, section Clock controllers on the final netlist).
+
+The two fast domains are pulsed by separate controllers, so paths between
+them are not captured at speed. The control domain has no controller. In
+``capture`` each ``scan_clk`` edge captures it at the tester's rate.
 
 Views
 -----
@@ -410,3 +801,197 @@ What the checks leave open:
 - the models carry ``VDD`` and ``VSS`` as plain pins without arcs, taken over
   from the database's supply ports.
 
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are M9
+straps, 2.0 um wide, that run the full height from y 2.151 to 143.649 um: 23
+``VDD`` straps at x 6.16 to 138.16 um and 24 ``VSS`` straps at x 3.16 to
+141.16 um (centres), each rail on a 6.0 um pitch, so the rails alternate 3.0 um
+apart.
+The chip's bump array feeds them from above. The drop figures of the block
+assume the feed model below, so the chip's bump plan must be at least as
+dense.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Model
+   * - Bump pitch
+     - 50 um square grid for each rail
+   * - Rail offset
+     - ``VSS`` bumps sit 25 um from ``VDD`` bumps in x and in y
+   * - Placement
+     - both grids centred on the block's die
+   * - Pad
+     - 16 um square, feeding every M9 strap of its rail that runs under it
+   * - Feed points
+     - one every 2 um along each such strap under the pad
+   * - SRAM power
+     - 2.0 mW for each of the nine SRAMs, added to the cells' own power
+
+The power grid stage writes these feed points for the block's own drop
+analysis and for sign-off (``signoff/power_sources.toml``, generated by
+``flow/bumps.tcl``).
+
+Static drop
+~~~~~~~~~~~
+
+The specification allows a static drop of 2% per rail, and the chip's drop
+down to the M9 straps adds to the block's own. Route-3's sign-off run analysed
+the block at 46.0 mW (the workload power below) with the feed model above, and
+gives each rail's worst drop as a share of the nominal 0.70 V:
+
+.. list-table:: Static drop, route-3 sign-off
+   :header-rows: 1
+
+   * - Rail
+     - Block's worst drop
+     - Share
+     - Left for the chip at the M9 straps
+   * - ``VDD``
+     - 8.42 mV
+     - 1.20%
+     - 5.58 mV, 0.80%
+   * - ``VSS``
+     - 8.25 mV
+     - 1.18%
+     - 5.75 mV, 0.82%
+
+Both worst points lie at the tap memory. The chip's grid, from the bumps down
+to the block's M9 straps, must therefore drop no more than 0.80% on ``VDD`` and
+0.82% on ``VSS`` at each copy. The implementation plan budgets 1.8% for the
+block and keeps 0.2% for the chip. Sign-off holds the block alone to the whole
+2%, so the chip's share is route-3's figure and has to be read again from the
+sign-off of every later build. The chip-level drop itself is not part of the
+block's analysis.
+
+Workload power
+--------------
+
+Sign-off takes the power of the final netlist with its parasitics at the
+signed-off period, on the activity of its own simulation of the testbench's
+``workload`` run. That run drives the four filter cases back to back, with a
+capture and a two-tone correlator run under the traffic, for 10,405.6 ns.
+Route-3 draws 46.0 mW on it (479.1 nJ in all), with the typical Liberty and
+parasitics.
+
+.. list-table:: Workload power, route-3 sign-off
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+   * - clock network
+     - 4.81
+   * - sequential cells
+     - 7.43
+   * - combinational cells
+     - 10.00
+   * - SRAMs, from the kit's views
+     - 5.81
+   * - SRAMs, the specification's 2.0 mW each
+     - 18.00
+   * - total
+     - 46.04
+
+Of the 28.04 mW taken from Liberty, 18.81 mW is internal, 8.04 mW switching
+and 1.19 mW leakage. Eight copies on this workload come to about 368 mW. The
+capture and the correlator run for only part of the workload, so the figure
+is not a peak.
+
+Spare cells
+-----------
+
+The block carries spare cells so that chip integration can make small logic
+fixes by changing metal only. They were added to the flow after route-3 was
+built (commit 7441fae), so route-3's signed-off database has none, and no
+signed-off database carries them yet. Every build of the current flow places
+43 clusters of 12 cells, 516 cells in 62.7 um²:
+
+.. list-table:: One cluster
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Connection
+   * - scan flop of the DAC registers (``SDFH``)
+     - 2
+     - clock on the DAC register clock net behind ``u_occ_dac``, D, SI and
+       SE tied low
+   * - ``NAND2x1``, ``NOR2x1``, ``INVx1``
+     - 2 each
+     - inputs tied low
+   * - ``BUFx2``
+     - 1
+     - input tied low
+   * - ``AO22x1``, a 2:1 mux once one of the inverters drives its select
+     - 1
+     - inputs tied low
+   * - ``TIELOx1``
+     - 1
+     - drives every tied input of the cluster
+   * - ``TIEHIx1``
+     - 1
+     - output open, a spare constant
+
+Every output is left open. The tree builder clocks and balances the spare
+flops with the rest of the DAC tree. They are on no scan chain, so a spare
+flop that a fix puts to use stays unscanned. The clusters are spread over four
+regions in proportion to their logic: 26 in the FIR field, 4 in the north
+band, 10 in the channel and 3 in the east strip (implementation plan, section
+Spare cells).
+
+Every spare is named ``spare_REGION_CLUSTER_KIND``, with ``REGION`` one of
+``fir``, ``north``, ``channel`` and ``east``, so it can be found by name in
+the netlist and the DEF (for example ``spare_fir_12_nand2_0``, on the tie net
+``spare_fir_12_tie_low``). In the database each one also carries the property
+``spare`` (true) and ``spare_region``:
+
+.. code-block:: tcl
+
+   foreach inst [[ord::get_db_block] getInsts] {
+     if {[odb::dbBoolProperty_find $inst spare] ne "NULL"} {
+       puts "[$inst getName] [[$inst getMaster] getName] [$inst getLocation]"
+     }
+   }
+
+Estimates from the SRAM views
+-----------------------------
+
+The kit's fakeram views come in one typical corner only, and the flow uses
+that view at SS and at FF alike. Every figure that includes an SRAM is
+therefore an estimate:
+
+- the timing of every path into or out of the nine SRAMs, at both corners
+  (the constraints give those cells a 10% derate, twice that of the other
+  cells, for this reason); the block's worst hold at SS in ``func``,
+  +36.8 ps, ends at an SRAM input (``u_corr/u_response/u_macro/wd_in[0]``);
+- the arcs through the SRAMs in the timing models and the context check;
+- the SRAMs' clock pin loads, and so the insertion at those pins;
+- 23.8 mW of the 46.0 mW workload power, of which 18.0 mW is the
+  specification's assumption rather than a figure of the views;
+- the static drop, which that power feeds, and whose worst point lies at the
+  tap memory.
+
+The cells' own timing at SS and FF comes from the kit's corner Liberty and is
+not an estimate in this sense.
+
+Not measured
+~~~~~~~~~~~~
+
+These notes give no figure for the following, because no run has measured it:
+
+- the insertion of ``scan_clk``, and every insertion at TT;
+- the power and the drop in ``shift`` and ``capture``, since sign-off takes
+  power on the ``workload`` run in ``func`` only;
+- dynamic drop, since sign-off analyses static drop only;
+- current density in the power grid, which sign-off writes out but does not
+  judge;
+- the chip-level drop above the block's M9 straps;
+- anything about the spare cells on a routed and signed-off database.
+
+The FF insertion and the crossing slack under Clocks come from OpenROAD
+sessions on route-3's final database and SPEF that are not make targets, and
+each was checked against a figure of the tree check or the final report as
+described there.

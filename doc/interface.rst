@@ -413,6 +413,18 @@ first. Register accesses answer in a few ``ctl_clk`` cycles; memory accesses and
 commands cross to the DAC domain and answer in a bounded number of cycles, at
 most NTAPS + 8 ``dac_clk`` cycles plus the crossing.
 
+After a control reset the DAC side of the crossing must be brought back in step
+at a ``dac_clk`` edge. A memory access or command is therefore held after its
+handshake until the control side has seen a ``dac_clk`` edge that came after
+its own logic entered the reset. It sees that edge at the first ``ctl_clk``
+edge after it that is outside the reset, and the request crosses at the next
+``ctl_clk`` edge at the earliest, from which the bound above counts. With
+``dac_clk`` running through the reset, as in ``func``, nothing is held. A
+control reset in ``capture`` with no trigger during it holds the first such
+transfer until the pulses of the next trigger, and one in ``func`` with
+``dac_clk`` stopped holds it until the clock returns. Register accesses are
+never held.
+
 Meetings on one resource
 ------------------------
 
@@ -460,7 +472,7 @@ pipeline). During its reset a domain's ports take no transfer.
    * - DAC
      - ``in_data`` ignored; ``dac_data`` is 0 during reset and the 6 cycles after it; taps back to identity and reloaded if armed (see Tap sets); a running capture or correlator ends without status; an AXI access to a DAC domain resource outstanding or issued during the reset answers SLVERR and has no effect, while one that completed before the DAC domain saw the reset answers OKAY and has taken effect
    * - control
-     - registers to their reset values, selection disarmed, AXI handshakes low; active taps, held set and running engines are left alone; a memory access or command that the DAC domain has already taken is still carried out, and its response is lost
+     - registers to their reset values, selection disarmed, AXI handshakes low; active taps, held set and running engines are left alone; a memory access or command that the DAC domain has already taken is still carried out, and its response is lost, while one that it has not taken is dropped. With or without ``dac_clk`` edges during the reset, no access is carried out twice or lost after it, and a memory access or command that follows waits as described in Transfers
    * - feedback
      - ``obs_data`` ignored; a running capture ends and sets the abort status bit; the DAC side treats the feedback side as in reset until its reset has been released with ``fb_clk`` running
 

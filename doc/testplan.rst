@@ -388,7 +388,9 @@ second.
 Control reset in ``capture``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ``control_reset`` run fails on the RTL of commit 93ef4fa. It fails the
+The ``control_reset`` run failed on the RTL of commit 93ef4fa, and was the
+reason for the change to the crossing described at the end of this section.
+It failed the
 same way in sign-off's gate-level check (``--only gatesim``) on the netlist
 synthesized from that RTL and on the final netlist of route-3, built at
 commit 3822fd4 before the tap address got its reset, from three random starts
@@ -434,8 +436,19 @@ The run's expectations were checked against a crossing that stays in step.
 In a scratch copy of the RTL in which ``txeq_regs`` keeps its request toggle
 through a control reset, ``control_reset`` passes, and so do ``testmodes``,
 ``resets`` and ``meetings``. That copy only tests the bench and is not a
-proposed change. The run stays in the bench list, failing, until the crossing
-is changed.
+proposed change.
+
+The fix holds the DAC side in step through a handshake of its own. A control
+reset sets ``req_resync`` in ``txeq_regs``, and it stays set until the DAC
+side's ``ack_resync``, which copies it at every DAC edge, comes back high.
+While it is set, the DAC side's seen and acknowledge registers follow the
+request toggle, and a memory access or command waits after its AXI handshake
+without toggling. The direct ``ctl_rst`` input of ``txeq_mem_access`` is gone.
+With that RTL all seven runs pass, ``control_reset`` included, as do the
+four-state check on the RTL and the synthesized netlist and the clock
+controller test. Coverage shows that no run reaches the wait of a crossing
+read while ``req_resync`` is still set (``READ_TAKEN``), so that branch is
+untested and a mutant there would survive.
 
 Mutants
 -------

@@ -106,8 +106,8 @@ module txeq #(
     .rst_level (fb_rst_level)
   );
 
-  // The control reset reaches the DAC domain directly, because the two clocks share a
-  // root and the path is timed, so its level output is not needed.
+  // The DAC domain learns of a control reset from the register block's req_resync,
+  // so the level output is not needed.
   /* verilator lint_off PINCONNECTEMPTY */
   reset_sync u_rst_ctl (
     .clk       (ctl_clk_int),
@@ -140,11 +140,13 @@ module txeq #(
   logic [9:0]  cfg_step;
   logic [7:0]  cfg_tones;
   logic        req_toggle;
+  logic        req_resync;
   logic        req_we;
   logic [11:0] req_addr;
   logic [31:0] req_wdata;
   logic [3:0]  req_wstrb;
   logic        ack_toggle;
+  logic        ack_resync;
   logic        resp_err;
   logic [31:0] resp_rdata;
   logic [7:0]  tap_status;
@@ -185,11 +187,13 @@ module txeq #(
     .cfg_step      (cfg_step),
     .cfg_tones     (cfg_tones),
     .req_toggle    (req_toggle),
+    .req_resync    (req_resync),
     .req_we        (req_we),
     .req_addr      (req_addr),
     .req_wdata     (req_wdata),
     .req_wstrb     (req_wstrb),
     .ack_toggle    (ack_toggle),
+    .ack_resync    (ack_resync),
     .resp_err      (resp_err),
     .resp_rdata    (resp_rdata),
     .tap_status    (tap_status),
@@ -225,13 +229,14 @@ module txeq #(
   txeq_mem_access u_mem_access (
     .clk          (dac_clk_int),
     .rst          (dac_rst),
-    .ctl_rst      (ctl_rst),
     .req_toggle   (req_toggle),
+    .req_resync   (req_resync),
     .req_we       (req_we),
     .req_addr     (req_addr),
     .req_wdata    (req_wdata),
     .req_wstrb    (req_wstrb),
     .ack_toggle   (ack_toggle),
+    .ack_resync   (ack_resync),
     .resp_err     (resp_err),
     .resp_rdata   (resp_rdata),
     .bus_we       (bus_we),

@@ -1,21 +1,23 @@
 // DAC side of the AXI crossing. A request is taken when the control side's toggle
 // differs from our seen register, decoded against the memory map and passed to the tap
 // loader, the capture or the correlator, or carried out here as a command; the
-// acknowledge toggle and response change at the same edge. While either reset is
-// asserted, seen and acknowledge follow the request toggle, so an access outstanding at
-// a DAC reset answers SLVERR with no effect and no access is taken twice or invented.
+// acknowledge toggle and response change at the same edge. Seen and acknowledge follow
+// the request toggle during a DAC reset, and from a control reset until the control
+// side has seen our ack_resync, so an access outstanding at a DAC reset answers SLVERR
+// with no effect and no access is taken twice, invented or lost.
 module txeq_mem_access (
   input  logic        clk,
   input  logic        rst,
-  input  logic        ctl_rst,
 
   // from the control side
   input  logic        req_toggle,
+  input  logic        req_resync,
   input  logic        req_we,
   input  logic [11:0] req_addr,
   input  logic [31:0] req_wdata,
   input  logic [3:0]  req_wstrb,
   output logic        ack_toggle,
+  output logic        ack_resync,
   output logic        resp_err,
   output logic [31:0] resp_rdata,
 
@@ -105,6 +107,7 @@ module txeq_mem_access (
   assign start_refused  = engine_busy && (command == 4'b0001 || command == 4'b0010);
 
   // crossing
+  logic follow;
   logic seen;
   logic waiting;
   logic take;
@@ -113,7 +116,8 @@ module txeq_mem_access (
   logic [31:0] unit_rdata;
   logic access_error;
 
-  assign take = !rst && !ctl_rst && !waiting && req_toggle != seen;
+  assign follow = rst || req_resync;
+  assign take = !follow && !waiting && req_toggle != seen;
   assign unit_ack = tap_ack || cap_ack || corr_ack;
 
   always_comb begin
@@ -133,7 +137,7 @@ module txeq_mem_access (
   end
 
   always_ff @(posedge clk) begin
-    if (rst || ctl_rst) begin
+    if (follow) begin
       seen <= req_toggle;
       ack_toggle <= req_toggle;
     end else if (take) begin
@@ -146,10 +150,15 @@ module txeq_mem_access (
     end
   end
 
+  // No reset, because the control side waits on it during a DAC reset as well.
+  always_ff @(posedge clk) begin
+    ack_resync <= req_resync;
+  end
+
   // Only an access that the follow completes gets the error; a response already given
   // stays as it was until the control side has read it.
   always_ff @(posedge clk) begin
-    if (rst || ctl_rst) begin
+    if (follow) begin
       if (ack_toggle != req_toggle) begin
         resp_err <= 1'b1;
         resp_rdata <= 32'd0;

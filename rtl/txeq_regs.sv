@@ -42,11 +42,13 @@ module txeq_regs #(
 
   // requests to the DAC domain
   output logic        req_toggle,
+  output logic        req_resync,
   output logic        req_we,
   output logic [11:0] req_addr,
   output logic [31:0] req_wdata,
   output logic [3:0]  req_wstrb,
   input  logic        ack_toggle,
+  input  logic        ack_resync,
   input  logic        resp_err,
   input  logic [31:0] resp_rdata,
 
@@ -130,8 +132,10 @@ module txeq_regs #(
           axi_awready <= 1'b0;
           axi_wready  <= 1'b0;
           if (to_dac) begin
-            req_toggle <= !req_toggle;
-            state      <= DAC_WAIT;
+            if (!req_resync) begin
+              req_toggle <= !req_toggle;
+              state      <= DAC_WAIT;
+            end
           end else begin
             axi_bvalid <= 1'b1;
             state      <= WRITE_RESPONSE;
@@ -141,8 +145,10 @@ module txeq_regs #(
         READ_TAKEN: begin
           axi_arready <= 1'b0;
           if (to_dac) begin
-            req_toggle <= !req_toggle;
-            state      <= DAC_WAIT;
+            if (!req_resync) begin
+              req_toggle <= !req_toggle;
+              state      <= DAC_WAIT;
+            end
           end else begin
             axi_rvalid <= 1'b1;
             state      <= READ_RESPONSE;
@@ -179,6 +185,20 @@ module txeq_regs #(
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // The DAC side follows the toggle while this is set. It is held past the reset until
+  // the DAC side has seen it at an edge, because in capture or with dac_clk stopped a
+  // control reset can begin and end with no DAC edge at all. An ack_resync still high
+  // from the previous reset may clear it at once. That is safe, because no DAC edge has
+  // come since that reset's follow, so seen and acknowledge are still 0 and no request
+  // issued since then was taken.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      req_resync <= 1'b1;
+    end else if (ack_resync) begin
+      req_resync <= 1'b0;
     end
   end
 

@@ -224,23 +224,11 @@ if {$step eq "route"} {
   }
   global_route -end_incremental -congestion_report_file $report_dir/5_6_eco_congestion.rpt
 
-  # The database keeps the global-route guides of every net, and the detailed
-  # router assigns tracks to every guide that it reads, wired or not (211,568
-  # vertical wires in a trial, as many as a full route). Only the rerouted
-  # nets keep their guides while it runs, and the others get theirs back
-  # afterwards.
-  set kept_guides {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    foreach guide [$net getGuides] {
-      lappend kept_guides [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
-        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-    }
-    $net clearGuides
-  }
-  report_line "route: [llength $unrouted] nets to reroute, guides of the other nets set aside ([llength $kept_guides])"
+  # Every net keeps its guides. The router takes a net with a wire as routed,
+  # but may rip it up to clear a marker beside a new wire. With the guides of
+  # the untouched nets set aside it could not, and 87 markers stayed (run
+  # eco-route-1).
+  report_line "route: [llength $unrouted] nets to reroute"
 
   set start [clock seconds]
   detailed_route \
@@ -248,13 +236,6 @@ if {$step eq "route"} {
     -droute_end_iter 64 \
     -verbose 1
   set minutes [expr {([clock seconds] - $start) / 60.0}]
-
-  foreach entry $kept_guides {
-    lassign $entry net layer via_layer box congested jumper on_term
-    set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
-    $guide setIsJumper $jumper
-    $guide setIsConnectedToTerm $on_term
-  }
 
   set violations 0
   set report [open $report_dir/5_6_eco_drc.rpt]

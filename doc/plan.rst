@@ -807,8 +807,12 @@ hold to 20 ps on the first route's extracted wires, and all three ended at
 20.0 ps at FF in run route-3. The second route then rerouted every net, the
 trees included, and sign-off read +9.2 ps at FF in every mode, so a full
 reroute moved hold by 10.8 ps. The post-route stage repairs on the second
-route's own wires and reroutes only the nets that the repairs touched, so its
-margin needs to cover that partial reroute alone, which moves less. Until a
-run measures it, we take the full reroute's 10.8 ps as the bound and set
-``ECO_POST_HOLD_MARGIN`` to 11 ps. Route-3 itself sits below that at 9.2 ps,
-so on route-3 the stage repairs.
+route's own wires and reroutes only the nets that the repairs touched. On
+route-3's second route, a func repair to 20 ps (98 hold buffers, 195 nets
+rerouted) read +18.4 ps at FF once routed and extracted again, so that
+reroute moved hold by 1.6 ps (run eco-route-1). We keep
+``ECO_POST_HOLD_MARGIN`` at 11 ps, the full reroute's loss rounded up. It
+covers the incremental reroute with room to spare, and it leaves the block's
+hold at FF near the +9 ps that route-3 signed off with, which allows for a
+chip-level flat timing run reading hold inside the block a few picoseconds
+worse than the block alone.

@@ -77,10 +77,20 @@ hold buffers, 195 nets to route) gave::
     Completing 30% with 49 violations.
     Number of violations = 188.
 
-after the first pass, against 455,006 at 30% before. The router's first two
-passes still visit every worker of the die, so one pass takes about as long
-as in a full route (18 to 25 minutes under that load). The stage is
-therefore a matter of tens of minutes, not seconds.
+after the first pass, against 455,006 at 30% before. It then stalled at 87
+markers in the stubborn-tile passes. The route step had set aside the guides
+of every net that it was not asked to route, so the router could not rip up a
+neighbour to clear a marker beside a new wire. With every net keeping its
+guides, the same 195 nets routed clean::
+
+    Number of violations = 171.    (first pass)
+    Number of violations = 84.     (second pass)
+    Number of violations = 0.      (guides tiles pass)
+    eco_route: route: detailed route took 36.8 min, 0 router violations, 0 nets left without a wire
+
+The router's first two passes still visit every worker of the die, so each
+takes about as long as in a full route (14 to 16 minutes under that load),
+and the stage's route step costs about half of a full detailed route.
 
 Not run or not checked
 ----------------------
@@ -88,9 +98,11 @@ Not run or not checked
 * The "nothing violates" path was run at a 5 ps margin: every mode read
   +9.2 ps at FF, and the output database equals ``5_5_route.odb`` byte for
   byte. Its route step and reports took 30 s and about 1 s each.
-* The incremental movement of hold, which should set the stage's margin, was
-  not measured here: the first run did not route, and the probe was started
-  for the markers only.
+* Hold after the incremental reroute: the func repair to 20 ps read +18.4 ps
+  at FF in every mode once the 195 nets were routed and the design extracted
+  again (setup +135.6 ps at SS), so the reroute moved hold by 1.6 ps. The
+  doc/plan.rst margin rests on that figure. Capture and shift were not
+  repaired in this probe.
 * The ECO rounds before the second route (``flow/eco.tcl``) still extract
   and write in one session. Their wires are all removed in the last round, so
   no geometry reaches the second route, but the capture, ports and shift

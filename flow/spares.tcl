@@ -159,6 +159,9 @@ foreach {region box} $regions {
 # dont_touch, so that repair leaves them alone. The flops stay free because
 # the tree builder must move their clock pins onto the leaves, which it
 # refuses on a dont_touch cell (ODB-0370).
+# Supplies are connected here, because global_connect skips a dont_touch cell
+set power_net [$block findNet VDD]
+set ground_net [$block findNet VSS]
 set spare_cells 0
 set spare_area 0.0
 set region_summary {}
@@ -177,7 +180,12 @@ foreach {region box} $regions {
       odb::dbStringProperty_create $inst spare_region $region
       foreach pin [$inst getITerms] {
         set pin_name [[$pin getMTerm] getName]
-        if {[$pin getSigType] in {POWER GROUND}} {
+        if {[$pin getSigType] eq "POWER"} {
+          $pin connect $power_net
+          continue
+        }
+        if {[$pin getSigType] eq "GROUND"} {
+          $pin connect $ground_net
           continue
         }
         if {$kind eq "tie_low"} {

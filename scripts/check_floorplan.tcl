@@ -555,6 +555,26 @@ foreach inst [$block getInsts] {
 check [expr {[llength $not_enabled] == 0}] "scan_en on every SE pin" \
   "[expr {$scan_flops - [llength $not_enabled]}] of $scan_flops [lrange $not_enabled 0 2]"
 
+# Supply pins of every cell, spares included, on VDD and VSS. global_connect
+# skips a dont_touch cell, so a cell that is dont_touch before the connection
+# would float.
+set floating {}
+foreach inst [$block getInsts] {
+  foreach pin [$inst getITerms] {
+    set type [$pin getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$pin getNet]
+    set wanted [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+    if {$net eq "NULL" || [$net getName] ne $wanted} {
+      lappend floating "[$inst getName]/[[$pin getMTerm] getName]"
+    }
+  }
+}
+check [expr {[llength $floating] == 0}] "supply pins on VDD and VSS" \
+  "[llength $floating] pins off their rail [lrange $floating 0 2]"
+
 if {$failures} {
   puts "check: $failures items failed"
   exit 1

@@ -290,3 +290,13 @@ nine macros (4,253 um²).
      - n/a
      - n/a
      - `cts-4 <cts-4.rst>`_
+   * - route-4, rebuild from an empty build folder
+     - clock tree, stopped (EST-0104)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `route-4 <route-4.rst>`_

@@ -27,19 +27,19 @@ detailed router on twelve.
      - ``[ERROR EST-0104] inconsistent parasitics state``
 
 The tree stage's branch balance moved the DAC capture's clock gate up one
-level and then called ``estimate_parasitics -placement``::
+level, and in the same pass tried to add a delay buffer ahead of another
+gate::
 
     cts: u_capture/u_dac_gate/u_icg +15.1 ps, clock moved up to clknet_1_0__leaf_dac_clk_int
     [ERROR EST-0104] inconsistent parasitics state
-    Error: cts.tcl, 381 EST-0104
 
-The move reconnects the gate's clock pin by odb, outside the resizer. In
-route-3 the same pass also added delay buffers with ``insert_buffer``, which
-brought the timer's view of the netlist up to date before the estimate, and
-the stage ran through. Here the move was the only change in its pass. The
-balance of run cts-4 (commit f6bd2b7), which changes one branch a pass and
-estimates after each change, ran through moves alone on route-3's placement,
-so the next rebuild carries it.
+The move reconnects the gate's clock pin by odb, outside the resizer, which
+leaves the parasitics of the two nets invalid, and ``insert_buffer`` refuses
+to start on that state. In route-3 the delay buffers of that pass came before
+the move, so the stage ran through. The balance of run cts-4 (commit
+f6bd2b7) changes one branch a pass and estimates after each change, and ran
+through moves and delays on route-3's placement, so the next rebuild carries
+it.
 
 The placement also showed a fault that no check had caught: ``global_connect``
 skips a dont_touch cell, so 860 of the 1,032 supply pins of the spare cells

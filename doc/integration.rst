@@ -8,6 +8,14 @@ interface specification. Every figure here comes from run route-3, the
 database that was signed off (flow of commit 3822fd4, sign-off run at commit
 f7e2722), unless the text names another source.
 
+Route-3 was built from the RTL of commit 1cf5aa3, and it predates the tap
+address reset, the crossing resync after a control reset, the spare cells, the
+tree stage of run cts-4 and the post-route ECO stage. No layout of the current
+RTL and flow exists yet, because the first rebuild (run route-4) stopped in
+the tree stage. Pin positions, insertion, skew, crossing slack, chain lengths,
+drop and power will all be read again from the next build, and the insertion
+is expected to move most (see Insertion).
+
 Outline and pins
 ----------------
 
@@ -226,6 +234,14 @@ inside the DAC tree's spread. The control tree's mean is 12.0 ps later than the
 DAC tree's at SS and 1.2 ps later at FF. ``scan_clk`` has no insertion limit,
 and the tree check does not measure it.
 
+The current tree stage removes the buffer that split the DAC registers off
+the merge net and balances the gated branches more finely. On route-3's
+placement (run cts-4) that lowered the latest DAC arrival at the tree stage
+from 341.6 to 320.8 ps and the DAC skew from 47.0 to 40.4 ps, and the
+control tree's latest arrival from 321.7 to 286.7 ps. The change has not been
+routed, so the chip should not match its neighbours to the table above until
+a build of the current flow gives final figures.
+
 Control and DAC clock alignment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -390,14 +406,17 @@ specification. A DAC reset leaves the registers alone, and a control reset
 leaves the active taps and a running capture or correlator alone.
 ``fb_rst_n`` may be pulsed while ``fb_clk`` is stopped.
 
-A control reset must see DAC clock edges while it is held. The DAC side of the
-register crossing follows the control reset only at a ``dac_clk`` edge, and a
-control reset that meets none leaves the crossing out of step, so that the
-next crossing transfer is repeated or lost. In ``func`` this means keeping
-``dac_clk`` running through a control reset, and in ``capture`` giving at least
-one trigger while ``ctl_rst_n`` is low. The testbench run ``control_reset``
-shows the fault and fails on the RTL (test plan, section Control reset in
-``capture``).
+A control reset may meet no DAC clock edge, as in ``capture`` between
+triggers or with ``dac_clk`` stopped. The first memory access or command after
+it then waits after its AXI handshake until ``dac_clk`` has an edge, as the
+interface specification states under Transfers, and nothing is repeated or
+lost. This holds for the RTL of commit 0260bd3 on. Route-3 and its views carry
+the earlier crossing, in which a control reset without a DAC edge left the
+crossing out of step, so that the next crossing transfer was repeated or lost
+(testbench run ``control_reset``, test plan, section Control reset in
+``capture``). With route-3's netlist, ``dac_clk`` must keep running through a
+control reset in ``func``, and at least one trigger must come while
+``ctl_rst_n`` is low in ``capture``.
 
 In ``shift`` and ``capture`` the synchronizers pass their pin straight through,
 so a reset acts at the next edge of the domain's clock. The tester must change
@@ -514,8 +533,9 @@ them are not captured at speed. The control domain has no controller. In
 Views
 -----
 
-``make views`` builds the hand-off views from the signed-off database
-(``pnr/6_final.odb`` in the build folder) and reads each one back with the tool
+``make views`` builds the hand-off views from the final database
+(``pnr/6_final.odb`` in the build folder, after the post-route ECO stage and
+fill) and reads each one back with the tool
 that takes it. Everything lands in ``views/`` of the build folder except the
 GDS, which stays beside the database. The views are built, not committed. The
 timing views are written in one OpenROAD session for each mode and corner,
@@ -906,8 +926,11 @@ Spare cells
 The block carries spare cells so that chip integration can make small logic
 fixes by changing metal only. They were added to the flow after route-3 was
 built (commit 7441fae), so route-3's signed-off database has none, and no
-signed-off database carries them yet. Every build of the current flow places
-43 clusters of 12 cells, 516 cells in 62.7 um²:
+routed database carries them yet. Every build of the current flow places
+43 clusters of 12 cells, 516 cells in 62.7 um², and connects their supply pins
+as it creates them (commit 4d15564), since the flow's supply connection skips
+a dont_touch cell and route-4's placement was left with 860 of the 1,032
+spare supply pins floating:
 
 .. list-table:: One cluster
    :header-rows: 1
@@ -989,7 +1012,9 @@ These notes give no figure for the following, because no run has measured it:
 - current density in the power grid, which sign-off writes out but does not
   judge;
 - the chip-level drop above the block's M9 straps;
-- anything about the spare cells on a routed and signed-off database.
+- anything about the spare cells on a routed and signed-off database;
+- any figure of a layout of the current RTL and flow, since none has been
+  built past the tree stage.
 
 The FF insertion and the crossing slack under Clocks come from OpenROAD
 sessions on route-3's final database and SPEF that are not make targets, and

@@ -416,14 +416,18 @@ most NTAPS + 8 ``dac_clk`` cycles plus the crossing.
 After a control reset the DAC side of the crossing must be brought back in step
 at a ``dac_clk`` edge. A memory access or command is therefore held after its
 handshake until the control side has seen a ``dac_clk`` edge that came after
-its own logic entered the reset. It sees that edge at the first ``ctl_clk``
-edge after it that is outside the reset, and the request crosses at the next
-``ctl_clk`` edge at the earliest, from which the bound above counts. With
+its own logic entered the reset. It sees that edge at the first edge of the
+control domain's clock after it that is outside the reset (``ctl_clk``, or
+``scan_clk`` in the test modes), and the request crosses at the next such edge
+at the earliest, from which the bound above counts. With
 ``dac_clk`` running through the reset, as in ``func``, nothing is held. A
 control reset in ``capture`` with no trigger during it holds the first such
 transfer until the pulses of the next trigger, and one in ``func`` with
-``dac_clk`` stopped holds it until the clock returns. Register accesses are
-never held.
+``dac_clk`` stopped holds it until the clock returns. A control reset that
+comes when ``dac_clk`` has had no edge since the wait of the previous control
+reset ended holds nothing, because the DAC side is still in step. Register
+accesses are never held themselves, but one that follows a held access waits
+behind it, since only one transfer is served at a time.
 
 Meetings on one resource
 ------------------------
@@ -453,6 +457,10 @@ Meetings on one resource
      - the bit stays set
    * - ``frame_strobe`` during a load
      - no swap; the next strobe after the load swaps
+   * - control reset and a memory access or command that has had its handshake
+     - if the DAC domain took the request before the control logic entered the reset, it is carried out once and its response is lost; otherwise it is dropped. Which one happens depends on whether a ``dac_clk`` edge came in between, so firmware reads back what it needs to know. Never carried out twice. A memory access or command that follows the reset waits until a carried-out access is done, which can add up to NTAPS + 8 ``dac_clk`` cycles to its own bound
+   * - DAC reset and a memory access or command waiting for the resync after a control reset
+     - the DAC reset neither lengthens nor shortens the wait; once the request crosses, it answers SLVERR with no effect if the DAC domain is still in reset and is served as usual if not, as any DAC domain access
 
 Resets
 ------

@@ -133,6 +133,11 @@ rewrite of the active set and on a code change during a load (design review
 R4). The loader has priority on the tap memory, and an AXI access waits at most
 NTAPS cycles.
 
+The tap memory address ``mem_addr`` is reset, although the memory's enable
+already is. Synthesis folds the AXI address load into the load increment as a
+mux whose legs are equal for an AXI access, and in a gate-level simulation an
+unreset address made a tap read unknown (design review T2).
+
 A frame strobe copies a ready shadow into the active registers of all four
 slices in one cycle. The strobe is registered with the input word it arrives
 with, and the copy is timed so that this word is the first one filtered with
@@ -209,6 +214,16 @@ events are stretched to two DAC cycles, so each spans exactly one ``ctl_clk``
 edge. ``dac_clk`` and ``fb_clk`` meet only at synchronizers, each bounded by a
 1.0 ns maximum delay.
 
+The DAC side of the crossing has to learn of a control reset at one of its own
+edges, and in ``capture`` between triggers, or with ``dac_clk`` stopped, a
+control reset can start and end without one. A control reset therefore sets
+``req_resync`` in ``txeq_regs``, and it stays set until ``ack_resync``, which
+``txeq_mem_access`` copies from it at every DAC edge, comes back high. While
+it is set, the DAC side's seen and acknowledge registers follow the request
+toggle, and a memory access or command waits after its AXI handshake. With
+``dac_clk`` running through the reset, as in ``func``, the handshake is over
+before the first access can arrive (design review T1).
+
 Every reset port is asserted asynchronously into ``reset_sync``, which releases
 it through two flops and then passes it through two more plain flops. The logic
 uses that last output as a synchronous reset, because ASAP7 scan flops have no
@@ -253,6 +268,12 @@ from our own session instead (``scripts/case_counts.tcl`` on route-3's final
 database and extracted wires): it lifts that one case and counts the endpoints
 of the mode that the case then holds constant. A dash means that the line is
 not read in that mode.
+
+Route-3 predates the spare cells, the tap address reset and the crossing
+resync, so the counts are route-3's and have not been taken on the current
+design. By reasoning, the reset rows in shift and capture grow by the inputs
+of the newly reset registers, while the ``scan_en`` rows stay as they are,
+because the SE pins of the 86 spare flops are tied low.
 
 .. list-table:: Exceptions and case analysis
    :header-rows: 1
@@ -508,9 +529,10 @@ input that no clock launches (the resets and ``occ_trigger``) or between
 clocks with no phase relation, and its setup side stays timed against 1.0 ns.
 The register crossing between ``ctl_clk`` and ``dac_clk`` carries no exception
 and is timed as a 2:1 synchronous crossing in func (134 endpoints from
-``ctl_clk`` to ``dac_clk`` and 43 back, in sign-off's census of route-3). In
-capture the same paths are timed between ``scan_clk`` and ``dac_clk``, again
-with no exception, and sign-off's crossing check lists them with a written
+``ctl_clk`` to ``dac_clk`` and 43 back, in sign-off's census of route-3). The
+resync pair added after route-3 (``req_resync`` to ``ack_resync`` and back) is
+timed in the same way, also with no exception. In capture the same paths are
+timed between ``scan_clk`` and ``dac_clk``, again with no exception, and sign-off's crossing check lists them with a written
 reason, which it does not verify. Case analysis takes out only logic that a
 mode does not use. The mode pins hold the SE pins, the reset bypass and the
 clock legs, and the stopped clocks reach only legs that are off in that mode,
@@ -670,9 +692,11 @@ of every macro, and the clusters take points spread evenly over those. A
 cluster is one row of cells, and detailed placement legalizes it with the
 rest. Gates, tie cells and the tie nets are dont_touch, so repair leaves them
 alone. The flops are not, because the tree builder must move their clock pins
-onto its leaves and refuses to on a dont_touch cell (ODB-0370). The place log
-gives the count and area by region, in a line that starts with
-``place: 516 spare cells``.
+onto its leaves and refuses to on a dont_touch cell (ODB-0370). Every spare
+gets its supply pins connected as it is created, because ``global_connect``
+skips a dont_touch cell. Without that, route-4's placement left 860 of the
+1,032 spare supply pins floating. The place log gives the count and area by
+region, in a line that starts with ``place: 516 spare cells``.
 
 An ECO finds the spares by name and property. Every spare is named
 ``spare_REGION_CLUSTER_KIND`` (for example ``spare_fir_12_nand2_0`` and its
@@ -690,8 +714,12 @@ tie net ``spare_fir_12_tie_low``) and carries the database properties
 
 The floorplan and scan check leaves the spares out of the utilization and of
 the chain and ``scan_en`` walks. It fails when a region has no spares, when
-the name and the property disagree, or when a spare flop is on a chain or has
-D, SI or SE off its tie cell.
+the name and the property disagree, when a spare flop is on a chain or has
+D, SI or SE off its tie cell, or when the supply pins of any cell, spare or
+not, are off ``VDD`` and ``VSS``.
+
+Placements with the spares have been made on route-3's floorplan and grid and
+in run route-4, but no build with them has been routed yet.
 
 Power grid
 ----------
@@ -746,24 +774,39 @@ The insertion limit of 350 ps is the tightest clock budget. A stock tree behind
 a two-stage controller reaches about 445 ps (design review R5), so the budget
 is split as 25 ps for the port buffer, 75 ps for the controller, 220 ps for the
 trunk and leaves and 30 ps of margin. Each controller sits at its clock pin in
-the east strip. The DAC clock runs on a hand-built trunk on M6 and M7 to taps in
-the FIR field, where about three quarters of the DAC flops are, and the tree
-builder builds the leaves from those tap nets. The feedback tree stays inside
-the east strip and the register file column. The control tree is padded to the
-DAC tree's mean insertion, and the SRAM clock pins are hung on the register
-tree after the tree is built.
+the east strip. The plan first ran the DAC clock on a hand-built trunk on M6
+and M7 to taps in the FIR field, where about three quarters of the DAC flops
+are, with the leaves built from those taps, but that trunk is not built (see
+below). The feedback tree stays inside the east strip and the register file
+column. The control tree is padded to the DAC tree's mean insertion, and the
+SRAM clock pins are hung on the register tree after the tree is built.
 
 The flow builds the DAC tree with the stock builder from the controller's
 merge cell, with the controller cells upsized and held at their pins, and
 balances the gated branches by hand. On placement wires the DAC tree reaches
 341.3 ps of insertion and 48.1 ps of skew (run cts-3), and on the extracted
-wires of the first route 330.4 ps and 56.3 ps, so it meets the limit with
-about 20 ps to spare instead of the planned 30. A hand-built trunk to eight
-taps in the FIR field was tried on the same placement (run cts-3-trunk). On
-the stage's single-width M5 wire estimate it won 10 ps of insertion but raised
-the skew to 64.3 ps and cost 121 ps of setup, so the stock tree was kept. A
-trunk would need its own wire model in the stage and routing held to M6 and M7
-before it could pay off.
+wires of the first route 330.4 ps and 56.3 ps. On route-3's final wires it
+reads 344.1 ps and 63.4 ps, 5.9 ps under the limit instead of the planned 30.
+A hand-built trunk to eight taps in the FIR field was tried on the same
+placement (run cts-3-trunk). On the stage's single-width M5 wire estimate it
+won 10 ps of insertion but raised the skew to 64.3 ps and cost 121 ps of
+setup, so the stock tree was kept. A trunk would need its own wire model in
+the stage and routing held to M6 and M7 before it could pay off.
+
+Where a root net holds both clock gates and registers, the builder splits the
+registers off behind a buffer of their own (``clkbuf_regs_*``), placed beside
+the register tree's root buffer with 0.4 um to drive. That costs 37 to 41 ps
+on every ungated DAC register. The tree stage therefore moves the root buffer
+onto the merge net and removes the split buffer. The gated branches are then
+balanced one branch a pass, the one furthest off first. A late branch has its
+gate moved one tree level up, which skips about 34 ps, and an early one gets a
+``BUFx12f`` delay buffer ahead of its gate, about 21 ps at SS. The tolerances
+are 15 ps for a move and 10 ps for a delay. On route-3's placement (run cts-4)
+this gives 320.8 ps of DAC insertion and 40.4 ps of skew at the tree stage,
+and 331.3 ps on a global route estimate, where route-3's tree stage read
+341.6, 47.0 and 356.3 ps. The change has not been routed. It is kept if the
+next whole build shows 20 ps of margin on final wires with skew and
+port-register arrivals no worse than route-3's.
 
 Budgets
 -------
@@ -815,4 +858,96 @@ reroute moved hold by 1.6 ps (run eco-route-1). We keep
 covers the incremental reroute with room to spare, and it leaves the block's
 hold at FF near the +9 ps that route-3 signed off with, which allows for a
 chip-level flat timing run reading hold inside the block a few picoseconds
-worse than the block alone.
+worse than the block alone. The stage has run only on a copy of route-3's
+second route, and no whole build has reached it yet.
+
+Flow
+----
+
+Each stage is one script, or a few, that reads the previous stage's database
+and writes its own under ``pnr/`` in the build folder. A stage runs again
+when the content of its inputs changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Target
+     - Scripts
+     - Database
+   * - synthesis
+     - ``synth``
+     - ``synth.tcl``
+     - ``synth/txeq.v``
+   * - floorplan, scan flop swap
+     - ``floorplan``
+     - ``floorplan.tcl``, ``scan_swap.tcl``
+     - ``1_floorplan.odb``
+   * - power grid, bump feed points
+     - ``pdn``
+     - ``pdn.tcl``, ``bumps.tcl``
+     - ``2_pdn.odb``
+   * - placement, scan stitch, spare cells, constraint check per mode
+     - ``place``
+     - ``place.tcl``, ``scan_stitch.tcl``, ``spares.tcl``,
+       ``check_constraints.tcl``
+     - ``3_place.odb``
+   * - clock trees, hold repair in capture and shift, tree check
+     - ``cts``
+     - ``cts.tcl``, ``cts_hold.tcl``
+     - ``4_cts.odb``
+   * - first route
+     - ``grt``, ``route``
+     - ``global_route.tcl``, ``detail_route.tcl``
+     - ``5_1_grt.odb``, ``5_route.odb``
+   * - ECO on the first route's extracted wires (func, capture, ports,
+       shift)
+     - ``eco``
+     - ``eco.tcl``, ``eco_ports.tcl``
+     - ``5_3_eco.odb``
+   * - second route of the whole design
+     -
+     - ``global_route.tcl``, ``detail_route.tcl``
+     - ``5_4_grt.odb``, ``5_5_route.odb``
+   * - post-route ECO on the second route's wires (func, capture, shift)
+     - ``eco-route``
+     - ``eco_route.tcl``
+     - ``5_6_eco.odb``
+   * - fill, final extraction
+     - ``final``
+     - ``finish.tcl``
+     - ``6_final.odb``
+   * - GDS
+     - ``gds``
+     - ``gds.py``
+     - ``6_final.gds``
+   * - hand-off views and their read-back and context checks
+     - ``views``
+     - ``views*.tcl``, ``views_gds.py``
+     - ``views/``
+
+OpenROAD runs every stage on eight threads, whatever the machine offers, so
+that a stage's result does not move with the machine. The detailed router
+runs on twelve, and its result repeats only at that count. The tree stage and
+its reports run on four, and the view sessions three at a time on two each.
+
+The post-route ECO stage repairs each mode in turn on the second route's own
+extracted wires: hold to 11 ps at FF, setup at SS, and slew and capacitance.
+Each extraction runs in a session of its own that never writes the database,
+because ``extract_parasitics`` re-encodes every net's wire and a database
+written after it sent the detailed router to 455,006 markers (run
+eco-route-1). Unchanged cells keep their places through legalization, and only
+the nets whose pins changed lose their wires. An incremental global route and
+a detailed route then route those nets, with every other net's guides kept so
+that the router may rip up a neighbour to clear a marker. A mode that meets
+every target leaves the database as it was, and so does the route step when no
+net needs it.
+
+``make signoff`` builds ``gds`` and ``views``, then runs the sign-off command
+beside the project's own checks on the final database: the scan shift
+simulation, the four-state check on the final netlist with no forced power-up
+value, the tree check, the clock controller check on the final netlist and
+SPEF (``make occ-final``) and the floorplan check. The first build of this
+sequence from an empty build folder (run route-4) stopped in the tree stage,
+so no build has yet gone through the post-route ECO stage, fill and views with
+the current RTL.

@@ -93,7 +93,8 @@ filter as zeros with the identity taps. A reset in ``capture`` is held across
 triggers, so that the DAC side follows the request toggle during a control
 reset as it does in ``func``. The ``control_reset`` run drops that hold. It
 releases control resets before any trigger and then judges every transfer
-that follows, and it fails on the RTL (see Results).
+that follows. It failed on the RTL until the crossing got its resync, and
+passes on the RTL since (see Results).
 
 The feedback domain is seen through a capture that starts in ``func`` and runs
 on into ``capture``. Its first 128 observation entries are read back in
@@ -266,13 +267,23 @@ The six runs take 14.8 s together, against the 40 s that sign-off allows.
 The 129-tone correlator run alone takes about 270,000 of the ``capture``
 run's cycles. Coverage reaches 99.2% of lines and 97.4% of branches.
 
+The RTL has changed twice since: the tap memory address got its reset (commit
+93ef4fa) and the crossing its resync (commit 0260bd3). On the RTL of commit
+0260bd3 the same function checks pass with all seven runs, ``control_reset``
+included, and coverage reaches 99.26% of lines and 97.14% of branches. No
+gate-level run has been made on a netlist of that RTL, so the figures below
+for the netlists are those of the RTL of commit 1cf5aa3.
+
 Sign-off's gate-level check (``--only gatesim``) passes every run on the
 synthesized netlist (``build/synth/txeq.v``, no scan) and on the placed
 netlist with its 4,642 scan flops in 16 stitched chains (``3_place.odb`` of
 the flow, the final netlist standing in for a routed one), each from three
 random starts and from all ones. The check takes 412 s on 4 threads. The
 slowest run is ``capture``, at 51 to 53 s of CPU time on the synthesized
-netlist and 82 to 97 s on the placed one.
+netlist and 82 to 97 s on the placed one. These figures come from a build of
+the flow at commit 4aeee13, before route-3. Route-3's whole sign-off run
+repeated the check on its synthesized and final netlists, and all six runs
+passed on both.
 
 The earlier bench, run on the placed netlist, fails ``testmodes`` in
 ``shift`` (``irq`` and ``axi_awready`` high from the scanned registers), and
@@ -480,9 +491,14 @@ control logic (14 must be caught).
        the list
      - 29 of 30
      - 19 of 20
+   * - with the crossing resync
+     - RTL of commit 0260bd3, all seven runs
+     - 29 of 30
+     - 19 of 20
 
-The last run was made with ``control_reset`` not yet in the bench list,
-because the check needs every run to pass on the RTL. Its verdict lines:
+The run of commit 93ef4fa was made with ``control_reset`` not yet in the
+bench list, because the check needs every run to pass on the RTL. Its verdict
+lines:
 
 .. code-block:: text
 
@@ -491,8 +507,8 @@ because the check needs every run to pass on the RTL. Its verdict lines:
            note: control: set aside by rule, without proof, and redrawn: 107. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
            note: survivor 98 (control): rtl/txeq_fir.sv:82: bit 0 of a constant inverted in 'live <= '0;', in the logic of u_fir.live (Yosys's $mux, pin B, bit 0 of 4)
 
-With ``control_reset`` in the list, the check cannot pass until that run
-passes on the RTL.
+With the crossing resync, ``control_reset`` passes on the RTL, and the check
+on all seven runs (last row) leaves the same two survivors.
 
 The DAC reset with ``dac_clk`` stopped in ``capture`` catches mutant 12
 (``u_rst_dac.rst_level`` with the port stuck high in the test-mode bypass): the
@@ -775,8 +791,9 @@ What is not checked
   measured.
 - ``TAP_STATUS`` during a load is checked only where a poll happens to land
   in one, which it did 14 times in ``taps``.
-- A write into an unused word of the set being loaded is not tried, since
-  the specification does not say whether it restarts the load.
+- A write into an unused word of the set being loaded is not tried. By the
+  Tap sets section of the interface specification it waits for the load to
+  end and then leaves the set current.
 - ``SET_SEL`` values 4 and 7 are not written. ``SET_SEL`` 6 and 5 and all
   four aliased ``SET_MAP`` entries are.
 - ``ABORT`` of a running correlator is checked for its status only, and the
@@ -805,3 +822,10 @@ What is not checked
 - ``dac_clk`` is stopped only in ``capture``, for one DAC reset. A DAC reset
   with ``dac_clk`` stopped in ``func`` is not tried, and neither is a control
   reset with ``dac_clk`` stopped in ``func``.
+- No run reaches the wait of a crossing read while the resync after a control
+  reset is still pending (``READ_TAKEN`` in ``txeq_regs``), so a mutant there
+  would survive. Neither does any run give a second control reset before
+  ``dac_clk`` has had an edge since the first one's wait ended.
+- The seven runs and the four-state check have run on the RTL of commit
+  0260bd3 and on no netlist of it but the synthesized one, which only the
+  four-state check has used. No layout of that RTL exists yet.

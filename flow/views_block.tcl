@@ -11,21 +11,8 @@ source flow/views_ports.tcl
 sta::set_thread_count $::env(PNR_THREADS)
 
 # cell libraries of the corner
-set tag [dict get {ss SS ff FF} $corner]
-foreach vt {RVT LVT SLVT} {
-  foreach pattern {
-    AO_%s_%s_nldm_211120.lib.gz
-    INVBUF_%s_%s_nldm_220122.lib.gz
-    OA_%s_%s_nldm_211120.lib.gz
-    SEQ_%s_%s_nldm_220123.lib
-    SIMPLE_%s_%s_nldm_211120.lib.gz
-  } {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $pattern $vt $tag]
-  }
-}
-foreach master {fakeram7_64x21 fakeram_256x64 fakeregfile_128x64 fakeram7_256x32 fakeram_256x128} {
-  read_liberty $platform/lib/NLDM/$master.lib
-}
+source flow/corner_libraries.tcl
+read_corner_libraries $corner
 
 # Netlist and SPEF. Every message of the read goes to its own log, and any
 # warning there fails the check: OpenSTA only warns about a SPEF net that the

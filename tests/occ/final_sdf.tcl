@@ -2,24 +2,11 @@
 set out $::env(OCC_FINAL_OUT)
 set corner $::env(OCC_CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7
-set tag [string toupper $corner]
 
-# Kit libraries of the corner, as the flow reads them
+# Kit libraries of the corner
 suppress_msg 1212
-foreach vt {RVT LVT SLVT} {
-  foreach pattern {
-    AO_%s_%s_nldm_211120.lib.gz
-    INVBUF_%s_%s_nldm_220122.lib.gz
-    OA_%s_%s_nldm_211120.lib.gz
-    SEQ_%s_%s_nldm_220123.lib
-    SIMPLE_%s_%s_nldm_211120.lib.gz
-  } {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $pattern $vt $tag]
-  }
-}
-foreach master {fakeram7_64x21 fakeram_256x64 fakeregfile_128x64 fakeram7_256x32 fakeram_256x128} {
-  read_liberty $platform/lib/NLDM/$master.lib
-}
+source flow/corner_libraries.tcl
+read_corner_libraries $corner
 
 read_verilog $::env(OCC_NETLIST)
 link_design txeq

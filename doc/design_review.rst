@@ -106,9 +106,23 @@ and are explained below the table.
      - low
      - ``mem_addr`` gets a synchronous reset and the power-up list is removed (commit 93ef4fa)
      - ``make xcheck`` passes with no list on the RTL and the synthesized netlist of commits 93ef4fa and 0260bd3; a netlist with ``axi_bvalid``'s reset removed fails with 68 of 810. No final netlist of that RTL exists yet
+   * - U1
+     - Power-up with no ``dac_clk`` edge before the control reset is released: ``ack_resync`` has no reset and may come up high, so ``req_resync`` clears at the first control edge with the DAC side never having followed. A first tap write is then answered OKAY and never carried out (a crossing harness of ``txeq_regs`` and ``txeq_mem_access`` from random starts: 40 of 200 fail, 95 of 200 on the RTL before T1)
+     - medium
+     - None in the RTL: with no DAC edge since power-up no DAC domain flop holds a defined value, so no handshake can be trusted. The interface specification now requires the DAC domain's power-up reset to be released with ``dac_clk`` running before the first memory access or command
+     - not covered by any bench run or by the four-state check, both of which run ``dac_clk`` through the power-up reset
+   * - U2
+     - The control reset port falls while an AXI write is pending: at the edge where the logic first sees the reset, ``axi_awready`` raised at the edge before is still high, so the master sees a handshake that is never answered (the same harness, on the RTL before and after T1)
+     - low
+     - None: the ready was raised before the reset reached the logic. The interface specification states the outcome at that boundary
+     - not covered by a bench run
 
 T1 and T2 were found by tests after the design was built, not by a review.
 T2 adds a reset and changes nothing at the ports. T1 changes the register
-crossing, which is part of the architecture, so it gets the same review as the
-plan. That review has not reported yet, and none of its findings are in this
-table.
+crossing, which is part of the architecture, so it got the same review as the
+plan: a reviewer with no part in the change worked the resets, power-up and
+mode changes through the two crossing modules in a harness with a scoreboard
+(1,500 random seeds of 30,000 steps pass from a clean power-up, and the
+harness fails on 50 of 50 seeds on the RTL before T1). Rows U1 and U2 are its
+findings. It did not run the whole block at the top level, the gate-level
+netlist or any timing check.

@@ -472,6 +472,16 @@ its third clock edge after the port falls; release comes at the fourth to fifth
 edge after the port rises (a two-flop synchronizer followed by a two-flop
 pipeline). During its reset a domain's ports take no transfer.
 
+At power-up the DAC domain's reset must have been released, with ``dac_clk``
+running through it, before firmware issues the first memory access or
+command. Until the DAC domain has had a clock edge, none of its flops holds a
+defined value, so such an access may be answered without taking effect.
+
+An AXI ready that was raised at the control edge before the control logic
+sees its reset is still high at the edge where it does. A master that holds
+its valid across that edge sees a handshake there, and that transfer is
+dropped with no response.
+
 .. list-table::
    :header-rows: 1
 

@@ -358,7 +358,10 @@ The domain's logic sees the assertion at its third clock edge after the pin
 falls and leaves reset at the fourth to fifth edge after the pin rises. At
 power-up each pin must be held low for at least 16 cycles of its clock,
 because the domain clocks start through the clock controllers a few cycles
-after the pin clocks.
+after the pin clocks. The DAC domain's power-up reset must be released, with
+``dac_clk`` running through it, before firmware issues its first memory
+access or command, or that access may be answered without taking effect
+(design review, row U1).
 
 While a domain's logic is in reset, none of its ports takes a transfer. The
 table gives what each port does during the reset and right after it.

@@ -204,7 +204,7 @@ Runs
        ``func``: set 1 written again, loaded and swapped, and a capture
      - Test modes, Resets, exit criterion on two pulses per trigger
    * - ``control_reset``
-     - ``capture`` entered after set 1 is swapped in ``func``. Three rounds,
+     - ``capture`` entered after set 1 is swapped in ``func``. Four rounds,
        each begun by a control reset held across triggers. First,
        ``RELOAD`` as the only crossing transfer and ten triggers for its
        load, then a control reset of three ``scan_clk`` edges with no
@@ -213,8 +213,13 @@ Runs
        and a tap write in set 3's block read back. Second, the same with a
        tap read before the ``RELOAD``. Third, a tap write, the control reset
        with no trigger, and a second tap write in its first cycle, with the
-       triggers held back four ``scan_clk`` edges, then both words read
-       back. ``func`` again and a tap read
+       triggers held back four ``scan_clk`` edges and answered only after
+       one of them, then both words read back. Fourth, the same with a tap
+       read of each word. ``func`` again and a tap read. Three control
+       resets in ``func`` with ``dac_clk`` stopped through them and for
+       eight cycles after, each after one crossing transfer. In two of them
+       a tap access in the first cycle after the reset, answered only after
+       ``dac_clk`` returns, and in all three a tap access as it returns
      - Resets, Test modes, Transfers
    * - all
      - ``dac_data`` in every ``func`` cycle, ``scan_out`` low in every cycle
@@ -441,7 +446,8 @@ The toggle is 1 after an odd number of crossing transfers since the last
 control reset that the DAC side saw, which is why the second round, with two,
 passes. In ``func`` the control reset lasts at least three ``ctl_clk`` cycles
 and ``dac_clk`` runs, so the DAC side follows it. A control reset in ``func``
-with ``dac_clk`` stopped would lose step in the same way, and no run tries it.
+with ``dac_clk`` stopped would lose step in the same way. The run tries that
+case only since the fix (see below).
 
 The run's expectations were checked against a crossing that stays in step.
 In a scratch copy of the RTL in which ``txeq_regs`` keeps its request toggle
@@ -457,9 +463,111 @@ request toggle, and a memory access or command waits after its AXI handshake
 without toggling. The direct ``ctl_rst`` input of ``txeq_mem_access`` is gone.
 With that RTL all seven runs pass, ``control_reset`` included, as do the
 four-state check on the RTL and the synthesized netlist and the clock
-controller test. Coverage shows that no run reaches the wait of a crossing
-read while ``req_resync`` is still set (``READ_TAKEN``), so that branch is
-untested and a mutant there would survive.
+controller test. Coverage of that RTL showed that no run reached the wait of
+a crossing read while ``req_resync`` is still set (in ``READ_TAKEN``), and no
+run stopped ``dac_clk`` in ``func``, so two cases were added to the run.
+
+In ``capture`` the fourth round reads word 50 across a control reset with
+triggers, so that the DAC side's last response is that word. It then resets
+without a trigger and reads word 51 in the first cycle after the reset, with
+the triggers held back four ``scan_clk`` edges. The read must be answered after
+the ``occ_trigger`` edge of a later trigger, with word 51's content. A read
+answered from the stale acknowledge comes before any pulse, with word 50's.
+The write of the third round gets the same timing check.
+
+In ``func`` the bench stops ``dac_clk`` low after the edge that meets a
+``ctl_clk`` rising edge, two ``ctl_clk`` cycles before the control reset port
+falls, and holds the port low for four cycles. The clock returns eight
+``ctl_clk`` cycles after the domain has left reset, on the grid of the running
+clock, so every ``ctl_clk`` rising edge still meets a ``dac_clk`` edge while
+both run. Before each of three such resets, a control reset with ``dac_clk``
+running and one crossing transfer leave the request toggle at 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Last transfer before the reset
+     - First cycle after the reset
+     - As ``dac_clk`` returns
+   * - 1
+     - ``RELOAD``
+     - tap write to word 52
+     - tap read of word 50
+   * - 2
+     - tap read of word 52
+     - tap read of word 51
+     - tap write to word 53
+   * - 3
+     - ``RELOAD``
+     - nothing
+     - tap write to word 54
+
+The access in the first cycle must not be answered while ``dac_clk`` is
+stopped, every word is read back, and ``TAP_STATUS`` must read 0x29 after each
+round, so a ``RELOAD`` carried out twice shows as the stale bit. A read carried
+out twice has no effect at the ports, so the second round judges only loss and
+data. ``dac_data`` is checked at every edge around the stop, as in any ``func``
+cycle.
+
+Each of these checks was seen to fail on scratch copies of the RTL kept outside
+the repository. On each copy only ``control_reset`` fails, and the other six
+runs pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``control_reset``
+     - What fails
+   * - ``READ_TAKEN`` toggles without waiting for ``req_resync``
+     - 4 errors
+     - the read of word 51 in ``capture`` and in ``func`` round 2, answered early with the previous read's word
+   * - ``WRITE_TAKEN`` toggles without waiting for ``req_resync``
+     - 8 errors
+     - the write to word 51 in ``capture`` and to word 52 in ``func`` round 1, answered early and lost
+   * - the crossing of commit 93ef4fa, before the resync
+     - 12 errors
+     - the three capture rounds as before, the writes in the first cycle answered early and lost, the read of word 51 in ``capture`` and in ``func`` round 2 answered early
+   * - commit 0260bd3
+     - passes
+     -
+
+The copy without the read wait reports:
+
+.. code-block:: text
+
+   ERROR 4405000 ns dac cycle 4405: read of 01cc gave 0000c3c3, expected 0013c3c3 under mask ffffffff
+   ERROR 4405000 ns dac cycle 4405: read of 01cc answered before any trigger after the control reset
+   ERROR 5155000 ns dac cycle 5077: read of 01cc gave 0005a5a5, expected 0013c3c3 under mask ffffffff
+   ERROR 5155000 ns dac cycle 5077: read of 01cc answered while dac_clk was stopped
+   BENCH FAIL 4 errors in test control_reset
+
+The third ``func`` round does not fail on the crossing of commit 93ef4fa,
+although that crossing carries out the ``RELOAD`` again at the first edge after
+the clock returns. The bench reads ``TAP_STATUS`` between the ``RELOAD`` and the
+reset, that read overwrites the request fields, and the repeated transfer is
+then a register read that the DAC side refuses with no effect. The round
+judges a repeat only once that read is moved ahead of the ``RELOAD``, which has
+not been done yet.
+
+Sign-off's function checks (``signoff run signoff/txeq.toml --only
+lock,design,bench,coverage``) on the RTL of commit 0260bd3 with this bench
+pass, with the verdict SIGNOFF PARTIAL because only these four checks ran:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 17 s
+   PASS  bench        13 of 13 items passed, 161 s
+   PASS  coverage     3 of 3 items passed, 184 s
+
+Lines stay at 99.26% (672 of 677) and branches rise from 97.14% at commit
+0260bd3 to 97.46% (307 of 315). The wait in ``READ_TAKEN`` is now reached,
+in 11 control cycles of ``control_reset`` and in no other run, and so is the
+wait in ``WRITE_TAKEN``.
+Mutants and the gate-level runs on both netlists have not been run with these
+cases, so they remain open.
 
 Mutants
 -------

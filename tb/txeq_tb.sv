@@ -665,6 +665,7 @@ module txeq_tb;
   int unsigned last_resp_dac_edge;
   int unsigned last_resp_fb_edge;
   int unsigned last_hs_ctl_edge;
+  realtime last_resp_time;
   int axi_limit;
 
   always @(posedge bus_clk) begin
@@ -734,6 +735,7 @@ module txeq_tb;
     end
     last_resp_dac_edge = dac_edge;
     last_resp_fb_edge = fb_edge;
+    last_resp_time = $realtime;
     #0.05;
     axi_bready = 0;
   endtask
@@ -792,6 +794,7 @@ module txeq_tb;
     end
     last_resp_dac_edge = dac_edge;
     last_resp_fb_edge = fb_edge;
+    last_resp_time = $realtime;
     #0.05;
     axi_rready = 0;
   endtask
@@ -3148,8 +3151,8 @@ module txeq_tb;
   endtask
 
   // ------------------------------------------------------------------
-  // control_reset: control resets in capture mode with no DAC pulse during
-  // them
+  // control_reset: control resets with no DAC edge during them, in capture
+  // mode and in func with dac_clk stopped
 
   task automatic write_with_triggers(input logic [13:0] address, input logic [31:0] data,
                                      input logic [1:0] expected);
@@ -3165,14 +3168,42 @@ module txeq_tb;
     join
   endtask
 
+  // An access held by a control reset without pulses is answered only after
+  // the pulses of a later trigger. An early answer is the previous transfer's.
+  function automatic void check_after_trigger(input string access, input int first_trigger);
+    if (trigger_time.size() <= first_trigger || trigger_time[first_trigger] > last_resp_time) begin
+      fail($sformatf("%s answered before any trigger after the control reset", access));
+    end
+  endfunction
+
   // The first triggers wait until the control side has handed the write to
   // the DAC domain, so no pulse comes between the reset and the request.
   task automatic write_with_late_triggers(input logic [13:0] address, input logic [31:0] data,
                                           input logic [1:0] expected);
+    int first_trigger;
+    first_trigger = trigger_time.size();
     access_done = 0;
     fork
       begin
         write_expect(address, data, 4'hF, expected);
+        check_after_trigger($sformatf("write to %h", address), first_trigger);
+        access_done = 1;
+      end
+      begin
+        repeat (4) @(posedge bus_clk);
+        triggers_during_access();
+      end
+    join
+  endtask
+
+  task automatic read_with_late_triggers(input logic [13:0] address, input logic [31:0] expected);
+    int first_trigger;
+    first_trigger = trigger_time.size();
+    access_done = 0;
+    fork
+      begin
+        read_expect(address, expected, 32'hFFFFFFFF, OKAY);
+        check_after_trigger($sformatf("read of %h", address), first_trigger);
         access_done = 1;
       end
       begin
@@ -3224,6 +3255,103 @@ module txeq_tb;
     read_expect(A_TAP_STATUS, {24'h0, tap_status_word(1, 1, 0, 1, 0, 0)}, 32'hFF, OKAY);
   endtask
 
+  // func: dac_clk stops low before the port falls and returns eight ctl_clk
+  // cycles after the control domain has left reset
+  realtime dac_restart_time;
+
+  task automatic ctl_reset_clock_stopped();
+    @(posedge ctl_clk);
+    #0.3;
+    dac_running = 0;
+    dac_restart_time = 0;
+    repeat (2) @(posedge ctl_clk);
+    ctl_reset_assert();
+    repeat (4) @(posedge ctl_clk);
+    ctl_reset_release();
+  endtask
+
+  task automatic restart_dac_clock();
+    repeat (8) @(posedge ctl_clk);
+    #0.3;
+    dac_running = 1;
+    dac_restart_time = $realtime;
+  endtask
+
+  function automatic void check_after_restart(input string access);
+    if (dac_restart_time == 0 || last_resp_time < dac_restart_time) begin
+      fail($sformatf("%s answered while dac_clk was stopped", access));
+    end
+  endfunction
+
+  // Each round begins with a control reset that the DAC domain sees and one
+  // crossing transfer, so the request toggle is 1 when the stopped reset
+  // clears it.
+  task automatic control_reset_func(input logic [13:0] first_word, input logic [13:0] second_word);
+    logic [13:0] third_word;
+    logic [13:0] fourth_word;
+    logic [13:0] fifth_word;
+    third_word = 14'(4 * (3 * SET_STRIDE + 4));
+    fourth_word = 14'(4 * (3 * SET_STRIDE + 5));
+    fifth_word = 14'(4 * (3 * SET_STRIDE + 6));
+
+    // RELOAD last before the reset, a write in its first cycle, a read as
+    // dac_clk returns
+    ctl_reset_assert();
+    ctl_reset_release();
+    write_reg(A_SET_SEL, 32'd1);
+    command(CMD_RELOAD, OKAY);
+    dac_cycles(40);
+    read_expect(A_TAP_STATUS, {24'h0, tap_status_word(1, 1, 0, 1, 1, 0)}, 32'hFF, OKAY);
+    ctl_reset_clock_stopped();
+    fork
+      begin
+        write_expect(A_TAPS + third_word, 32'h0_5A5A5, 4'hF, OKAY);
+        check_after_restart($sformatf("write to %h", A_TAPS + third_word));
+      end
+      begin
+        restart_dac_clock();
+        read_expect(A_TAPS + first_word, 32'h0_0C3C3, 32'hFFFFFFFF, OKAY);
+      end
+    join
+    read_expect(A_TAPS + third_word, 32'h0_5A5A5, 32'hFFFFFFFF, OKAY);
+    read_expect(A_TAP_STATUS, {24'h0, tap_status_word(1, 1, 0, 1, 0, 0)}, 32'hFF, OKAY);
+
+    // a read last before the reset, a read in its first cycle, a write as
+    // dac_clk returns
+    ctl_reset_assert();
+    ctl_reset_release();
+    read_expect(A_TAPS + third_word, 32'h0_5A5A5, 32'hFFFFFFFF, OKAY);
+    ctl_reset_clock_stopped();
+    fork
+      begin
+        read_expect(A_TAPS + second_word, 32'h1_3C3C3, 32'hFFFFFFFF, OKAY);
+        check_after_restart($sformatf("read of %h", A_TAPS + second_word));
+      end
+      begin
+        restart_dac_clock();
+        write_expect(A_TAPS + fourth_word, 32'h1_A5A5A, 4'hF, OKAY);
+      end
+    join
+    read_expect(A_TAPS + fourth_word, 32'h1_A5A5A, 32'hFFFFFFFF, OKAY);
+    read_expect(A_TAPS + third_word, 32'h0_5A5A5, 32'hFFFFFFFF, OKAY);
+    read_expect(A_TAP_STATUS, {24'h0, tap_status_word(1, 1, 0, 1, 0, 0)}, 32'hFF, OKAY);
+
+    // RELOAD last before the reset, nothing until dac_clk returns, then a
+    // write at once
+    ctl_reset_assert();
+    ctl_reset_release();
+    write_reg(A_SET_SEL, 32'd1);
+    command(CMD_RELOAD, OKAY);
+    dac_cycles(40);
+    read_expect(A_TAP_STATUS, {24'h0, tap_status_word(1, 1, 0, 1, 1, 0)}, 32'hFF, OKAY);
+    ctl_reset_clock_stopped();
+    restart_dac_clock();
+    write_expect(A_TAPS + fifth_word, 32'h0_3C3C3, 4'hF, OKAY);
+    read_expect(A_TAPS + fifth_word, 32'h0_3C3C3, 32'hFFFFFFFF, OKAY);
+    read_expect(A_TAP_STATUS, {24'h0, tap_status_word(1, 1, 0, 1, 0, 0)}, 32'hFF, OKAY);
+    dac_cycles(40);
+  endtask
+
   task automatic run_control_reset();
     int unsigned strobe_edge;
     logic [13:0] first_word;
@@ -3255,11 +3383,21 @@ module txeq_tb;
     read_with_triggers(A_TAPS + second_word, 32'h1_3C3C3, OKAY);
     read_expect(A_TAP_STATUS, {24'h0, tap_status_word(1, 1, 0, 1, 0, 0)}, 32'hFF, OKAY);
 
+    // a crossing read in the first cycle after the reset, before any pulse,
+    // with the other word's read as the last response
+    ctl_reset_with_pulses();
+    read_with_triggers(A_TAPS + first_word, 32'h0_0C3C3, OKAY);
+    ctl_reset_without_pulses();
+    read_with_late_triggers(A_TAPS + second_word, 32'h1_3C3C3);
+    read_with_triggers(A_TAPS + first_word, 32'h0_0C3C3, OKAY);
+    read_expect(A_TAP_STATUS, {24'h0, tap_status_word(1, 1, 0, 1, 0, 0)}, 32'hFF, OKAY);
+
     // func again, with a tap read through the crossing
     resume_func();
     source = SRC_RANDOM;
     dac_cycles(40);
     read_expect(A_TAPS + first_word, 32'h0_0C3C3, 32'hFFFFFFFF, OKAY);
+    control_reset_func(first_word, second_word);
     $display("control_reset: %0d triggers checked", triggers_checked);
     $display("FIGURE cycles %0d", dac_edge);
   endtask

@@ -106,13 +106,45 @@ route estimate. Route-3's global route estimate read 12.2 ps above its final
 figure of 344.1 ps. If that offset holds, the change lands near 319 ps on
 final wires, 31 ps under the limit, but that is an inference.
 
+On the current design
+---------------------
+
+Run route-5 carries the change on the current RTL with the spare cells. Its
+first detailed route, extracted (the SPEF that the first ECO round writes)
+and checked by ``scripts/check_clocks.tcl`` at SS, against route-3's first
+route read the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - route-3, first route
+     - route-5, first route
+   * - DAC insertion min / mean / max (ps)
+     - 277.8 / 303.6 / 332.2
+     - 250.0 / 275.2 / 300.7
+   * - DAC skew, and DAC and control (ps)
+     - 54.4
+     - 50.7
+   * - Feedback min / max (skew) (ps)
+     - 170.1 / 189.8 (19.6)
+     - 184.1 / 202.9 (18.8)
+   * - Control min / max (skew) (ps)
+     - 313.2 / 317.7 (4.5)
+     - 292.2 / 295.9 (3.8)
+
+Route-3's DAC maximum grew by 11.9 ps from its first route to its final
+wires (332.2 to 344.1 ps). The same growth would put route-5 near 313 ps,
+37 ps under the limit, but route-5 did not reach its final wires.
+
 Not run or not checked
 ----------------------
 
-* No detailed route, extraction or sign-off of the change, so the criterion
-  for keeping it (20 ps of margin on final wires with no worse skews and
-  port-register arrivals) is not yet decided. The change is in the flow for
-  the next full rebuild, which decides it.
+* No final wires of the change, so the criterion for keeping it (20 ps of
+  margin on final wires with no worse skews and port-register arrivals) is
+  not yet decided, although the first route of route-5 gives 49.3 ps of
+  margin with 3.7 ps less DAC skew than route-3 at the same point. The
+  port-register arrivals were not compared.
 * The feedback tree's maximum rose 10 ps with the finer balance (its skew
   fell), seen at the tree stage only.
 * The 21 ps step of a BUFx12f delay was measured ahead of one gate only.

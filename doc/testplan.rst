@@ -527,8 +527,8 @@ runs pass.
      - 8 errors
      - the write to word 51 in ``capture`` and to word 52 in ``func`` round 1, answered early and lost
    * - the crossing of commit 93ef4fa, before the resync
-     - 12 errors
-     - the three capture rounds as before, the writes in the first cycle answered early and lost, the read of word 51 in ``capture`` and in ``func`` round 2 answered early
+     - 13 errors
+     - the three capture rounds as before, the writes in the first cycle answered early and lost, the read of word 51 in ``capture`` and in ``func`` round 2 answered early, the ``RELOAD`` repeated in ``func`` round 3
    * - commit 0260bd3
      - passes
      -
@@ -543,13 +543,16 @@ The copy without the read wait reports:
    ERROR 5155000 ns dac cycle 5077: read of 01cc answered while dac_clk was stopped
    BENCH FAIL 4 errors in test control_reset
 
-The third ``func`` round does not fail on the crossing of commit 93ef4fa,
-although that crossing carries out the ``RELOAD`` again at the first edge after
-the clock returns. The bench reads ``TAP_STATUS`` between the ``RELOAD`` and the
-reset, that read overwrites the request fields, and the repeated transfer is
-then a register read that the DAC side refuses with no effect. The round
-judges a repeat only once that read is moved ahead of the ``RELOAD``, which has
-not been done yet.
+The third ``func`` round reads ``TAP_STATUS`` (0x69) before the ``RELOAD``
+rather than after it, so the ``RELOAD`` is the last crossing request before the
+reset and no register read overwrites its request fields. The crossing of
+commit 93ef4fa carries out the ``RELOAD`` again at the first edge after the
+clock returns, and the round's last ``TAP_STATUS`` read then shows the stale
+bit:
+
+.. code-block:: text
+
+   ERROR 5439000 ns dac cycle 5313: read of 0010 gave 000000a9, expected 00000029 under mask 000000ff
 
 Sign-off's function checks (``signoff run signoff/txeq.toml --only
 lock,design,bench,coverage``) on the RTL of commit 0260bd3 with this bench

@@ -3337,13 +3337,14 @@ module txeq_tb;
     read_expect(A_TAP_STATUS, {24'h0, tap_status_word(1, 1, 0, 1, 0, 0)}, 32'hFF, OKAY);
 
     // RELOAD last before the reset, nothing until dac_clk returns, then a
-    // write at once
+    // write at once. TAP_STATUS is read before the RELOAD, because any access
+    // after it would replace the request that a broken crossing repeats.
     ctl_reset_assert();
     ctl_reset_release();
     write_reg(A_SET_SEL, 32'd1);
+    read_expect(A_TAP_STATUS, {24'h0, tap_status_word(1, 1, 0, 1, 1, 0)}, 32'hFF, OKAY);
     command(CMD_RELOAD, OKAY);
     dac_cycles(40);
-    read_expect(A_TAP_STATUS, {24'h0, tap_status_word(1, 1, 0, 1, 1, 0)}, 32'hFF, OKAY);
     ctl_reset_clock_stopped();
     restart_dac_clock();
     write_expect(A_TAPS + fifth_word, 32'h0_3C3C3, 4'hF, OKAY);

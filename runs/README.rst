@@ -300,3 +300,13 @@ nine macros (4,253 um²).
      - n/a
      - n/a
      - `route-4 <route-4.rst>`_
+   * - route-5, rebuild from an empty build folder
+     - second detailed route, stopped at the session's end
+     - +136.0 (second global route)
+     - 0
+     - +12.2 (FF, second global route)
+     - 0
+     - 0 after the first route
+     - n/a
+     - n/a
+     - `route-5 <route-5.rst>`_

@@ -43,8 +43,8 @@ No database of the current RTL and flow has been through the whole flow. A
 rebuild from an
 empty build folder, route-4 (commit 9143286), stopped in the tree stage
 (runs/route-4). A second, route-5, was started from an empty build folder at
-commit 4d15564 and was stopped at the end of the session after its first
-detailed route (0 router violations) and its first ECO round; it gives no
+commit 4d15564 and was stopped at the end of the session in its second
+detailed route, after a clean first route and the ECO rounds; it gives no
 sign-off verdict (runs/route-5). The figures below are
 therefore route-3's and describe the design before these changes, unless
 the Run column names another run.

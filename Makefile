@@ -15,6 +15,7 @@ include tests/occ/occ.mk
 include tests/xcheck/xcheck.mk
 include tests/mutants/mutants.mk
 include tests/scan/scan.mk
+include tests/scan/scan_in.mk
 include flow/synth.mk
 include flow/pnr.mk
 

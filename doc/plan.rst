@@ -292,9 +292,12 @@ because the SE pins of the 86 spare flops are tied low.
      - ``scan_in`` to the SI pin of each chain's first flop, inside the
        chain's clock
      - ``scan_en`` is held low, so no scan flop selects SI
-     - The floorplan and scan check (``make check-floorplan``) finds
-       ``scan_en`` on every SE pin through buffers only, and passes on
-       route-3. No testbench assertion and no formal proof
+     - ``make scan-in-proof`` proves with Yosys that no ``scan_in`` bit
+       reaches a register, clock gate, SRAM or output port while the mode
+       pins hold their case values. It passes in both modes on route-3's
+       final netlist. The floorplan and scan check (``make
+       check-floorplan``) also finds ``scan_en`` on every SE pin through
+       buffers only
      - 16
      - –
      - 16
@@ -540,9 +543,10 @@ each of which is timed in the modes that use it.
 
 Some of this rests on less than a proof:
 
-- Line 162 rests on the structural check of ``scan_en`` and on ``scan_en``
-  being low in func and capture. No testbench assertion or formal proof
-  covers it.
+- Line 162 is proven on route-3's final netlist only, which predates the
+  current RTL. ``make signoff`` now runs the proof on the final netlist. It also takes
+  ``scan_mode`` and ``scan_en`` at their case values, which the chip must
+  hold (integration notes, Test).
 - Lines 205 and 207 rest on the control mux's asynchronous clear, read from
   its RTL. No assertion covers them.
 - The ``scan_en`` network to the 4,658 SE pins is held constant in every mode,

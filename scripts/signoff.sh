@@ -31,6 +31,7 @@ own_scripts() {
   step clock_trees make check-clocks CLOCK_DB=$pnr/6_final.odb CLOCK_SPEF=$pnr/6_final.spef
   step clock_controllers make occ-final OCC_FINAL_NETLIST=$pnr/6_final.v OCC_FINAL_SPEF=$pnr/6_final.spef OCC_FINAL_BUILD=build/occ-final
   step floorplan_targets make check-floorplan CHECK_DB=$pnr/6_final.odb
+  step scan_in_proof make scan-in-proof SCAN_IN_NETLIST=$pnr/6_final.v SCAN_IN_BUILD=build/scan-in-final
 }
 
 step sign_off sign_off &

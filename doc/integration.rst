@@ -504,14 +504,34 @@ Both fast clocks must run during capture, since each controller synchronizes
 follows.
 
 1. Load the chains in ``shift`` at up to 100 MHz.
-2. Lower ``scan_en`` and give at least one more ``scan_clk`` rising edge.
-   Each controller closes its scan leg at that edge and keeps its fast leg shut
-   until it has seen the scan leg closed. The edge itself still passes to the
-   fast domains as a full pulse, with ``scan_en`` already low, so every domain
-   takes one capture on ``scan_clk`` before the fast pulses, and pattern
-   generation must count it. This follows from the controller's RTL (the
-   clock gate's latch holds its enable while the clock is high). No simulation checks
-   the data that this pulse captures.
+2. Lower ``scan_en`` at least 1 ns ahead of a ``scan_clk`` rising edge and
+   give at least one more rising edge. Each controller closes its scan leg
+   at that edge and keeps its fast leg shut until it has seen the scan leg
+   closed. The edge itself still passes to the fast domains as a full pulse,
+   with ``scan_en`` already low, so every domain takes one capture on
+   ``scan_clk`` before the fast pulses, and pattern generation must count it.
+   This follows from the controller's RTL (the clock gate's latch holds its
+   enable while the clock is high), and the clock controller tests check it
+   at every change from ``shift`` to ``capture``. On route-3's final netlist
+   with SDF at SS and FF (``make occ-final``), each of the 37 changes in
+   every run gave exactly one pulse at both controller outputs and at the 12
+   watched registers. It rose 0.09 to 0.42 ns after the ``scan_clk`` edge,
+   stayed high for 5.004 to 5.032 ns against ``scan_clk``'s 5.000 ns, and
+   nothing followed it until the first trigger's pulses. The data that this
+   pulse captures is not simulated, and no mode times the paths that it
+   clocks.
+
+   The 1 ns is needed because a fall of ``scan_en`` reaches the
+   controllers' ``scan_on`` flops well after the ``scan_clk`` edge does. On
+   route-3 at SS, STA puts the fall at the pins at least 0.64 ns (DAC) and
+   0.77 ns (feedback) ahead of the edge, setup included. A later fall closes
+   that controller's scan leg one edge later, and a second full pulse reaches
+   its domain. The SS bench, run by hand with seeds 3 to 12 and without its
+   1 ns exclusion, showed exactly that: falls 0.06 to 0.59 ns ahead of the
+   edge gave both domains two pulses, and a fall 0.74 ns ahead gave two to
+   the feedback domain only. A tester that moves ``scan_en`` within the 3.0 ns
+   budget after a ``scan_clk`` rising edge, as the constraints assume, stays
+   clear of it.
 3. Wait 50 ns. After a change of ``scan_mode`` or ``scan_en`` the domain clocks
    may still pulse for up to 50 ns, so the functional inputs are held steady
    over that time.

@@ -695,6 +695,77 @@ netlist passes with no such list. A netlist synthesized from a copy of the
 RTL with ``axi_bvalid``'s reset removed fails (``axi_bvalid is x``, and an
 AXI handshake high during control reset).
 
+Scan inputs in ``func`` and ``capture``
+---------------------------------------
+
+In ``func`` and ``capture`` the constraints cut every path from ``scan_in``
+(line 162 of the exceptions table in the plan, Constraints), because
+``scan_en`` is low and no scan flop selects SI. ``make scan-in-proof`` proves
+that no ``scan_in`` bit can then reach a register, a clock gate, an SRAM or
+an output port. It reads the final netlist of the build folder by default,
+and ``SCAN_IN_NETLIST`` names another.
+
+The proof reads the netlist in Yosys with each standard cell's function from
+the kit's Liberty files (the clock gates and the SRAMs stay black boxes), sets
+``scan_mode`` and ``scan_en`` to the mode's case values, flattens it and
+propagates constants. It then cuts every flop, clock gate and SRAM, whose
+outputs become free inputs and whose input pins, clocks included, become
+outputs beside the block's own. ``sat`` proves that this logic gives the same
+outputs with ``scan_in`` free as with ``scan_in`` held at 0, for every state
+and every value of the other inputs, so from any state a ``scan_in`` bit
+changes nothing in the next cycle and, by induction, in no later one.
+
+Constant propagation alone leaves one load on each ``scan_in`` bit. The kit
+gives the SDFH next state as !D·!SE + !D·!SI + SE·!SI, so with SE at 0 the
+term !D·!SI stays as logic although !D absorbs it. The SAT step is what shows
+that these loads change nothing.
+
+.. list-table:: ``make scan-in-proof`` on route-3's final netlist
+   :header-rows: 1
+
+   * - Mode
+     - Gates after constant propagation
+     - Flops among them
+     - ``scan_in`` bits
+     - Loads left
+     - Result
+     - Time
+   * - ``func``
+     - 151,938
+     - 4,662
+     - 16
+     - 16
+     - proven
+     - 260 s
+   * - ``capture``
+     - 151,981
+     - 4,672
+     - 16
+     - 16
+     - proven
+     - 234 s
+
+The netlist holds 51,086 cells and nine SRAMs. The gates are Yosys's one-bit
+gates after flattening, and Yosys ran on two threads.
+
+``make scan-in-proof-broken`` copies the netlist with the SE pin of chain 0's
+first flop (``u_regs/cfg_first[5]`` in route-3) tied high instead of taken
+from ``scan_en``, and passes only if the proof then fails with a
+counterexample in both modes, not on an error. On route-3's netlist the proof
+fails in both, with ``scan_in[0]`` set in the counterexample (276 s in
+``func``, 270 s in ``capture``).
+
+The proof covers the logic of one netlist, not its timing. It has run only
+on route-3's final netlist, which predates the current RTL. ``make
+signoff`` runs it on the final netlist (step ``scan_in_proof``). It holds only while the chip keeps ``scan_mode``
+and ``scan_en`` at the case values (integration notes, Test). The clock gates
+are black boxes because Yosys does not read their Liberty statetable, so an
+input of a clock gate that depended on ``scan_in`` would fail the proof even
+where the gate ignores it. The asynchronous set and reset of a flop become
+logic on its next state and its output before the cut, so a ``scan_in`` bit
+on such a pin is found only where it can change the flop, not as a pin of its
+own.
+
 Clock controllers on the final netlist
 --------------------------------------
 
@@ -802,6 +873,23 @@ slow and ``scan_clk`` sweeps against both fast clocks. Each corner runs two
 seeds, which move the start phases of the three clocks. A run fails without
 its PASS line, on an SDF message from Icarus, or after 10 minutes.
 
+Both clock controller benches, this one and the unit test, also judge every
+change from ``shift`` to ``capture`` that follows at least 50 ns of
+``shift``. The scan leg closes at the first ``scan_clk`` rising edge after
+``scan_en`` falls, but the gate's latch still passes that edge, so every
+watched pin must see exactly one pulse there. It must rise at most 1 ns after
+the ``scan_clk`` edge, and its high phase must match ``scan_clk``'s within
+50 ps, the distortion that a fast phase is allowed. A pulse already under way
+when ``scan_en`` falls may end first. After the pulse no edge may come before
+the first trigger that follows the change, whose pulses the trigger checks
+judge. Edges are collected for 50 ns or until the mode leaves ``capture``,
+and a change whose pulse would end after that is counted but not judged. So
+is a fall of ``scan_en`` less than 1 ns ahead of a ``scan_clk`` rising edge,
+which on route-3 at SS may reach the feedback controller's ``scan_on`` flop
+after that edge (integration notes, Test). A run in which no change is judged
+fails. The two benches share this check and the mode decode
+(``tests/occ/occ_checks.svh``).
+
 On run route-3 all four runs pass, with 152 triggers each, and the edges
 match STA to within 0.77 ps. The triggers gave these counts at both corners
 and with both seeds:
@@ -843,9 +931,36 @@ two pulses. A trigger that the controller has taken always completes, so
 both pulses came for triggers up to the ``scan_en`` edge into ``shift``. The shortest phase seen was 468.6 ps
 at SS and 485.3 ps at FF, both low phases at the DAC registers.
 
-``make occ-final-broken`` writes three broken copies from the build of
+Every change from ``shift`` to ``capture`` was judged in all four runs, 37
+per run, with ``scan_clk`` high at 28 or 29 of them when ``scan_en`` fell.
+Each gave one pulse at every watched pin and no other edge before the next
+trigger. Against ``scan_clk``'s 5.0003 ns high phase the pulse measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - High at the controller outputs
+     - High at the registers
+     - Rise after the ``scan_clk`` edge
+   * - SS
+     - 5.0058 to 5.0069 ns
+     - 5.0136 to 5.0315 ns (``u_fir/cap_data[16]``)
+     - 0.156 to 0.422 ns
+   * - FF
+     - 5.0043 to 5.0044 ns
+     - 5.0090 to 5.0167 ns (``u_fir/dac_data[28]``)
+     - 0.089 to 0.275 ns
+
+The unit test (``make occ-test``, RTL of commit 9e747ae) judged 258 of 295
+such changes on the RTL with eight seeds and 138 of 154 on its SS netlist with
+four. Every one gave a single pulse, 5.001 ns high on the RTL and 5.005 ns on
+the netlist against ``scan_clk``'s 5.001 ns. The others had ``scan_en`` less
+than 1 ns ahead of an edge (23 and 12) or left ``capture`` first (14 and 4).
+
+``make occ-final-broken`` writes four broken copies from the build of
 ``make occ-final`` with ``tests/occ/final_mutants.py`` and runs the SS bench
-on each. All three failed on run route-3:
+on each. All four failed on run route-3:
 
 .. list-table::
    :header-rows: 1
@@ -863,6 +978,21 @@ on each. All three failed on run route-3:
        feedback register where the fast leg turns off after ``func``
    * - every wire left out of the SDF
      - insertion off STA by 29.67 to 42.38 ps at the DAC registers
+   * - the DAC scan gate enabled by ``scan_on`` and the ``scan_en`` pin
+       together, so that it shuts as soon as ``scan_en`` falls
+     - no pulse at the first ``scan_clk`` rising edge at all 7 DAC pins in
+       all 37 changes (259 errors), and no other failure
+
+The bench of commit 9e747ae, before the check of the change into
+``capture``, passes the last copy at SS with both seeds. ``make occ-broken``
+does the same for the unit test on the RTL: a third pulse per trigger, a fast
+gate without its latch and the same scan gate enable all fail with seed 1, the
+last only on that check (36 errors), and the unit test of commit 9e747ae
+passes it with all eight seeds. Two further copies were run by hand and not
+kept as targets. An SS SDF in which the DAC scan gate rises 100 ps later
+(every scan pulse at the DAC registers 4.92 to 4.93 ns high) fails on the
+pulse width, and an RTL controller whose scan leg closes one ``scan_clk``
+edge late fails on the second pulse. The benches of commit 9e747ae pass both.
 
 An SDF that names a cell missing from the netlist also fails, on Icarus's
 "SDF ERROR: Unable to find". The SDF step stops when a driver other than a
@@ -887,6 +1017,16 @@ Limits of this check:
   1.05 the largest SS distortion would be about 33 ps, still inside 50 ps.
 - The kit has cell models for RVT only, so the LVT and SLVT cells run on the
   RVT models with their own delays from the SDF.
+- What the scan pulse into ``capture`` captures is not simulated, and no mode
+  times the paths that it clocks with ``scan_en`` low, because ``shift``
+  holds ``scan_en`` high and ``capture`` holds the scan input of each merge
+  cell low.
+- A fall of ``scan_en`` less than 1 ns ahead of a ``scan_clk`` rising edge is
+  not judged. Seeds 1 and 2 of this bench have none, and the unit test has
+  2 to 5 per seed.
+- After the first trigger that follows a change into ``capture``, the unit
+  test judges only runts until ``capture`` has held for 50 ns, and this bench
+  counts the trigger's pulses as two or none.
 
 What is not checked
 -------------------

@@ -37,7 +37,7 @@ with open(os.path.join(build, "clocks.v")) as file:
 with open(os.path.join(build, "clocks_ss.sdf")) as file:
     sdf = file.read()
 
-for name in ("short", "no_latch", "unannotated"):
+for name in ("short", "no_latch", "unannotated", "entry_drop"):
     os.makedirs(os.path.join(out, name), exist_ok=True)
 
 # short: the DAC merge cell rises 100 ps late from its fast input, so every
@@ -86,4 +86,24 @@ if len(kept) == len(sdf.split("\n")):
 with open(os.path.join(out, "unannotated", "clocks_ss.sdf"), "w") as file:
     file.write("\n".join(kept))
 
-print("final_mutants: short, no_latch and unannotated written")
+# entry_drop: the DAC controller's scan gate is enabled by scan_on and the
+# scan_en pin together, so it closes as soon as scan_en falls and the scan
+# pulse into capture never reaches the DAC registers
+scan_gate = cell_of(netlist, "u_occ_dac/u_scan_gate/u_icg")
+enable = dict(re.findall(r"\.(\w+)\((\w+)\)", scan_gate.group(3)))["ENA"]
+gate_line = scan_gate.group(0).split("\n")[-1].strip()
+mutant = netlist.replace(gate_line, gate_line.replace(f".ENA({enable})", ".ENA(entry_drop_enable)")
+                         + f"\n  AND2x2_ASAP7_75t_R entry_drop_gate (.A({enable}), .B(scan_en), .Y(entry_drop_enable));")
+mutant = mutant.replace("  wire tie_0 = 1'b0;", "  wire entry_drop_enable;\n  wire tie_0 = 1'b0;", 1)
+if mutant.count("entry_drop_enable") != 3:
+    fail("the DAC scan gate's enable was not rewired")
+with open(os.path.join(out, "entry_drop", "clocks.v"), "w") as file:
+    file.write(mutant)
+gate_name = scan_gate.group(2)
+wire, count = re.subn(rf"\(INTERCONNECT \S+/\w+ {gate_name}/ENA ", f"(INTERCONNECT entry_drop_gate/Y {gate_name}/ENA ", sdf)
+if count != 1:
+    fail("no wire into the DAC scan gate's enable in the SDF")
+with open(os.path.join(out, "entry_drop", "clocks_ss.sdf"), "w") as file:
+    file.write(wire)
+
+print("final_mutants: short, no_latch, unannotated and entry_drop written")

@@ -28,7 +28,7 @@ define occ_run
 	  fi; \
 	done; \
 	for seed in $(2); do cat $(OCC_BUILD)/$(1)_seed$$seed.log; done \
-	  | grep 'shortest phase\|lags its source\|high .* low\|triggers checked' | sort | uniq -c; \
+	  | grep 'shortest phase\|lags its source\|high .* low\|triggers checked\|after steady shift\|entry pulse' | sort | uniq -c; \
 	exit $$failed
 endef
 
@@ -41,10 +41,10 @@ occ-rtl: $(OCC_BUILD)/rtl.vvp
 occ-netlist: $(OCC_BUILD)/netlist.vvp $(OCC_BUILD)/occ_ss.sdf
 	$(call occ_run,netlist,$(OCC_NETLIST_SEEDS),+sdf=$(OCC_BUILD)/occ_ss.sdf +min_lag=0.005)
 
-$(OCC_BUILD)/rtl.vvp: tests/occ/occ.mk tests/occ/occ_tb.sv $(OCC_RTL)
+$(OCC_BUILD)/rtl.vvp: tests/occ/occ.mk tests/occ/occ_tb.sv tests/occ/occ_checks.svh $(OCC_RTL)
 	@mkdir -p $(OCC_BUILD)
 	@rm -f $@
-	iverilog -g2012 -o $@ tests/occ/occ_tb.sv $(OCC_RTL) $(OCC_CELLS) 2>&1 | grep -v 'Timing checks are not supported\|ifnone with an edge\|Omitting .sdf_annotate' || true
+	iverilog -g2012 -I tests/occ -o $@ tests/occ/occ_tb.sv $(OCC_RTL) $(OCC_CELLS) 2>&1 | grep -v 'Timing checks are not supported\|ifnone with an edge\|Omitting .sdf_annotate' || true
 	@test -s $@
 
 $(OCC_BUILD)/occ_netlist.v: tests/occ/occ_synth.tcl $(OCC_RTL)
@@ -60,26 +60,30 @@ $(OCC_BUILD)/cells/%.v: $(OCC_CELL_DIR)/%.v
 	sed 's|^`timescale 1ns/10ps|`timescale 1ns/1ps|' $< > $@
 	@grep -q '1ns/1ps' $@
 
-$(OCC_BUILD)/netlist.vvp: tests/occ/occ.mk tests/occ/occ_tb.sv $(OCC_BUILD)/occ_netlist.v $(addprefix $(OCC_BUILD)/cells/,$(OCC_CELL_FILES))
+$(OCC_BUILD)/netlist.vvp: tests/occ/occ.mk tests/occ/occ_tb.sv tests/occ/occ_checks.svh $(OCC_BUILD)/occ_netlist.v $(addprefix $(OCC_BUILD)/cells/,$(OCC_CELL_FILES))
 	@rm -f $@
-	iverilog -g2012 -gspecify -ginterconnect -o $@ tests/occ/occ_tb.sv $(OCC_BUILD)/occ_netlist.v $(OCC_CELLS_FINE) 2>&1 | grep -v 'Timing checks are not supported\|ifnone with an edge\|Omitting .sdf_annotate' || true
+	iverilog -g2012 -gspecify -ginterconnect -I tests/occ -o $@ tests/occ/occ_tb.sv $(OCC_BUILD)/occ_netlist.v $(OCC_CELLS_FINE) 2>&1 | grep -v 'Timing checks are not supported\|ifnone with an edge\|Omitting .sdf_annotate' || true
 	@test -s $@
 
 # Broken controllers under build/, each of which the bench must fail: a third
-# pulse per trigger, and a fast clock gate without its latch.
+# pulse per trigger, a fast clock gate without its latch, and a scan leg gate
+# that scan_en closes at once, which drops the scan pulse into capture.
 OCC_BROKEN := $(OCC_BUILD)/broken
 
 occ-broken: $(OCC_RTL)
-	@mkdir -p $(OCC_BROKEN)/three $(OCC_BROKEN)/no_latch
+	@mkdir -p $(OCC_BROKEN)/three $(OCC_BROKEN)/no_latch $(OCC_BROKEN)/entry_drop
 	sed -e 's/^\(\s*\)second\(\s*\)<= burst;/&\n\1third\2 <= second;/' \
 	    -e 's/| burst | second;/| burst | second | third;/' \
 	    -e 's/^\(\s*\)logic\(\s*\)second;/&\n\1logic\2third;/' \
 	    rtl/txeq_occ.sv > $(OCC_BROKEN)/three/txeq_occ.sv
 	test $$(grep -c third $(OCC_BROKEN)/three/txeq_occ.sv) -eq 3
 	printf 'module clock_gate (input logic clk, input logic enable, input logic test_enable, output logic gated_clk);\n  assign gated_clk = clk & (enable | test_enable);\nendmodule\n' > $(OCC_BROKEN)/no_latch/clock_gate.sv
-	iverilog -g2012 -o $(OCC_BROKEN)/three.vvp tests/occ/occ_tb.sv $(OCC_BROKEN)/three/txeq_occ.sv $(filter-out rtl/txeq_occ.sv,$(OCC_RTL)) $(OCC_CELLS) 2>&1 | grep -v 'Timing checks are not supported\|ifnone with an edge\|Omitting .sdf_annotate' || true
-	iverilog -g2012 -o $(OCC_BROKEN)/no_latch.vvp tests/occ/occ_tb.sv $(OCC_BROKEN)/no_latch/clock_gate.sv $(filter-out rtl/clock_gate.sv,$(OCC_RTL)) $(OCC_CELLS) 2>&1 | grep -v 'Timing checks are not supported\|ifnone with an edge\|Omitting .sdf_annotate' || true
-	@for broken in three no_latch; do \
+	sed 's/\.enable      (scan_on),/.enable      (scan_on \& scan_en),/' rtl/txeq_occ.sv > $(OCC_BROKEN)/entry_drop/txeq_occ.sv
+	test $$(grep -c 'scan_on & scan_en' $(OCC_BROKEN)/entry_drop/txeq_occ.sv) -eq 1
+	iverilog -g2012 -I tests/occ -o $(OCC_BROKEN)/three.vvp tests/occ/occ_tb.sv $(OCC_BROKEN)/three/txeq_occ.sv $(filter-out rtl/txeq_occ.sv,$(OCC_RTL)) $(OCC_CELLS) 2>&1 | grep -v 'Timing checks are not supported\|ifnone with an edge\|Omitting .sdf_annotate' || true
+	iverilog -g2012 -I tests/occ -o $(OCC_BROKEN)/no_latch.vvp tests/occ/occ_tb.sv $(OCC_BROKEN)/no_latch/clock_gate.sv $(filter-out rtl/clock_gate.sv,$(OCC_RTL)) $(OCC_CELLS) 2>&1 | grep -v 'Timing checks are not supported\|ifnone with an edge\|Omitting .sdf_annotate' || true
+	iverilog -g2012 -I tests/occ -o $(OCC_BROKEN)/entry_drop.vvp tests/occ/occ_tb.sv $(OCC_BROKEN)/entry_drop/txeq_occ.sv $(filter-out rtl/txeq_occ.sv,$(OCC_RTL)) $(OCC_CELLS) 2>&1 | grep -v 'Timing checks are not supported\|ifnone with an edge\|Omitting .sdf_annotate' || true
+	@for broken in three no_latch entry_drop; do \
 	  vvp -n $(OCC_BROKEN)/$$broken.vvp +seed=1 > $(OCC_BROKEN)/$$broken.log 2>&1; \
 	  if grep -q '^FAIL occ_tb' $(OCC_BROKEN)/$$broken.log; then \
 	    echo "occ broken $$broken: failed as it must"; grep -m 3 'FAIL' $(OCC_BROKEN)/$$broken.log; \

@@ -26,7 +26,7 @@ occ-final: $(OCC_FINAL_BUILD)/occ_final.vvp
 	      failed=1; \
 	    fi; \
 	  done; \
-	  grep -h '^occ_final: ' $(OCC_FINAL_BUILD)/$${corner}_seed*.log | grep 'insertion\| ns: ' | sed "s/^occ_final:/occ-final $$corner:/" | sort | uniq -c; \
+	  grep -h '^occ_final: ' $(OCC_FINAL_BUILD)/$${corner}_seed*.log | grep 'insertion\| ns: \|after steady shift\|entry pulse' | sed "s/^occ_final:/occ-final $$corner:/" | sort | uniq -c; \
 	done; \
 	exit $$failed
 
@@ -49,27 +49,31 @@ $(OCC_FINAL_BUILD)/cells/%.v: $(OCC_CELL_DIR)/%.v
 	sed 's|^`timescale 1ns/10ps|`timescale 1ns/100fs|' $< > $@
 	@! grep -q '1ns/10ps' $@
 
-$(OCC_FINAL_BUILD)/occ_final.vvp: tests/occ/occ_final.mk tests/occ/occ_final_tb.sv $(OCC_FINAL_BUILD)/clocks.v $(OCC_FINAL_CELLS)
+$(OCC_FINAL_BUILD)/occ_final.vvp: tests/occ/occ_final.mk tests/occ/occ_final_tb.sv tests/occ/occ_checks.svh $(OCC_FINAL_BUILD)/clocks.v $(OCC_FINAL_CELLS)
 	@rm -f $@
-	iverilog -g2012 -gspecify -ginterconnect -I $(OCC_FINAL_BUILD) -o $@ -s occ_final_tb tests/occ/occ_final_tb.sv \
+	iverilog -g2012 -gspecify -ginterconnect -I $(OCC_FINAL_BUILD) -I tests/occ -o $@ -s occ_final_tb tests/occ/occ_final_tb.sv \
 	  $(OCC_FINAL_BUILD)/clocks.v $(addprefix -l ,$(OCC_FINAL_CELLS)) \
 	  2>&1 | grep -v 'Timing checks are not supported\|ifnone with an edge\|Omitting .sdf_annotate' || true
 	@test -s $@
 
 # Broken copies under the build folder, each of which the bench must fail at
 # SS: a DAC merge cell that rises 100 ps late (400 ps pulses), a feedback fast
-# gate without its latch, and an SDF without its wires.
+# gate without its latch, an SDF without its wires, and a DAC scan gate that
+# scan_en closes at once, which drops the scan pulse into capture.
 OCC_FINAL_BROKEN := $(OCC_FINAL_BUILD)/broken
 
 .PHONY: occ-final-broken
 occ-final-broken: $(OCC_FINAL_BUILD)/occ_final.vvp tests/occ/final_mutants.py
 	python3 tests/occ/final_mutants.py $(OCC_FINAL_BUILD) $(OCC_FINAL_BROKEN)
-	iverilog -g2012 -gspecify -ginterconnect -I $(OCC_FINAL_BUILD) -o $(OCC_FINAL_BROKEN)/no_latch/occ_final.vvp -s occ_final_tb \
+	iverilog -g2012 -gspecify -ginterconnect -I $(OCC_FINAL_BUILD) -I tests/occ -o $(OCC_FINAL_BROKEN)/no_latch/occ_final.vvp -s occ_final_tb \
 	  tests/occ/occ_final_tb.sv $(OCC_FINAL_BROKEN)/no_latch/clocks.v $(addprefix -l ,$(OCC_FINAL_CELLS)) \
+	  2>&1 | grep -v 'Timing checks are not supported\|ifnone with an edge\|Omitting .sdf_annotate' || true
+	iverilog -g2012 -gspecify -ginterconnect -I $(OCC_FINAL_BUILD) -I tests/occ -o $(OCC_FINAL_BROKEN)/entry_drop/occ_final.vvp -s occ_final_tb \
+	  tests/occ/occ_final_tb.sv $(OCC_FINAL_BROKEN)/entry_drop/clocks.v $(addprefix -l ,$(OCC_FINAL_CELLS)) \
 	  2>&1 | grep -v 'Timing checks are not supported\|ifnone with an edge\|Omitting .sdf_annotate' || true
 	cp $(OCC_FINAL_BUILD)/occ_final.vvp $(OCC_FINAL_BROKEN)/short/
 	cp $(OCC_FINAL_BUILD)/occ_final.vvp $(OCC_FINAL_BROKEN)/unannotated/
-	@for broken in short no_latch unannotated; do \
+	@for broken in short no_latch unannotated entry_drop; do \
 	  log=$(OCC_FINAL_BROKEN)/$$broken/run.log; \
 	  timeout 600 vvp -n $(OCC_FINAL_BROKEN)/$$broken/occ_final.vvp +seed=1 \
 	    +sdf=$(OCC_FINAL_BROKEN)/$$broken/clocks_ss.sdf +expected=$(OCC_FINAL_BUILD)/expected_ss.txt > $$log 2>&1; \

@@ -5,10 +5,8 @@ module occ_final_tb;
 
   // A full-width fast phase at a register is 500 ps plus or minus the
   // duty-cycle distortion of the controller and the tree (fall insertion less
-  // rise insertion). The limit of 450 ps is 90% of a phase, which leaves the
-  // path 50 ps of distortion, and a phase above 550 ps is not a fast pulse.
-  localparam realtime FAST_HALF = 0.5;
-  localparam realtime RUNT = 0.45;
+  // rise insertion). The runt limit of 450 ps leaves the path 50 ps of
+  // distortion, and a phase above 550 ps is not a fast pulse.
   localparam realtime WIDE = 0.55;
   localparam realtime SCAN_HALF = 5.0;
   localparam realtime SCAN_TOLERANCE = 0.1;
@@ -16,8 +14,6 @@ module occ_final_tb;
   // Longest phase still counted as a fast pulse rather than a scan pulse
   localparam realtime FAST_LIMIT = 2.0;
 
-  localparam realtime SETTLE = 50.0;
-  localparam realtime WINDOW = 20.0;
   localparam realtime TRIGGER_HIGH = 8.0;
 
   // Every edge must match the STA insertion within this
@@ -27,9 +23,6 @@ module occ_final_tb;
   // scan_mode rises, so a window that starts this close to func is not counted
   localparam realtime FUNC_TAIL = 10.0;
 
-  localparam int FUNC = 0;
-  localparam int SHIFT = 1;
-  localparam int CAPTURE = 2;
   localparam int MAX_TRIGGERS = 512;
   localparam int MAX_CHANGES = 1024;
 
@@ -60,6 +53,8 @@ module occ_final_tb;
   function automatic int pick(int low, int high);
     return low + $unsigned($random(seed)) % (high - low + 1);
   endfunction
+
+  `include "occ_checks.svh"
 
   // SDF and the insertion that STA gives each probe
   realtime expected_rise[PROBES];
@@ -103,12 +98,10 @@ module occ_final_tb;
   end
 
   // Clocks. fb_clk runs 0.02% slow, so its phase against dac_clk sweeps
-  // through 1 ns every 5 us, and scan_clk sweeps against both. The tester
-  // stops scan_clk, low, in func.
+  // through 1 ns every 5 us, and scan_clk sweeps against both.
   realtime dac_offset;
   realtime fb_offset;
   realtime scan_offset;
-  bit scan_running;
 
   initial begin
     dac_offset = pick(0, 999) / 1000.0;
@@ -128,15 +121,7 @@ module occ_final_tb;
     forever #(FAST_HALF + 0.0001) fb_clk = ~fb_clk;
   end
 
-  initial begin
-    scan_clk = 1'b0;
-    #(scan_offset);
-    forever begin
-      #(SCAN_HALF + 0.0003);
-      if (scan_running || scan_clk)
-        scan_clk = ~scan_clk;
-    end
-  end
+  initial drive_scan_clk(scan_offset, SCAN_HALF + 0.0003);
 
   // Source edges
   realtime source_rise[2];
@@ -148,37 +133,15 @@ module occ_final_tb;
   always @(negedge fb_clk) source_fall[1] = $realtime;
 
   // Mode history, from the pins
-  int mode;
-  realtime mode_since;
   realtime change_time[MAX_CHANGES];
   int change_mode[MAX_CHANGES];
   int changes;
-  int transitions[3][3];
-
-  function automatic int decode(logic mode_pin, logic enable_pin);
-    if (!mode_pin)
-      return FUNC;
-    return enable_pin ? SHIFT : CAPTURE;
-  endfunction
-
-  function automatic string mode_name(int m);
-    case (m)
-      FUNC: return "func";
-      SHIFT: return "shift";
-      default: return "capture";
-    endcase
-  endfunction
 
   always @(scan_mode or scan_en) begin
-    if (decode(scan_mode, scan_en) != mode) begin
-      transitions[mode][decode(scan_mode, scan_en)]++;
-      mode = decode(scan_mode, scan_en);
-      mode_since = $realtime;
-      if (changes < MAX_CHANGES) begin
-        change_time[changes] = $realtime;
-        change_mode[changes] = mode;
-        changes++;
-      end
+    if (changes < MAX_CHANGES && decode(scan_mode, scan_en) != (changes > 0 ? change_mode[changes - 1] : FUNC)) begin
+      change_time[changes] = $realtime;
+      change_mode[changes] = decode(scan_mode, scan_en);
+      changes++;
     end
   end
 
@@ -493,16 +456,7 @@ module occ_final_tb;
       latency_checks[k] = 0;
       edges[k] = 0;
     end
-    scan_mode = 1'b0;
-    scan_en = 1'b0;
-    occ_trigger = 1'b0;
-    mode = FUNC;
-    mode_since = 0;
-
-    // The controllers have no reset and come up in func with scan_clk stopped
-    scan_running = 1'b0;
-    #(100.0);
-    checking = 1'b1;
+    power_up();
 
     foreach (order[pair])
       foreach (offsets[i])
@@ -531,13 +485,8 @@ module occ_final_tb;
       end
     end
     $display("occ_final: seed %0d, %0d triggers, %0d of them in steady capture ahead of a change", first_seed, triggers, steady_two);
-    for (int from = 0; from < 3; from++)
-      for (int to = 0; to < 3; to++)
-        if (from != to) begin
-          $display("occ_final: %s to %s: %0d changes", mode_name(from), mode_name(to), transitions[from][to]);
-          if (transitions[from][to] == 0)
-            fail($sformatf("no change from %s to %s", mode_name(from), mode_name(to)));
-        end
+    report_transitions("occ_final");
+    judge_entries("occ_final");
     for (int k = 0; k < PROBES; k++) begin
       $display("occ_final: %-48s %s insertion %0.1f/%0.1f ps, off by %0.2f ps at most (%0d edges), func high %0.1f to %0.1f ps, shortest phase %0.1f ps",
                probe_name(k), probe_domain(k) ? "fb " : "dac", 1000 * expected_rise[k], 1000 * expected_fall[k],
@@ -550,11 +499,7 @@ module occ_final_tb;
         fail($sformatf("%s: no edge", probe_name(k)));
     end
 
-    if (errors == 0)
-      $display("PASS occ_final_tb");
-    else
-      $display("FAIL occ_final_tb: %0d errors", errors);
-    $finish;
+    finish_run("occ_final_tb");
   end
 
 endmodule

@@ -3,35 +3,22 @@
 
 module occ_tb;
 
-  // Runt and full-width limit: 90% of the fast clock's 0.5 ns phase. Both fast
-  // domains are timed with 0.5 ns phases, and the 10% covers the duty-cycle
-  // distortion of the controller's own cells at the slow corner.
-  localparam realtime FAST_HALF = 0.5;
+  // A full-width phase is within 10% of its source's, which covers the
+  // duty-cycle distortion of the controller's own cells at the slow corner
   localparam realtime SCAN_HALF = 5.001;
-  localparam realtime RUNT = 0.45;
   localparam realtime WIDTH_TOLERANCE = 0.1;
 
   // Latest output edge after the source edge that it follows
   localparam realtime LATENCY = 0.4;
 
-  // Output is judged only once a mode has held this long
-  localparam realtime SETTLE = 50.0;
-
-  // Both pulses of a trigger must have ended this long after its rising edge
-  localparam realtime WINDOW = 20.0;
-
   // Shortest trigger high and low phase driven by the bench
   localparam realtime TRIGGER_MIN = 4.0;
-
-  localparam int FUNC = 0;
-  localparam int SHIFT = 1;
-  localparam int CAPTURE = 2;
 
   logic fast_clk;
   logic scan_clk;
   logic scan_mode;
   logic scan_en;
-  logic trigger;
+  logic occ_trigger;
   wire clk_out;
 
   txeq_occ dut (
@@ -39,7 +26,7 @@ module occ_tb;
     .scan_clk(scan_clk),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
-    .trigger(trigger),
+    .trigger(occ_trigger),
     .clk_out(clk_out)
   );
 
@@ -50,6 +37,16 @@ module occ_tb;
   int errors;
   bit checking;
   real min_lag;
+
+  // The output, as the shared checks watch it
+  localparam int PROBES = 1;
+  wire [PROBES-1:0] probe_pin = clk_out;
+
+  function automatic string probe_name(int index);
+    return "clk_out";
+  endfunction
+
+  `include "occ_checks.svh"
 
   // SDF on the netlist
   initial begin
@@ -84,46 +81,8 @@ module occ_tb;
   end
 
   // The scan clock runs 0.02% slow against the fast clock, so its phase
-  // sweeps through every value over the run as an asynchronous tester's would.
-  // In func the tester may stop it, low.
-  bit scan_running;
-
-  initial begin
-    scan_clk = 1'b0;
-    #(scan_offset);
-    forever begin
-      #(SCAN_HALF);
-      if (scan_running || scan_clk)
-        scan_clk = ~scan_clk;
-    end
-  end
-
-  // Mode decode
-  int mode;
-  realtime mode_since;
-  int transitions[3][3];
-
-  function automatic int decode(logic mode_pin, logic enable_pin);
-    if (!mode_pin)
-      return FUNC;
-    return enable_pin ? SHIFT : CAPTURE;
-  endfunction
-
-  function automatic string mode_name(int m);
-    case (m)
-      FUNC: return "func";
-      SHIFT: return "shift";
-      default: return "capture";
-    endcase
-  endfunction
-
-  always @(scan_mode or scan_en) begin
-    if (decode(scan_mode, scan_en) != mode) begin
-      transitions[mode][decode(scan_mode, scan_en)]++;
-      mode = decode(scan_mode, scan_en);
-      mode_since = $realtime;
-    end
-  end
+  // sweeps through every value over the run as an asynchronous tester's would
+  initial drive_scan_clk(scan_offset, SCAN_HALF);
 
   function automatic bit steady_since(realtime t);
     return t - mode_since >= SETTLE;
@@ -154,7 +113,7 @@ module occ_tb;
   int triggers_checked;
   int triggers_interrupted;
 
-  always @(posedge trigger) begin
+  always @(posedge occ_trigger) begin
     if (checking && mode == CAPTURE && steady_since($realtime)) begin
       if (window_open)
         fail("trigger inside the previous trigger's window");
@@ -289,9 +248,9 @@ module occ_tb;
     while ($realtime + WINDOW + TRIGGER_MIN < finish) begin
       realtime gap;
       gap = pick(int'(TRIGGER_MIN * 1000), int'((finish - $realtime - WINDOW) * 1000)) / 1000.0;
-      if (trigger) begin
+      if (occ_trigger) begin
         #(gap);
-        trigger = 1'b0;
+        occ_trigger = 1'b0;
       end
       else begin
         // In steady capture a rising edge needs the settle time behind it
@@ -304,7 +263,7 @@ module occ_tb;
             break;
         end
         #(gap);
-        trigger = 1'b1;
+        occ_trigger = 1'b1;
         if (mode == CAPTURE)
           #(WINDOW + TRIGGER_MIN);
       end
@@ -356,18 +315,8 @@ module occ_tb;
       high_max[m] = 0;
       low_max[m] = 0;
     end
-    scan_mode = 1'b0;
-    scan_en = 1'b0;
-    trigger = 1'b0;
-    mode = FUNC;
-    mode_since = 0;
     last_edge = 0;
-
-    // The controller has no reset and must come up in func with the scan
-    // clock stopped
-    scan_running = 1'b0;
-    #(100.0);
-    checking = 1'b1;
+    power_up();
 
     for (int segment = 0; segment < segments; segment++) begin
       int target;
@@ -385,16 +334,16 @@ module occ_tb;
         0, 1: begin
           wait_ns(0, 40);
           if (pick(0, 1))
-            trigger = ~trigger;
+            occ_trigger = ~occ_trigger;
         end
         2: begin
-          if (trigger) begin
+          if (occ_trigger) begin
             #(TRIGGER_MIN);
-            trigger = 1'b0;
+            occ_trigger = 1'b0;
           end
           #(SETTLE + TRIGGER_MIN);
           wait_ns(0, 3);
-          trigger = 1'b1;
+          occ_trigger = 1'b1;
           wait_ns(0, int'(WINDOW));
         end
         default: begin
@@ -418,24 +367,15 @@ module occ_tb;
     $display("occ_tb: clk_out lags its source by %0.3f to %0.3f ns in func and shift", lag_min, lag_max);
     for (int m = 0; m < 3; m++)
       $display("occ_tb: %-7s high %0.3f to %0.3f ns, low %0.3f to %0.3f ns", mode_name(m), high_min[m], high_max[m], low_min[m], low_max[m]);
-    for (int from = 0; from < 3; from++)
-      for (int to = 0; to < 3; to++)
-        if (from != to) begin
-          $display("occ_tb: %s to %s: %0d changes", mode_name(from), mode_name(to), transitions[from][to]);
-          if (transitions[from][to] == 0)
-            fail($sformatf("no change from %s to %s", mode_name(from), mode_name(to)));
-        end
+    report_transitions("occ_tb");
+    judge_entries("occ_tb");
     // An SDF that was not applied leaves the netlist without delay
     if ($value$plusargs("min_lag=%f", min_lag) && lag_min < min_lag)
       fail($sformatf("clk_out lags by %0.3f ns, under the %0.3f ns expected with delays", lag_min, min_lag));
     if (triggers_checked < 20)
       fail($sformatf("only %0d triggers checked", triggers_checked));
 
-    if (errors == 0)
-      $display("PASS occ_tb");
-    else
-      $display("FAIL occ_tb: %0d errors", errors);
-    $finish;
+    finish_run("occ_tb");
   end
 
 endmodule

@@ -16,6 +16,7 @@ include tests/xcheck/xcheck.mk
 include tests/mutants/mutants.mk
 include tests/scan/scan.mk
 include tests/scan/scan_in.mk
+include tests/scan/capture_entry.mk
 include flow/synth.mk
 include flow/pnr.mk
 

@@ -517,9 +517,20 @@ follows.
    every run gave exactly one pulse at both controller outputs and at the 12
    watched registers. It rose 0.09 to 0.42 ns after the ``scan_clk`` edge,
    stayed high for 5.004 to 5.032 ns against ``scan_clk``'s 5.000 ns, and
-   nothing followed it until the first trigger's pulses. The data that this
-   pulse captures is not simulated, and no mode times the paths that it
-   clocks.
+   nothing followed it until the first trigger's pulses.
+
+   Every path that this pulse clocks meets setup and hold on route-3's final
+   netlist and SPEF at SS and FF (``make capture-entry-timing``, test plan,
+   section Scan pulse into ``capture``). That covers 5,455 register, clock
+   gate, SRAM and output endpoints, among them the crossings between the DAC,
+   feedback and control domains, although their clock arrivals through the
+   scan legs spread from 130.8 ps (feedback) to 292.1 ps (DAC) at FF. The
+   smallest hold slack is 11.6 ps at FF, from DAC to DAC, and the smallest on
+   a crossing is 22.0 ps, from feedback to the first stage of a DAC
+   synchronizer. So the pulse captures reliably at every endpoint, and none
+   needs to be masked for its timing. The SI pins take no part, since SE is
+   low. What the pulse captures is not simulated, and route-3 predates the
+   current RTL, so the check must be run again on the next build.
 
    The 1 ns is needed because a fall of ``scan_en`` reaches the
    controllers' ``scan_on`` flops well after the ``scan_clk`` edge does. On

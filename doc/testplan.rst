@@ -1017,16 +1017,185 @@ Limits of this check:
   1.05 the largest SS distortion would be about 33 ps, still inside 50 ps.
 - The kit has cell models for RVT only, so the LVT and SLVT cells run on the
   RVT models with their own delays from the SDF.
-- What the scan pulse into ``capture`` captures is not simulated, and no mode
-  times the paths that it clocks with ``scan_en`` low, because ``shift``
-  holds ``scan_en`` high and ``capture`` holds the scan input of each merge
-  cell low.
+- What the scan pulse into ``capture`` captures is not simulated. Its timing
+  is checked apart (section Scan pulse into ``capture``).
 - A fall of ``scan_en`` less than 1 ns ahead of a ``scan_clk`` rising edge is
   not judged. Seeds 1 and 2 of this bench have none, and the unit test has
   2 to 5 per seed.
 - After the first trigger that follows a change into ``capture``, the unit
   test judges only runts until ``capture`` has held for 50 ns, and this bench
   counts the trigger's pulses as two or none.
+
+Scan pulse into ``capture``
+---------------------------
+
+The first ``scan_clk`` rising edge after ``scan_en`` falls still passes each
+controller's scan leg and the control mux, so every domain takes one capture
+on ``scan_clk`` with SE low before the fast pulses (integration notes, Test,
+At-speed capture). Pattern generation counts that capture, but neither
+``shift`` nor ``capture`` times the paths that it clocks. ``make
+capture-entry-timing`` does. It reads the final netlist and SPEF of the build
+folder, or those named by ``CAPTURE_ENTRY_NETLIST`` and ``CAPTURE_ENTRY_SPEF``,
+and runs one OpenSTA session per corner, SS and then FF, each with that
+corner's Liberty. Its output goes to ``capture-entry`` in the build folder
+(``CAPTURE_ENTRY_BUILD``).
+
+The constraints are those of ``shift`` with ``scan_en`` held at 0 instead of
+1. The script writes them into the output folder (``entry_ss.sdc``) from the
+committed ``shift`` files and stops if it does not find that one case value
+exactly once. Holding ``scan_en`` low does not stop the scan legs in STA,
+because ``scan_en`` reaches them only at the D pin of each ``scan_on`` flop
+and case analysis does not cross a flop. The scan gates therefore pass
+``scan_clk``, as they do on the chip at this edge, where each gate latched
+``scan_on`` high while ``scan_clk`` was low. So no pin had to be held in its
+place. The script checks the set-up rather than assuming it. Every register
+and SRAM clock pin outside the controllers must get a rising ``scan_clk``
+edge through exactly one scan leg, which also gives its domain, and every SE
+pin must be held low.
+
+The SI checks are left out of every figure, because the library keeps them
+whatever SE holds, while with SE low the flop takes D. The five checks inside
+the controllers and the mux hold no pattern data and are reported apart. They
+are the enables of the three scan gates and two flops of the mux, and the hold
+of a scan gate's enable at this edge is what lets the pulse through whole. The
+report (``entry_ss.rpt`` and ``entry_ff.rpt``) gives the clock arrivals of
+each domain with three sample pins, then for setup and hold, by launch and
+capture domain, the endpoints, those with negative slack and the worst slack
+with its path and clock arrivals, and last the worst paths overall. Full paths
+are in ``paths_hold_ss.rpt`` and the like, and negative endpoints in
+``negative_ss.txt``. ``tests/scan/capture_entry.py`` reads both reports and
+fails when a section or figure is missing or unreadable.
+
+The target also fails on any negative slack, the controllers' checks included.
+Launch and capture are the same ``scan_clk`` edge through the real trees, so a
+hold miss means that the flop may take the new value and its first capture is
+unreliable. The test team would then have to mask that endpoint, so a miss
+stays a failure of the target and its endpoints are listed in this section.
+Setup is checked over the full 10 ns from the last shift edge.
+
+On run route-3 both corners pass. Of 10,166 endpoints, 4,642 are SI pins, 5
+lie in the controllers and the mux, and 64 have no check in this set-up (36
+controller flop and gate inputs on the held fast clocks, 3 in the mux, the 16
+``scan_out`` gates that ``scan_en`` holds, the 4 register-file write clock
+pins and 5 gate inputs in the reset synchronizers). The other 5,455 are
+checked: 4,831 DAC, 363 feedback, 165 control and 96 output ports.
+
+.. list-table:: ``make capture-entry-timing`` on route-3, clock arrivals through the scan legs (ps)
+   :header-rows: 1
+
+   * - Domain
+     - Clock pins
+     - SS, earliest to latest
+     - FF, earliest to latest
+   * - DAC
+     - 4,438
+     - 329.5 to 449.0
+     - 202.6 to 292.1
+   * - feedback
+     - 72
+     - 239.0 to 296.1
+     - 130.8 to 181.5
+   * - control
+     - 164
+     - 260.5 to 308.5
+     - 164.2 to 194.6
+
+.. list-table:: ``make capture-entry-timing`` on route-3, worst hold slack by launch and capture domain (ps)
+   :header-rows: 1
+
+   * - Launch
+     - Capture
+     - Endpoints
+     - SS
+     - FF
+     - Worst endpoint at FF
+   * - DAC
+     - DAC
+     - 4,757
+     - 36.8
+     - 11.6
+     - ``u_corr/u_response/u_macro/wd_in[0]``
+   * - DAC
+     - feedback
+     - 1
+     - 201.9
+     - 126.2
+     - ``u_capture/u_fb/u_sync_request/first``
+   * - DAC
+     - control
+     - 43
+     - 191.0
+     - 93.9
+     - ``u_regs/axi_rdata[29]``
+   * - feedback
+     - DAC
+     - 2
+     - 109.7
+     - 22.0
+     - ``u_capture/u_sync_ack/first``
+   * - feedback
+     - feedback
+     - 310
+     - 59.7
+     - 23.6
+     - ``u_capture/u_obs_mem1/u_macro/wdata_in[40]``
+   * - control
+     - DAC
+     - 134
+     - 86.2
+     - 24.7
+     - ``u_corr/bin[7]``
+   * - control
+     - control
+     - 163
+     - 50.8
+     - 20.9
+     - ``u_rst_ctl/pipe[1]``
+   * - DAC, control
+     - output ports
+     - 96
+     - 81.1
+     - 27.1
+     - ``axi_wready``
+   * - input ports
+     - DAC, feedback, control
+     - 175
+     - 74.2
+     - 21.2
+     - ``u_fir/word[40]``
+
+No endpoint has negative slack at either corner. The scan gate enables hold by
+112.8 ps (DAC) and 122.7 ps (feedback) at SS and by 49.6 and 53.5 ps at FF,
+and the mux's checks by at least 25.7 ps at FF. No path runs from the feedback
+domain to the control domain or the ports, or from control to feedback. The
+ports keep their ``shift`` budgets. Setup is at least 9,196.5 ps between
+registers at SS, and 702.0 ps overall, on the 1 ns bound from ``dac_rst_n``.
+
+``make capture-entry-timing-broken`` runs the SS session on four broken
+inputs, each of which must fail. On route-3 all four did. A SPEF without the
+wire of ``fb_clk_int``, the feedback scan leg's merge output, stops the
+session (``capture_entry: 1 drivers without parasitics``). Constraints that
+also hold the scan input of the feedback merge cell low, as ``capture`` does,
+stop it at the first feedback register without a ``scan_clk`` edge
+(``u_capture/u_fb/ack``). The SS report without its hold table fails the
+reader (``no section 'Slack, hold (ps)'``). Copies of the constraints with 200
+ps of hold uncertainty instead of 10 give 4,139 negative hold slacks at SS,
+down to -153.2 ps, with all five controller checks negative too, and fail the
+reader on them.
+
+Limits of this check:
+
+- It has run on route-3's final netlist only, which predates the tap address
+  reset, the crossing resync and the spare cells. ``make signoff`` does not
+  run it.
+- ``scan_en`` is a constant here, so its own arrival at the SE pins is not
+  timed. A flop whose SE fell after the edge would take SI at it. The 1 ns
+  rule of the integration notes comes from STA of the ``scan_on`` flops only.
+- A register behind a functional clock gate gets the pulse only if its
+  gate's enable is high at that edge. STA times it as if the gate were open,
+  and the gate's enable checks are among the endpoints.
+- What the pulse captures is not simulated, and the SRAM figures rest on the
+  kit's typical-only fakeram views, so they are estimates.
 
 What is not checked
 -------------------

@@ -39,6 +39,14 @@ proc slack_line {label} {
   report_line "$mode $label: [join $fields {, }] ps"
 }
 
+# A copy keeps its source's modification time, in whole seconds, which can
+# leave it older than the database that it was copied from, so make would run
+# the stage again. The copy gets the current time instead.
+proc copy_unchanged {input_db output_db} {
+  file copy -force $input_db $output_db
+  file mtime $output_db [clock seconds]
+}
+
 # Extracted wires of a database, written beside it by the extract step
 proc spef_of {db} {
   return [file rootname $db].spef
@@ -112,7 +120,7 @@ if {$step eq "repair"} {
   # A mode that meets everything leaves the database as it was read
   if {$worst_hold >= $margin && $worst_setup >= 0 && $slew_violations == 0 && $cap_violations == 0} {
     report_line "$mode: nothing violates, database unchanged"
-    file copy -force $input_db $output_db
+    copy_unchanged $input_db $output_db
     exit
   }
 
@@ -199,7 +207,7 @@ if {$step eq "route"} {
   }
   if {[llength $unrouted] == 0} {
     report_line "route: no net to reroute, database unchanged"
-    file copy -force $input_db $output_db
+    copy_unchanged $input_db $output_db
     exit
   }
 

@@ -39,6 +39,22 @@ if {$used_sites != $row_sites} {
   error "finish: [expr {$row_sites - $used_sites}] row sites are left empty"
 }
 
+# Nets named like an instance, as the spare clusters' tie nets are. A SPEF
+# reader takes such a net's nodes (name:N) for pins of that instance, so the
+# hand-off SPEF read back with 6,823 warnings (route-6). Each net gets a suffix.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    if {[$block findNet ${name}_net] ne "NULL"} {
+      error "finish: net $name shares an instance's name, and ${name}_net exists too"
+    }
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "finish: $renamed nets renamed apart from instances of the same name"
+
 write_db $pnr_dir/6_final.odb
 write_def $pnr_dir/6_final.def
 write_verilog $pnr_dir/6_final.v

@@ -3,44 +3,9 @@ set out $::env(OCC_FINAL_OUT)
 set corner $::env(OCC_CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-# Kit libraries of the corner
-suppress_msg 1212
-source flow/corner_libraries.tcl
-read_corner_libraries $corner
-
-read_verilog $::env(OCC_NETLIST)
-link_design txeq
-read_spef $::env(OCC_SPEF)
-
-# Every driver must have its extracted wire, but for tie cells and unused ports
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-if {![regexp {Found 0 partially unannotated drivers} $annotation]} {
-  error "final_sdf: partially annotated drivers\n$annotation"
-}
-set unannotated 0
-foreach line [lrange [split $annotation \n] 1 end] {
-  set name [string trim $line]
-  if {$name eq "" || [string match "Found *" $name]} {
-    continue
-  }
-  set port [get_ports -quiet $name]
-  set pin [get_pins -quiet $name]
-  if {$port ne ""} {
-    set net [get_nets -quiet $name]
-    if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] == 0} {
-      continue
-    }
-  } elseif {$pin ne "" && [string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    continue
-  }
-  puts "final_sdf: no parasitics for the driver $name"
-  incr unannotated
-}
-if {$unannotated > 0} {
-  error "final_sdf: $unannotated drivers without parasitics in $::env(OCC_SPEF)"
-}
+# Libraries, netlist and wires
+source tests/read_extracted.tcl
+read_extracted $corner $::env(OCC_NETLIST) $::env(OCC_SPEF) final_sdf
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]

@@ -30,7 +30,7 @@ occ-final: $(OCC_FINAL_BUILD)/occ_final.vvp
 	done; \
 	exit $$failed
 
-$(OCC_FINAL_BUILD)/final_%.sdf: tests/occ/final_sdf.tcl $(OCC_FINAL_NETLIST) $(OCC_FINAL_SPEF)
+$(OCC_FINAL_BUILD)/final_%.sdf: tests/occ/final_sdf.tcl tests/read_extracted.tcl $(OCC_FINAL_NETLIST) $(OCC_FINAL_SPEF)
 	@mkdir -p $(OCC_FINAL_BUILD)
 	@rm -f $@ $(OCC_FINAL_BUILD)/arrivals_$*.txt
 	OCC_FINAL_OUT=$(OCC_FINAL_BUILD) OCC_CORNER=$* OCC_NETLIST=$(OCC_FINAL_NETLIST) OCC_SPEF=$(OCC_FINAL_SPEF) \

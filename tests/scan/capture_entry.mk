@@ -20,7 +20,7 @@ endef
 # runs on every call, since the netlist is named by a variable. It fails on
 # any negative slack, so a miss stays a failure.
 .PHONY: capture-entry-timing
-capture-entry-timing: tests/scan/capture_entry.tcl tests/scan/capture_entry.py $(CAPTURE_ENTRY_NETLIST) $(CAPTURE_ENTRY_SPEF)
+capture-entry-timing: tests/scan/capture_entry.tcl tests/read_extracted.tcl tests/scan/capture_entry.py $(CAPTURE_ENTRY_NETLIST) $(CAPTURE_ENTRY_SPEF)
 	@for corner in $(CAPTURE_ENTRY_CORNERS); do \
 	  $(call capture_entry_session,$(CAPTURE_ENTRY_BUILD),$$corner,$(CAPTURE_ENTRY_SPEF),constraints) \
 	    || { grep -v 'Warning 198' $(CAPTURE_ENTRY_BUILD)/entry_$$corner.log | tail -n 5; \
@@ -36,7 +36,7 @@ capture-entry-timing: tests/scan/capture_entry.tcl tests/scan/capture_entry.py $
 CAPTURE_ENTRY_BROKEN := $(CAPTURE_ENTRY_BUILD)/broken
 
 .PHONY: capture-entry-timing-broken
-capture-entry-timing-broken: tests/scan/capture_entry.tcl tests/scan/capture_entry.py $(CAPTURE_ENTRY_BUILD)/entry_ss.rpt
+capture-entry-timing-broken: tests/scan/capture_entry.tcl tests/read_extracted.tcl tests/scan/capture_entry.py $(CAPTURE_ENTRY_BUILD)/entry_ss.rpt
 	rm -rf $(CAPTURE_ENTRY_BROKEN)
 	mkdir -p $(CAPTURE_ENTRY_BROKEN)/missing_wire $(CAPTURE_ENTRY_BROKEN)/no_hold_table \
 	  $(CAPTURE_ENTRY_BROKEN)/leg_held/constraints $(CAPTURE_ENTRY_BROKEN)/hold_margin/constraints

@@ -34,42 +34,8 @@ puts -nonewline $file $entry
 close $file
 
 # Libraries, netlist and wires
-suppress_msg 1212
-source flow/corner_libraries.tcl
-read_corner_libraries $corner
-read_verilog $::env(CAPTURE_ENTRY_NETLIST)
-link_design txeq
-read_spef $::env(CAPTURE_ENTRY_SPEF)
-
-# Every driver must have its extracted wire, but for tie cells and unused ports
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-if {![regexp {Found 0 partially unannotated drivers} $annotation]} {
-  error "capture_entry: partially annotated drivers\n$annotation"
-}
-set unannotated 0
-foreach line [lrange [split $annotation \n] 1 end] {
-  set name [string trim $line]
-  if {$name eq "" || [string match "Found *" $name]} {
-    continue
-  }
-  set port [get_ports -quiet $name]
-  set pin [get_pins -quiet $name]
-  if {$port ne ""} {
-    set net [get_nets -quiet $name]
-    if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] == 0} {
-      continue
-    }
-  } elseif {$pin ne "" && [string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    continue
-  }
-  puts "capture_entry: no parasitics for the driver $name"
-  incr unannotated
-}
-if {$unannotated > 0} {
-  error "capture_entry: $unannotated drivers without parasitics in $::env(CAPTURE_ENTRY_SPEF)"
-}
+source tests/read_extracted.tcl
+read_extracted $corner $::env(CAPTURE_ENTRY_NETLIST) $::env(CAPTURE_ENTRY_SPEF) capture_entry
 
 set ::clock_tree_built 1
 sta::redirect_string_begin

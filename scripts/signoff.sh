@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Sign-off of txeq, run by "make signoff": the level rebuilt to GDS with its
-# views, then the sign-off command's whole run beside the project's own
-# scripts on the final database. Each step keeps its log under build/signoff-steps.
+# Sign-off of txeq, run by "make signoff": the level rebuilt to GDS, then the
+# sign-off command's whole run beside the views and the project's own scripts
+# on the final database. Each step keeps its log under build/signoff-steps.
 set -uo pipefail
 
 export TMPDIR=/tmp
@@ -12,7 +12,7 @@ mkdir -p "$out"
 
 source scripts/steps.sh
 
-step build make gds views
+step build make gds
 if ! grep -q '^pass' "$out/build.result"; then
   count_results
   exit 1
@@ -25,7 +25,10 @@ sign_off() {
   tail -n 1 "$out/sign_off.txt" | grep -q '^SIGNOFF PASS '
 }
 
+# The views are checked beside the sign-off run, which does not read them, so
+# that a view that fails its check leaves the verdict to come.
 own_scripts() {
+  step views make -k views
   step scan_shift make scan-shift SCAN_ODB=$pnr/6_final.odb SHIFT_BUILD=build/shift-final
   step four_state make xcheck XCHECK_NETLIST=$pnr/6_final.v XCHECK_BUILD=build/xcheck-final
   step clock_trees make check-clocks CLOCK_DB=$pnr/6_final.odb CLOCK_SPEF=$pnr/6_final.spef

@@ -1,8 +1,9 @@
 # Final netlist with its extracted wires in OpenSTA, at one corner
 source flow/corner_libraries.tcl
 
-# Every driver must have its extracted wire, but for tie cells and unused
-# ports. Messages carry the calling script's tag.
+# Every driver must have its extracted wire, but for tie cells, unused ports
+# and drivers with no load, such as the spare cells' outputs. Messages carry
+# the calling script's tag.
 proc read_extracted {corner netlist spef tag} {
   suppress_msg 1212
   read_corner_libraries $corner
@@ -29,8 +30,15 @@ proc read_extracted {corner netlist spef tag} {
       if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] == 0} {
         continue
       }
-    } elseif {$pin ne "" && [string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} {
-      continue
+    } elseif {$pin ne ""} {
+      if {[string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq "" || ([llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0
+                         && [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] == 0)} {
+        continue
+      }
     }
     puts "$tag: no parasitics for the driver $name"
     incr unannotated

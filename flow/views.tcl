@@ -26,7 +26,34 @@ if {$mode eq "func"} {
 }
 read_spef $spef
 
+# The model's arcs have no input transition axis, so each clock port gets
+# the edge that the budget's BUFx4 makes into its own load (12.8 ps at FF on
+# route-6, where the ideal edge read the outputs 1.6 ps early). The slews are
+# read with the hand-off constraints and the timing is then cleared, because
+# OpenSTA cannot take a driving cell off a port again.
+read_sdc $view_dir/txeq_$mode.sdc
+set clock_slews {}
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    if {[get_ports -quiet [get_full_name $port]] eq ""} {
+      continue
+    }
+    foreach side {max min} {
+      foreach edge {rise fall} {
+        lappend clock_slews [list [get_full_name $port] $side $edge [get_property $port slew_${side}_$edge]]
+      }
+    }
+  }
+}
+sta::clear_sta
+read_spef $spef
+
 read_sdc $view_dir/model/txeq_$mode.sdc
+foreach slew $clock_slews {
+  lassign $slew name side edge value
+  set_input_transition -$edge -$side $value [get_ports $name]
+  puts "views: $name $side $edge input transition [format %.2f $value] ps"
+}
 
 # In shift, scan_en held at 1 stops the clock at every clock gate inside the
 # domains in OpenSTA, which would leave the ports of the chains behind them

@@ -26,20 +26,30 @@ sign_off() {
 }
 
 # The views are checked beside the sign-off run, which does not read them, so
-# that a view that fails its check leaves the verdict to come.
-own_scripts() {
+# that a view that fails its check leaves the verdict to come. The own scripts
+# run in three lanes, so that they end with the sign-off run (about 20
+# minutes) instead of 45 minutes after it.
+views_lane() {
   step views make -k views
+  step clock_trees make check-clocks CLOCK_DB=$pnr/6_final.odb CLOCK_SPEF=$pnr/6_final.spef
+  step floorplan_targets make check-floorplan CHECK_DB=$pnr/6_final.odb
+}
+
+netlist_lane() {
   step scan_shift make scan-shift SCAN_ODB=$pnr/6_final.odb SHIFT_BUILD=build/shift-final
   step four_state make xcheck XCHECK_NETLIST=$pnr/6_final.v XCHECK_BUILD=build/xcheck-final
-  step clock_trees make check-clocks CLOCK_DB=$pnr/6_final.odb CLOCK_SPEF=$pnr/6_final.spef
-  step clock_controllers make occ-final OCC_FINAL_NETLIST=$pnr/6_final.v OCC_FINAL_SPEF=$pnr/6_final.spef OCC_FINAL_BUILD=build/occ-final
-  step floorplan_targets make check-floorplan CHECK_DB=$pnr/6_final.odb
-  step scan_in_proof make scan-in-proof SCAN_IN_NETLIST=$pnr/6_final.v SCAN_IN_BUILD=build/scan-in-final
   step capture_entry make capture-entry-timing CAPTURE_ENTRY_NETLIST=$pnr/6_final.v CAPTURE_ENTRY_SPEF=$pnr/6_final.spef CAPTURE_ENTRY_BUILD=build/capture-entry-final
 }
 
+clock_lane() {
+  step clock_controllers make occ-final OCC_FINAL_NETLIST=$pnr/6_final.v OCC_FINAL_SPEF=$pnr/6_final.spef OCC_FINAL_BUILD=build/occ-final
+  step scan_in_proof make scan-in-proof SCAN_IN_NETLIST=$pnr/6_final.v SCAN_IN_BUILD=build/scan-in-final
+}
+
 step sign_off sign_off &
-own_scripts &
+views_lane &
+netlist_lane &
+clock_lane &
 wait
 
 count_results

@@ -310,3 +310,13 @@ nine macros (4,253 um²).
      - n/a
      - n/a
      - `route-5 <route-5.rst>`_
+   * - route-6, rebuild from an empty build folder, NTAPS 10, every mode (SIGNOFF PASS)
+     - two routes, post-route ECO stage, fill, GDS, views, whole sign-off run
+     - +130.5
+     - 0
+     - +14.6 (FF)
+     - 0
+     - 0
+     - 51,753
+     - 7,367
+     - `route-6 <route-6.rst>`_

@@ -4,32 +4,32 @@ Integration notes
 ``txeq`` is a flat hard block, and the chip places eight copies of it, one
 beside each DAC. These notes give what the chip team needs to place, clock,
 power and test a copy. The ports and registers themselves are specified in the
-interface specification. Every figure here comes from run route-3, the
-database that was signed off (flow of commit 3822fd4, sign-off run at commit
-f7e2722), unless the text names another source.
+interface specification. Every figure here comes from run route-6, the
+signed-off build of the current RTL and flow (layout from commit 9e747ae,
+views, sign-off run and the project's own checks at commit d80df60), unless
+the text names another source.
 
-Route-3 was built from the RTL of commit 1cf5aa3, and it predates the tap
-address reset, the crossing resync after a control reset, the spare cells, the
-tree stage of run cts-4 and the post-route ECO stage. No layout of the current
-RTL and flow exists yet, because the first rebuild (run route-4) stopped in
-the tree stage. Pin positions, insertion, skew, crossing slack, chain lengths,
-drop and power will all be read again from the next build, and the insertion
-is expected to move most (see Insertion).
+Route-6 carries the tap address reset, the crossing resync after a control
+reset, the spare cells, the tree stage of run cts-4 and the post-route ECO
+stage. A few figures were measured only on route-3, the previous signed-off
+build, which predates all of these. Those are named as route-3's where they
+appear, and they must be read again on route-6 before the chip relies on them.
 
 Outline and pins
 ----------------
 
 The die is 145.152 um wide and 145.800 um tall (21,163 um²), and the rows start
 2.16 um inside each edge. The abstract (``views/txeq.lef``) has class
-``BLOCK`` with its origin at the lower left corner. On route-3 it obstructs the
+``BLOCK`` with its origin at the lower left corner. On route-6 it obstructs the
 whole outline on every layer from M1 to M9, so no chip signal can be routed
 over the block. The supply pins are the M9 straps given under Power.
 
 Every signal pin is a rectangle of 0.024 by 0.084 um at the die edge, on M4 at
 the west and east edges and on M5 at the north and south edges, with pins at
-least 0.096 um apart. The table gives the pin centres of route-3, as y on the
+least 0.096 um apart. The table gives the pin centres of route-6, as y on the
 west and east edges and x on the north and south edges. They were read from the
-final DEF, and the abstract has the same 326 pins at the same places.
+final DEF, and the abstract has the same 326 pins. Every pin sits where it sat
+on route-3.
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +134,7 @@ none.
      - east, M4, y 67.932
      - 1.0 GHz, the DAC sample clock divided by four in the PHY
      - clock controller ``u_occ_dac``
-     - 4,438
+     - 4,525
    * - ``fb_clk``
      - east, M4, y 75.228
      - 1.0 GHz, forwarded by the observation ADC with ``obs_data``, any phase
@@ -145,16 +145,17 @@ none.
      - 500 MHz from the same root as ``dac_clk``, rising edges aligned with
        every other ``dac_clk`` rising edge
      - glitch-free clock mux ``u_ctl_mux``
-     - 164
+     - 165
    * - ``scan_clk``
      - south, M5, x 72.156
      - 100 MHz from the tester, may be stopped in functional mode
      - scan legs of both controllers and of ``u_ctl_mux``
      - every register, in the test modes
 
-The pin counts are those that each tree reaches in ``func``. They leave out the
-controllers' own flops (19 in each clock controller, 3 in the mux), which run
-on the port clock ahead of the gate and feed only its enable.
+The pin counts are those that each tree reaches in ``func`` on route-6, with
+the 86 spare flops in the DAC tree. They leave out the controllers' own flops
+(19 in each clock controller, 3 in the mux), which run on the port clock ahead
+of the gate and feed only its enable.
 
 Each fast clock enters its clock controller at the pin. In functional mode the
 controller passes the clock through one gating cell and one merge cell. The
@@ -166,81 +167,107 @@ Insertion
 
 The neighbouring transmit chains are matched to the insertion below.
 Each figure is the late rising arrival at a clock pin, from the edge at the
-port, on route-3's final database with its extracted wires and the ``func``
+port, on route-6's final database with its extracted wires and the ``func``
 constraints. It includes the constraints' 5% late derate on cells and wires, so
 the figure without derate is the table's divided by 1.05 (for example, the DAC
-tree's mean at SS is 290.6 ps without it).
+tree's mean at SS is 269.3 ps without it).
 
-.. list-table:: Insertion and skew on route-3's final wires (ps)
+.. list-table:: Insertion and skew on route-6's final wires at SS (ps)
    :header-rows: 1
 
    * - Tree
-     - SS min
-     - SS mean
-     - SS max
-     - SS skew
-     - FF min
-     - FF mean
-     - FF max
-     - FF skew
+     - Clock pins
+     - Min
+     - Mean
+     - Max
+     - Skew
    * - ``dac_clk``
-     - 280.7
-     - 305.1
-     - 344.1
-     - 63.4
-     - 168.0
-     - 190.9
-     - 227.6
-     - 59.6
+     - 4,525
+     - 255.2
+     - 282.8
+     - 307.3
+     - 52.1
    * - ``fb_clk``
-     - 169.1
-     - 183.4
-     - 189.0
-     - 19.9
-     - 83.5
-     - 109.3
-     - 115.0
-     - 31.4
+     - 72
+     - 185.2
+     - 189.5
+     - 203.0
+     - 17.8
    * - ``ctl_clk``
-     - 314.3
-     - 317.1
-     - 319.1
-     - 4.7
-     - 189.4
-     - 192.1
-     - 194.0
-     - 4.6
+     - 165
+     - 293.6
+     - 295.4
+     - 297.5
+     - 3.9
    * - ``dac_clk`` and ``ctl_clk`` together
-     - 280.7
-     - 305.5
-     - 344.1
-     - 63.4
-     - 168.0
-     - 190.9
-     - 227.6
-     - 59.6
+     - 4,690
+     - 255.2
+     - 283.3
+     - 307.3
+     - 52.1
 
 The specification's limits are 350 ps of insertion and 80 ps of skew, held at
-SS. The SS columns are the tree check, ``make check-clocks`` with
-``CLOCK_DB`` and ``CLOCK_SPEF`` set to route-3's ``6_final.odb`` and
-``6_final.spef``, which passes and repeats the figures of route-3's sign-off
-run. The tree check reports SS only. The FF columns therefore come from the
-same script in an OpenROAD session that loads the FF Liberty alone, on the
-same database and SPEF. That session is not a make target. With the SS Liberty
-alone in its place, it gives the SS columns to the last digit.
+SS. The table is the tree check, ``make check-clocks`` with ``CLOCK_DB`` set to
+route-6's ``6_final.odb`` and its ``6_final.spef``, which passes. The tree
+check reports SS only, and no session has read every clock pin of route-6 at
+FF.
+
+Sign-off reads the clock at the port registers, those that take or drive a
+port, at every corner, and holds their skew to 50 ps on the fast clocks and
+100 ps on ``ctl_clk``. The table gives route-6's figures in ``func``, and
+``capture`` gives the same on the fast clocks.
+
+.. list-table:: Port registers on route-6's final wires, ``func`` (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - SS mean
+     - SS skew
+     - TT mean
+     - TT skew
+     - FF mean
+     - FF skew
+   * - ``dac_clk``
+     - 125
+     - 260.8
+     - 16.3
+     - 197.4
+     - 15.4
+     - 162.4
+     - 14.9
+   * - ``fb_clk``
+     - 48
+     - 146.6
+     - 26.9
+     - 108.6
+     - 20.6
+     - 88.5
+     - 17.5
+   * - ``ctl_clk``
+     - 100
+     - 271.0
+     - 4.5
+     - 202.8
+     - 3.7
+     - 164.8
+     - 3.3
+
+In ``shift`` the 231 port registers on ``scan_clk`` read a mean of 360.7 ps and
+a skew of 91.1 ps at SS (226.8 and 56.9 ps at FF), against a limit of 500 ps.
 
 The DAC to control skew is the DAC tree's own, because every control sink lies
-inside the DAC tree's spread. The control tree's mean is 12.0 ps later than the
-DAC tree's at SS and 1.2 ps later at FF. ``scan_clk`` has no insertion limit,
-and the tree check does not measure it.
+inside the DAC tree's spread. The control tree's mean is 12.6 ps later than the
+DAC tree's at SS, and at the port registers 10.2 ps later at SS and 2.4 ps
+later at FF. ``scan_clk`` has no insertion limit, and the tree check does not
+measure it.
 
-The current tree stage removes the buffer that split the DAC registers off
-the merge net and balances the gated branches more finely. On route-3's
-placement (run cts-4) that lowered the latest DAC arrival at the tree stage
-from 341.6 to 320.8 ps and the DAC skew from 47.0 to 40.4 ps, and the
-control tree's latest arrival from 321.7 to 286.7 ps. The change has not been
-routed, so the chip should not match its neighbours to the table above until
-a build of the current flow gives final figures.
+Route-6 is the first routed build of the tree stage of run cts-4, which removes
+the buffer that split the DAC registers off the merge net and balances the
+gated branches more finely. Against route-3's final wires, the DAC tree's
+latest arrival fell from 344.1 to 307.3 ps and its skew from 63.4 to 52.1 ps,
+and the control tree's latest arrival from 319.1 to 297.5 ps. A chip that was
+matched to route-3's insertion must be matched again.
 
 Control and DAC clock alignment
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -251,7 +278,8 @@ skew between the two pins adds to the paths between the domains. In ``func`` on
 route-3's final wires, those paths have the slack below. It was read with the
 ``func`` constraints in an OpenROAD session on the final database and SPEF,
 which gave the flow's final report exactly on the paths inside ``dac_clk``
-(+135.3 ps setup at SS, +9.2 ps hold at FF).
+(+135.3 ps setup at SS, +9.2 ps hold at FF). No such session has been run on
+route-6, so the table and the window below are still route-3's.
 
 .. list-table:: Crossing slack, route-3, ``func`` (ps)
    :header-rows: 1
@@ -333,7 +361,8 @@ may use 400 ps of the cycle up to the pin.
      - every mode
      - asynchronous
      - 1.0 ns to the reset synchronizers and their bypass gates, and in
-       ``shift`` and ``capture`` through the bypass to 1,292 endpoints
+       ``shift`` and ``capture`` through the bypass to the endpoints behind
+       it (1,292 on route-3, not counted on route-6)
    * - ``scan_mode``, ``scan_en``
      - every mode
      - static
@@ -347,7 +376,8 @@ Some ports are not timed in every mode. ``scan_in`` has a false path in
 ``func`` and ``capture``, where ``scan_en`` is low and no scan flop selects SI,
 and ``scan_out`` is held low there by ``scan_en``. The constraints give
 ``scan_en`` a budget of 3.0 ns, but every mode holds it constant, so no mode
-times it, and no check bounds its delay to the 4,658 SE pins.
+times it, and no check bounds its delay to the SE pins of the 4,644 chain
+flops and of the clock gates.
 
 Resets
 ------
@@ -413,13 +443,14 @@ A control reset may meet no DAC clock edge, as in ``capture`` between
 triggers or with ``dac_clk`` stopped. The first memory access or command after
 it then waits after its AXI handshake until ``dac_clk`` has an edge, as the
 interface specification states under Transfers, and nothing is repeated or
-lost. This holds for the RTL of commit 0260bd3 on. Route-3 and its views carry
-the earlier crossing, in which a control reset without a DAC edge left the
-crossing out of step, so that the next crossing transfer was repeated or lost
-(testbench run ``control_reset``, test plan, section Control reset in
-``capture``). With route-3's netlist, ``dac_clk`` must keep running through a
-control reset in ``func``, and at least one trigger must come while
-``ctl_rst_n`` is low in ``capture``.
+lost. This holds for the RTL of commit 0260bd3 on, and so for route-6 and its
+views, whose final netlist passed the testbench run ``control_reset`` in
+sign-off's gate-level simulation. Route-3 and its views carried the earlier
+crossing, in which a control reset without a DAC edge left the crossing out of
+step, so that the next crossing transfer was repeated or lost (test plan,
+section Control reset in ``capture``). A chip that still uses route-3's views
+must keep ``dac_clk`` running through a control reset in ``func`` and give at
+least one trigger while ``ctl_rst_n`` is low in ``capture``.
 
 In ``shift`` and ``capture`` the synchronizers pass their pin straight through,
 so a reset acts at the next edge of the domain's clock. The tester must change
@@ -437,7 +468,7 @@ of odd length is therefore inverted from end to end. The flops of the clock
 controllers, the clock mux and the reset synchronizers, the first stage of
 every synchronizer and the spare flops are on no chain.
 
-.. list-table:: Scan chains of route-3
+.. list-table:: Scan chains of route-6
    :header-rows: 1
 
    * - Chains
@@ -446,27 +477,27 @@ every synchronizer and the spare flops are on no chain.
      - From ``scan_in`` to ``scan_out``
    * - 0
      - control
-     - 160
-     - not inverted
-   * - 1 to 9, 11, 14
-     - DAC
-     - 316
-     - not inverted
-   * - 10, 12, 13
+     - 161
+     - inverted
+   * - 1, 10
      - DAC
      - 315
      - inverted
+   * - 2 to 9, 11 to 14
+     - DAC
+     - 316
+     - not inverted
    * - 15
      - feedback
      - 61
      - inverted
 
-That makes 4,642 flops, and a full load takes 316 ``scan_clk`` cycles, 3.16 us
+That makes 4,644 flops, and a full load takes 316 ``scan_clk`` cycles, 3.16 us
 at 100 MHz. Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``. The scan
 stitch writes the list of every chain's flops with their positions and
 polarities (``pnr/scan_chains.txt`` in the build folder), and the chains can
 change with each build. ``make scan-shift`` shifted through all 16 chains of
-route-3's final netlist and passed.
+route-6's final netlist and passed.
 
 ``scan_mode`` selects the test modes and ``scan_en`` selects shift. In
 functional operation the chip ties both low, as the ``func`` constraints
@@ -512,25 +543,24 @@ follows.
    ``scan_clk`` before the fast pulses, and pattern generation must count it.
    This follows from the controller's RTL (the clock gate's latch holds its
    enable while the clock is high), and the clock controller tests check it
-   at every change from ``shift`` to ``capture``. On route-3's final netlist
+   at every change from ``shift`` to ``capture``. On route-6's final netlist
    with SDF at SS and FF (``make occ-final``), each of the 37 changes in
    every run gave exactly one pulse at both controller outputs and at the 12
-   watched registers. It rose 0.09 to 0.42 ns after the ``scan_clk`` edge,
-   stayed high for 5.004 to 5.032 ns against ``scan_clk``'s 5.000 ns, and
+   watched registers. It rose 0.10 to 0.39 ns after the ``scan_clk`` edge,
+   stayed high for 5.005 to 5.027 ns against ``scan_clk``'s 5.000 ns, and
    nothing followed it until the first trigger's pulses.
 
-   Every path that this pulse clocks meets setup and hold on route-3's final
+   Every path that this pulse clocks meets setup and hold on route-6's final
    netlist and SPEF at SS and FF (``make capture-entry-timing``, test plan,
-   section Scan pulse into ``capture``). That covers 5,455 register, clock
-   gate, SRAM and output endpoints, among them the crossings between the DAC,
+   section Scan pulse into ``capture``). That covers the register, clock gate,
+   SRAM and output endpoints, among them the crossings between the DAC,
    feedback and control domains, although their clock arrivals through the
-   scan legs spread from 130.8 ps (feedback) to 292.1 ps (DAC) at FF. The
-   smallest hold slack is 11.6 ps at FF, from DAC to DAC, and the smallest on
-   a crossing is 22.0 ps, from feedback to the first stage of a DAC
-   synchronizer. So the pulse captures reliably at every endpoint, and none
-   needs to be masked for its timing. The SI pins take no part, since SE is
-   low. What the pulse captures is not simulated, and route-3 predates the
-   current RTL, so the check must be run again on the next build.
+   scan legs spread from 150.3 ps (feedback) to 265.3 ps (DAC) at FF. The
+   smallest hold slack is 16.7 ps at FF, from an input port into the DAC
+   domain (17.2 ps from DAC to DAC), and the smallest on a crossing is
+   21.1 ps, from feedback to DAC. So the pulse captures reliably at every
+   endpoint, and none needs to be masked for its timing. The SI pins take no
+   part, since SE is low. What the pulse captures is not simulated.
 
    The 1 ns is needed because a fall of ``scan_en`` reaches the
    controllers' ``scan_on`` flops well after the ``scan_clk`` edge does. On
@@ -555,9 +585,9 @@ follows.
 The 50 ns in step 3 covers the controller's own quiet window. Coming from
 ``shift``, the fast leg opens only after the scan leg's enable has cleared at a
 ``scan_clk`` edge, crossed a two-flop synchronizer and been followed by eight
-quiet fast cycles. A trigger before that is dropped whole. On route-3's final
-netlist with SDF at SS and FF, no trigger got pulses before 16 ns after the
-fall of ``scan_en``, and every trigger from 20 ns on got both (``make
+quiet fast cycles. A trigger before that is dropped whole. On route-6's final
+netlist with SDF at SS and FF, no trigger up to 16 ns after the fall of
+``scan_en`` got pulses, and every trigger from 20 ns on got both (``make
 occ-final``, test plan, section Clock controllers on the final netlist).
 
 The two fast domains are pulsed by separate controllers, so paths between
@@ -672,8 +702,8 @@ failure stops ``make views``.
    * - netlist with the SPEF of each corner
      - OpenSTA, with the corner's cell and SRAM Liberty
      - no warning or error while reading or linking, no loaded net without
-       parasitics (the 13 drivers without parasitics on route-3 are tie cells
-       without a load and the unused address bits 1:0)
+       parasitics (route-6 has 486 drivers without parasitics, none of them
+       loaded, most of them open spare cell outputs)
 
 .. list-table:: Pin edges
    :header-rows: 1
@@ -716,24 +746,51 @@ The tolerance follows from what ``write_timing_model`` approximates.
   the capturing clock's latency, plus the register's own setup or hold. The top
   derates the model's delay arcs but not its checks, so at an input the model
   misses 5% of the span, which is the data path plus the clock latency, on
-  setup and on hold alike. At ``in_data[0]`` at SS the span is 462 ps, worth
-  23 ps. Clock-to-output arcs are delays of the model, so the top's derates
+  setup and on hold alike. At ``in_data[0]`` at SS the span is 414 ps, worth
+  20.7 ps. Clock-to-output arcs are delays of the model, so the top's derates
   apply to them as they do inside the block.
-- **An ideal edge at every port.** Without driving cells, every arc is timed
-  with an ideal edge at its port. The budget's ``BUFx4`` gives an edge of 25 to
-  31 ps at SS and 13 to 15 ps at FF into 2 to 4 fF. In the kit's tables that
-  slows the first cell behind a port (``BUFx4``, ``BUFx12f`` or the clock
-  controller's ``ICGx2``, each with 15 fF) by up to 8.9 ps at SS and 4.0 ps at
-  FF, or 9.3 and 4.2 ps with the late derate. We allow a margin of 10 ps at SS
-  and 5 ps at FF for each port that a check involves: the clock port, and for
-  inputs the data port too. The largest difference seen at FF, 4.9 ps at
-  ``scan_out[2]`` in ``shift``, is 0.7 ps above that table figure, which we
-  have not traced, so the FF margin has little room left.
+- **An ideal edge at the data inputs.** Without driving cells, every arc from
+  a data input is timed with an ideal edge at its port. The budget's ``BUFx4``
+  gives an edge of 25 to 31 ps at SS and 13 to 15 ps at FF into 2 to 4 fF. In
+  the kit's tables that slows the first cell behind a port (``BUFx4``,
+  ``BUFx12f`` or the clock controller's ``ICGx2``, each with 15 fF) by up to
+  8.9 ps at SS and 4.0 ps at FF, or 9.3 and 4.2 ps with the late derate.
+- **The budget's edge at the clock ports.** The model's arcs are indexed by
+  output capacitance only, with no input transition axis, so the edge at a
+  clock port is fixed when the model is written. ``flow/views.tcl`` gives each
+  clock port the transition that the budget's ``BUFx4`` makes into that port's
+  own load (for ``dac_clk`` 12.8 ps at FF and 25.8 ps at SS). With an ideal
+  edge there, route-6's ``func`` model at FF read ``dac_data[44]`` 1.61 ps
+  early. The models therefore follow the budget's ``BUFx4`` edge at the clock
+  ports, not the slew that the chip's clock tree gives there.
+- **A lumped clock pin.** At the top the budget's ``BUFx4`` drives the model's
+  clock pin as a lumped 4.69 fF, where the block's port has its extracted RC
+  net. At ``dac_data[44]`` in ``func`` at FF that makes the model's output
+  0.43 ps early.
+- **The output wire under load.** ``write_timing_model`` builds each output
+  arc from the arrival with the port's own wire alone, plus the driver's table
+  change for the added load. It does not model the output wire's resistance
+  slowing the edge under the top's 10 fF load, so the model's output comes
+  early by 3.27 ps at ``dac_data[44]`` in ``func`` at FF (3.04 ps at
+  ``dac_data[53]``). This term does not depend on how the clock is set up.
 - **One clock-to-output per output edge.** The model keeps the longest path's
   arrival only, so at the top an output's earliest arrival and its hold check
   come from the longest path. The model may therefore read them later and
   better than the block, by the difference between the output's longest and
   shortest paths, but never earlier or worse.
+
+We allow a margin of 10 ps at SS and 5 ps at FF for each port that a check
+involves: the clock port, and for inputs the data port too. It was set from
+the edge figures above, and the output wire term was found only later. Before
+the clock ports got the budget's edge, route-6's ``func`` model at FF read
+``dac_data[44]`` 5.31 ps earlier than the block, 0.31 ps over the margin, and
+``dac_data[53]`` 5.08 ps. Sessions outside make on route-6's views split the
+5.31 ps into the three terms above (0.43, 1.61 and 3.27 ps). The tolerance
+has not been changed. At FF the 5 ps margin now covers the lumped
+clock pin and the output wire, 3.70 ps at ``dac_data[44]``, with about 1.3 ps
+left. The views rebuilt with the budget's edge read ``dac_data[44]`` 3.0 ps
+early at FF in ``func`` and ``scan_out[10]`` 3.7 ps early in ``shift``
+(table below).
 
 .. list-table::
    :header-rows: 1
@@ -748,14 +805,16 @@ The tolerance follows from what ``write_timing_model`` approximates.
      - no more than the margin earlier or worse, any amount later or better
 
 Because of the last row, hold at the outputs must not be judged on the models
-alone. On route-3 in ``func`` at SS the model read ``irq`` 44.8 ps later than
+alone. On route-6 in ``func`` at SS the model read ``irq`` 55.3 ps later than
 the block did, so the top keeps that much hold margin at the AXI4-Lite outputs
 and ``irq``, or times hold there on the netlist and SPEF.
 
-On the final database of run route-3 every check passed, and the views and
-checks took 9.6 minutes from that database on a shared machine (20.6 minutes
-with the sessions one after another). The table gives the largest difference, model less block, of
-each figure in ps.
+On the final database of run route-6 every check passed, with no figure
+outside its tolerance (750 figures in ``func`` and ``capture`` and 846 in
+``shift`` at each corner). On route-3 the views and
+checks took 9.6 minutes from the database on a shared machine (20.6 minutes
+with the sessions one after another). The table gives route-6's largest
+difference, model less block, of each figure in ps.
 
 .. list-table::
    :header-rows: 1
@@ -768,49 +827,50 @@ each figure in ps.
      - Output hold
      - Earliest arrival
    * - ``func``, SS
-     - +33.2 (``obs_data[5]``, 51.5 allowed)
-     - +28.1
-     - +8.4
-     - -8.5
-     - +44.8 (``irq``)
-     - +44.8
-   * - ``func``, FF
-     - +19.4
-     - +14.8
-     - +3.4
-     - -4.3
-     - +22.7
-     - +22.5
-   * - ``capture``, SS
-     - +33.7
-     - +28.1
-     - +8.3
-     - -8.4
-     - +44.9
-     - +45.0
-   * - ``capture``, FF
-     - +19.4
-     - +14.8
-     - +3.5
-     - -4.3
-     - +22.5
-     - +22.5
-   * - ``shift``, SS
-     - +37.4
-     - +33.3
-     - +9.0
-     - -8.7
-     - +45.3
-     - +45.0
-   * - ``shift``, FF
-     - +22.4
-     - +16.8
+     - +42.2 (``axi_awvalid``, 55.8 allowed)
+     - +25.0
      - +3.2
-     - -4.9
-     - +24.0
-     - +22.5
+     - -3.2
+     - +55.3 (``irq``)
+     - +55.3
+   * - ``func``, FF
+     - +21.5
+     - +13.7
+     - +2.5
+     - -3.0 (``dac_data[44]``)
+     - +26.7
+     - +26.7
+   * - ``capture``, SS
+     - +42.1
+     - +25.0
+     - +3.2
+     - -3.2
+     - +54.5
+     - +54.5
+   * - ``capture``, FF
+     - +22.0
+     - +13.7
+     - +2.5
+     - -3.0
+     - +26.7
+     - +26.7
+   * - ``shift``, SS
+     - +45.6
+     - +30.6
+     - +6.5
+     - -6.3 (``scan_out[10]``)
+     - +54.6
+     - +54.5
+   * - ``shift``, FF
+     - +23.6
+     - +17.1
+     - +3.2
+     - -3.7 (``scan_out[10]``)
+     - +27.1
+     - +26.7
 
-Each check was also run once on a bad input, and each failed:
+Each check was also run once on a bad input, on route-3's views, and each
+failed:
 
 .. list-table::
    :header-rows: 1
@@ -843,11 +903,14 @@ Each check was also run once on a bad input, and each failed:
 
 What the checks leave open:
 
-- the models read hold at the outputs up to 45.3 ps better than the block
-  (``irq``, ``shift`` at SS), for the reason above, so that check is held to
+- the models read hold at the outputs up to 55.3 ps better than the block
+  (``irq``, ``func`` at SS), for the reason above, so that check is held to
   one side only;
-- the boundary constraints assume the budget's ``BUFx4`` at the clock pins,
-  whereas the chip's clock tree drives them at the top;
+- the models and their boundary constraints assume the budget's ``BUFx4`` edge
+  at the clock pins, whereas the chip's clock tree drives them at the top
+  with its own slew;
+- at FF the output margin has about 1.3 ps left after the lumped clock pin
+  and the output wire term, which the models do not correct;
 - the reference registers of the block constraints are picked at SS, and the
   FF model's boundary uses the same registers' FF arrival, while the block's
   own timing at FF picks its registers again (the FF differences above include
@@ -893,11 +956,11 @@ Static drop
 ~~~~~~~~~~~
 
 The specification allows a static drop of 2% per rail, and the chip's drop
-down to the M9 straps adds to the block's own. Route-3's sign-off run analysed
-the block at 46.0 mW (the workload power below) with the feed model above, and
+down to the M9 straps adds to the block's own. Route-6's sign-off run analysed
+the block at 46.27 mW (the workload power below) with the feed model above, and
 gives each rail's worst drop as a share of the nominal 0.70 V:
 
-.. list-table:: Static drop, route-3 sign-off
+.. list-table:: Static drop, route-6 sign-off
    :header-rows: 1
 
    * - Rail
@@ -905,9 +968,9 @@ gives each rail's worst drop as a share of the nominal 0.70 V:
      - Share
      - Left for the chip at the M9 straps
    * - ``VDD``
-     - 8.42 mV
+     - 8.43 mV
      - 1.20%
-     - 5.58 mV, 0.80%
+     - 5.57 mV, 0.80%
    * - ``VSS``
      - 8.25 mV
      - 1.18%
@@ -917,9 +980,9 @@ Both worst points lie at the tap memory. The chip's grid, from the bumps down
 to the block's M9 straps, must therefore drop no more than 0.80% on ``VDD`` and
 0.82% on ``VSS`` at each copy. The implementation plan budgets 1.8% for the
 block and keeps 0.2% for the chip. Sign-off holds the block alone to the whole
-2%, so the chip's share is route-3's figure and has to be read again from the
-sign-off of every later build. The chip-level drop itself is not part of the
-block's analysis.
+2%, so the chip's share is route-6's figure and has to be read again from the
+sign-off of every later build. Route-3 gave the same shares. The chip-level
+drop itself is not part of the block's analysis.
 
 Workload power
 --------------
@@ -928,29 +991,29 @@ Sign-off takes the power of the final netlist with its parasitics at the
 signed-off period, on the activity of its own simulation of the testbench's
 ``workload`` run. That run drives the four filter cases back to back, with a
 capture and a two-tone correlator run under the traffic, for 10,405.6 ns.
-Route-3 draws 46.0 mW on it (479.1 nJ in all), with the typical Liberty and
+Route-6 draws 46.27 mW on it (481.5 nJ in all), with the typical Liberty and
 parasitics.
 
-.. list-table:: Workload power, route-3 sign-off
+.. list-table:: Workload power, route-6 sign-off
    :header-rows: 1
 
    * - Part
      - Power (mW)
    * - clock network
-     - 4.81
+     - 4.92
    * - sequential cells
-     - 7.43
+     - 7.58
    * - combinational cells
-     - 10.00
+     - 9.96
    * - SRAMs, from the kit's views
      - 5.81
    * - SRAMs, the specification's 2.0 mW each
      - 18.00
    * - total
-     - 46.04
+     - 46.27
 
-Of the 28.04 mW taken from Liberty, 18.81 mW is internal, 8.04 mW switching
-and 1.19 mW leakage. Eight copies on this workload come to about 368 mW. The
+Of the 28.27 mW taken from Liberty, 18.92 mW is internal, 8.16 mW switching
+and 1.19 mW leakage. Eight copies on this workload come to about 370 mW. The
 capture and the correlator run for only part of the workload, so the figure
 is not a peak.
 
@@ -958,13 +1021,13 @@ Spare cells
 -----------
 
 The block carries spare cells so that chip integration can make small logic
-fixes by changing metal only. They were added to the flow after route-3 was
-built (commit 7441fae), so route-3's signed-off database has none, and no
-routed database carries them yet. Every build of the current flow places
-43 clusters of 12 cells, 516 cells in 62.7 um², and connects their supply pins
-as it creates them (commit 4d15564), since the flow's supply connection skips
-a dont_touch cell and route-4's placement was left with 860 of the 1,032
-spare supply pins floating:
+fixes by changing metal only. Route-6 is the first routed and signed-off
+database that carries them (route-3 has none). Every build places 43 clusters
+of 12 cells, 516 cells in 62.7 um², and connects their supply pins as it
+creates them, since the flow's supply connection skips a dont_touch cell and
+route-4's placement was left with 860 of the 1,032 spare supply pins floating.
+On route-6 the floorplan and scan check found every supply pin on its rail and
+all 86 spare flops off the chains with their inputs tied low.
 
 .. list-table:: One cluster
    :header-rows: 1
@@ -997,7 +1060,9 @@ flops with the rest of the DAC tree. They are on no scan chain, so a spare
 flop that a fix puts to use stays unscanned. The clusters are spread over four
 regions in proportion to their logic: 26 in the FIR field, 4 in the north
 band, 10 in the channel and 3 in the east strip (implementation plan, section
-Spare cells).
+Spare cells). Every spare output is open, so the final SPEF has no parasitics
+for those 430 drivers, and the checks that read the final netlist skip a
+driver only when it has no load.
 
 Every spare is named ``spare_REGION_CLUSTER_KIND``, with ``REGION`` one of
 ``fir``, ``north``, ``channel`` and ``east``, so it can be found by name in
@@ -1022,11 +1087,10 @@ therefore an estimate:
 
 - the timing of every path into or out of the nine SRAMs, at both corners
   (the constraints give those cells a 10% derate, twice that of the other
-  cells, for this reason); the block's worst hold at SS in ``func``,
-  +36.8 ps, ends at an SRAM input (``u_corr/u_response/u_macro/wd_in[0]``);
+  cells, for this reason);
 - the arcs through the SRAMs in the timing models and the context check;
 - the SRAMs' clock pin loads, and so the insertion at those pins;
-- 23.8 mW of the 46.0 mW workload power, of which 18.0 mW is the
+- 23.8 mW of the 46.27 mW workload power, of which 18.0 mW is the
   specification's assumption rather than a figure of the views;
 - the static drop, which that power feeds, and whose worst point lies at the
   tap memory.
@@ -1039,18 +1103,16 @@ Not measured
 
 These notes give no figure for the following, because no run has measured it:
 
-- the insertion of ``scan_clk``, and every insertion at TT;
+- the insertion of ``scan_clk`` at every clock pin, and the insertion of
+  every tree at TT and FF beyond its port registers;
 - the power and the drop in ``shift`` and ``capture``, since sign-off takes
   power on the ``workload`` run in ``func`` only;
 - dynamic drop, since sign-off analyses static drop only;
 - current density in the power grid, which sign-off writes out but does not
   judge;
 - the chip-level drop above the block's M9 straps;
-- anything about the spare cells on a routed and signed-off database;
-- any figure of a layout of the current RTL and flow, since none has been
-  built past the tree stage.
+- the use of a spare cell in a metal fix, since no fix has been made.
 
-The FF insertion and the crossing slack under Clocks come from OpenROAD
-sessions on route-3's final database and SPEF that are not make targets, and
-each was checked against a figure of the tree check or the final report as
-described there.
+The crossing slack under Clocks comes from an OpenROAD session on route-3's
+final database and SPEF that is not a make target, and it was checked against
+the final report as described there. It has not been read on route-6.

@@ -270,10 +270,14 @@ of the mode that the case then holds constant. A dash means that the line is
 not read in that mode.
 
 Route-3 predates the spare cells, the tap address reset and the crossing
-resync, so the counts are route-3's and have not been taken on the current
-design. By reasoning, the reset rows in shift and capture grow by the inputs
-of the newly reset registers, while the ``scan_en`` rows stay as they are,
-because the SE pins of the 86 spare flops are tied low.
+resync. The counts by line have not been taken on run route-6, the build of the
+current design, so the table keeps route-3's. Route-6's sign-off run counts
+5,278 excepted of 30,373 timed endpoints, against route-3's 5,250 of 30,361,
+and its floorplan and scan check finds ``scan_en`` on 4,644 of 4,644 chain SE
+pins (4,642 on route-3). By reasoning, the reset rows in shift and capture grow
+by the inputs of the newly reset registers, while the ``scan_en`` rows grow by
+the two new chain flops only, because the SE pins of the 86 spare flops are
+tied low.
 
 .. list-table:: Exceptions and case analysis
    :header-rows: 1
@@ -294,8 +298,8 @@ because the SE pins of the 86 spare flops are tied low.
      - ``scan_en`` is held low, so no scan flop selects SI
      - ``make scan-in-proof`` proves with Yosys that no ``scan_in`` bit
        reaches a register, clock gate, SRAM or output port while the mode
-       pins hold their case values. It passes in both modes on route-3's
-       final netlist. The floorplan and scan check (``make
+       pins hold their case values. It passes in both modes on the final
+       netlists of route-3 and route-6. The floorplan and scan check (``make
        check-floorplan``) also finds ``scan_en`` on every SE pin through
        buffers only
      - 16
@@ -509,20 +513,20 @@ because the SE pins of the 86 spare flops are tied low.
      - 2
      - 2
 
-The 4,678 endpoints that ``scan_en`` holds in func and in capture are the SE
-pins of the 4,642 scan flops and of 16 clock gates, the 16 ``scan_out`` ports,
-which ``scan_en`` gates, and four inputs of the clock controllers. In shift the
-``scan_out`` ports stay timed, which leaves 4,662.
+On route-3, the 4,678 endpoints that ``scan_en`` holds in func and in capture
+are the SE pins of the 4,642 scan flops and of 16 clock gates, the 16
+``scan_out`` ports, which ``scan_en`` gates, and four inputs of the clock
+controllers. In shift the ``scan_out`` ports stay timed, which leaves 4,662.
 
-The path exception rows add up to sign-off's figure of 5,250 excepted
-endpoints exactly: 52 in func, 2,584 in shift and 2,614 in capture. Sign-off
-counts an endpoint once for each exception and each mode that match it, just
-as its 30,361 timed endpoints are 10,121 in func, 10,118 in shift and 10,122
-in capture. Every hold cut matches the same endpoints as the maximum delay
-above it, so without the hold cuts 2,641 remain (34 in func, 1,292 in shift
-and 1,315 in capture). The two reset rows alone give 5,190 of the 5,250,
-because the bypass takes the reset ports to 1,292 endpoints in shift and again
-in capture.
+The path exception rows add up to route-3's sign-off figure of 5,250 excepted
+endpoints exactly: 52 in func, 2,584 in shift and 2,614 in capture. Route-6's
+5,278 has not been split by line or by mode. Sign-off counts an endpoint once
+for each exception and each mode that match it, just as its 30,361 timed
+endpoints are 10,121 in func, 10,118 in shift and 10,122 in capture. Every hold
+cut matches the same endpoints as the maximum delay above it, so without the
+hold cuts 2,641 remain (34 in func, 1,292 in shift and 1,315 in capture). The
+two reset rows alone give 5,190 of the 5,250, because the bypass takes the
+reset ports to 1,292 endpoints in shift and again in capture.
 
 No exception touches a path between two registers of the same clock, and the
 only false path inside one clock is line 162, from the scan inputs to the SI
@@ -543,8 +547,9 @@ each of which is timed in the modes that use it.
 
 Some of this rests on less than a proof:
 
-- Line 162 is proven on route-3's final netlist only, which predates the
-  current RTL. ``make signoff`` now runs the proof on the final netlist. It also takes
+- Line 162 is proven in both modes on the final netlists of route-3 and
+  route-6, and ``make signoff`` runs the proof on the final netlist of every
+  build. It also takes
   ``scan_mode`` and ``scan_en`` at their case values, which the chip must
   hold (integration notes, Test).
 - Lines 205 and 207 rest on the control mux's asynchronous clear, read from
@@ -613,8 +618,9 @@ Spare cells
 
 The block carries spare cells so that chip integration can make small logic
 fixes by changing metal only. They are grouped in clusters of 12 cells, and 43
-clusters give 516 cells, about 1% of the 51,086 placed cells of route-3. They
-take 62.7 um², 0.3% of the core.
+clusters give 516 cells, about 1% of the 51,086 placed cells of route-3 (the
+floorplan check of route-6 counts 51,753 cells). They take 62.7 um², 0.3% of
+the core.
 
 .. list-table:: One cluster
    :header-rows: 1
@@ -722,8 +728,10 @@ the name and the property disagree, when a spare flop is on a chain or has
 D, SI or SE off its tie cell, or when the supply pins of any cell, spare or
 not, are off ``VDD`` and ``VSS``.
 
-Placements with the spares have been made on route-3's floorplan and grid and
-in run route-4, but no build with them has been routed yet.
+Run route-6 is the first build that routed the spares and was signed off. Its
+floorplan and scan check passes with 516 spare cells (312 in the FIR field,
+48 in the north band, 120 in the channel and 36 in the east strip) and every
+supply pin on its rail.
 
 Power grid
 ----------
@@ -808,9 +816,13 @@ gate moved one tree level up, which skips about 34 ps, and an early one gets a
 are 15 ps for a move and 10 ps for a delay. On route-3's placement (run cts-4)
 this gives 320.8 ps of DAC insertion and 40.4 ps of skew at the tree stage,
 and 331.3 ps on a global route estimate, where route-3's tree stage read
-341.6, 47.0 and 356.3 ps. The change has not been routed. It is kept if the
-next whole build shows 20 ps of margin on final wires with skew and
-port-register arrivals no worse than route-3's.
+341.6, 47.0 and 356.3 ps. The change was to be kept if the next whole build
+showed 20 ps of margin on final wires with skew and port-register arrivals no
+worse than route-3's. On the final wires of run route-6 the DAC tree reads
+307.3 ps of insertion and 52.1 ps of skew, 42.7 ps under the limit, and
+sign-off's port-register skew at SS is 16.3 ps on ``dac_clk`` against
+route-3's 36.3 ps, so the change is kept. The feedback port registers read
+26.9 ps of skew against route-3's 26.5 ps, inside their 50 ps limit.
 
 Budgets
 -------
@@ -862,8 +874,11 @@ reroute moved hold by 1.6 ps (run eco-route-1). We keep
 covers the incremental reroute with room to spare, and it leaves the block's
 hold at FF near the +9 ps that route-3 signed off with, which allows for a
 chip-level flat timing run reading hold inside the block a few picoseconds
-worse than the block alone. The stage has run only on a copy of route-3's
-second route, and no whole build has reached it yet.
+worse than the block alone. Run route-6 is the first whole build through the
+stage. Nothing violated there at the 11 ps margin (func hold +14.6 ps at FF on
+the second route's wires), so the stage left the database unchanged, and
+route-6 signed off with +14.6 ps of hold at FF. Its repair and reroute steps have still
+run only on the copy of route-3's second route.
 
 Flow
 ----
@@ -952,6 +967,6 @@ beside the project's own checks on the final database: the scan shift
 simulation, the four-state check on the final netlist with no forced power-up
 value, the tree check, the clock controller check on the final netlist and
 SPEF (``make occ-final``) and the floorplan check. The first build of this
-sequence from an empty build folder (run route-4) stopped in the tree stage,
-so no build has yet gone through the post-route ECO stage, fill and views with
-the current RTL.
+sequence from an empty build folder (run route-4) stopped in the tree stage.
+Run route-6 went through the post-route ECO stage, fill and views with the
+current RTL and gave SIGNOFF PASS (28 passed).

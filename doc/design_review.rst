@@ -6,11 +6,13 @@ requirements and the plan, each looking for one kind of failure. A second round
 worked further cases through the plan. Each finding below has its failing case,
 the fix now in the plan and the interface specification, and the test or run
 that covers it, with that test's result. Bench runs are named as in the test
-plan. Where a row says that a bench run passes on the RTL and route-3, the run
+plan. Where a row says that a bench run passes on the RTL and route-6, the run
 passes on the RTL of commit 0260bd3 and, in sign-off's gate-level check of run
-route-3, on the synthesized and the final netlist of the RTL of commit 1cf5aa3
-from three random starts and from all ones. Rows T1 and T2 were added later
-and are explained below the table.
+route-6 (commits 9ea54d3 and d80df60, both SIGNOFF PASS, the second a
+release run), on the synthesized and the final netlist of that RTL from three
+random starts and from all ones. The same runs
+passed earlier on route-3's netlists, built from the RTL of commit 1cf5aa3.
+Rows T1 and T2 were added later and are explained below the table.
 
 .. list-table::
    :header-rows: 1
@@ -25,97 +27,97 @@ and are explained below the table.
      - After one capture, a feedback reset alone flips the toggles: a false done, then a capture that nobody asked for overwrites the register files under the correlator
      - high
      - Four-phase request, acknowledge and done levels instead of toggles; each side's reset level synchronized into the other; abort bit
-     - bench ``resets``, passes on the RTL and route-3
+     - bench ``resets``, passes on the RTL and route-6
    * - R2
      - A DAC reset alone during a tap write answers SLVERR but performs the write after release; a control reset alone makes the DAC side perform an access nobody issued
      - high
      - While the DAC reset is asserted, and after a control reset until the resync of T1 is done, the DAC side's seen and acknowledge registers follow the request toggle; an access outstanding at DAC reset answers SLVERR with no effect
-     - bench ``resets``, passes on the RTL and route-3
+     - bench ``resets``, passes on the RTL and route-6
    * - R3
      - The feedback synchronizer sits behind the capture gate, which only opens when busy, so the start is never seen; the DAC gate closes before the feedback done arrives
      - high
      - Synchronizers on the free-running clocks; gates open on start and stay open until done is seen
-     - bench ``capture``, passes on the RTL and route-3
+     - bench ``capture``, passes on the RTL and route-6
    * - R4
      - Edge-triggered loading misses the reload after a DAC reset, after a rewrite of the active set, and on a code change during a load
      - high
      - Level comparison against a held set with valid and stale bits, armed selection, reload bit
-     - bench ``taps``, passes on the RTL and route-3
+     - bench ``taps``, passes on the RTL and route-6
    * - R5
      - Port buffer, two-stage controller and a stock tree reach about 445 ps of insertion against 350
      - high
      - Budget of 25, 75, 220 and 30 ps; controller at its pin; stock tree from the merge cell kept after a hand-built trunk lost on skew and setup (run cts-3-trunk); the register tree's split buffer removed and the gated branches balanced one at a time (run cts-4)
-     - Tree check (``make check-clocks``) on route-3's final wires passes with DAC insertion 344.1 ps and skew 63.4 ps, 5.9 ps under the limit. Run cts-4 reads 320.8 ps and 40.4 ps at the tree stage only, and has not been routed
+     - Tree check (``make check-clocks``) on route-6's final wires, with the tree of run cts-4, passes with DAC insertion 307.3 ps and skew 52.1 ps, 42.7 ps under the limit. Route-3's older tree read 344.1 ps and 63.4 ps on its final wires, 5.9 ps under the limit
    * - R6
      - A capture start during the correlator rewrites the memories under it; a correlator start during a capture reads half-written memories
      - medium
      - Both starts refused with SLVERR, no effect and the access error status
-     - bench ``meetings``, passes on the RTL and route-3
+     - bench ``meetings``, passes on the RTL and route-6
    * - R7
      - ``occ_trigger`` budgeted as a scan input leaves about -2.1 ns in capture mode; a register file exception matches no path
      - medium
      - ``occ_trigger`` asynchronous with a 1.0 ns bound to each synchronizer; register file exception dropped, order checked in the bench
-     - Capture-mode timing in route-3's sign-off run passes (setup +146.1 ps at SS, hold +9.2 ps at FF). The write order is checked by bench ``capture``, which passes on the RTL and route-3
+     - Capture-mode timing in route-6's sign-off run passes (setup +130.5 ps at SS, hold +14.6 ps at FF). The write order is checked by bench ``capture``, which passes on the RTL and route-6
    * - R8
      - One feed point per bump reads 2.7% drop in the east half
      - medium
      - M5 straps at 1.08 um over every macro, joined to the M6 straps that cross it; straps on every layer from M5 to M9, with M8 and M9 at 2.0 um; feed points spread over each pad
-     - Static drop in route-3's sign-off run passes at 1.20% on ``VDD`` and 1.18% on ``VSS``; 0.44% and 0.48% at the floorplan with SRAM power only
+     - Static drop in route-6's sign-off run passes at 1.20% on ``VDD`` and 1.18% on ``VSS``; 0.44% and 0.48% at the floorplan with SRAM power only
    * - R9
      - A table at the 32768 scale stores cos 0 as -1.0, flipping bin 256 and wrapping the accumulator
      - low
      - Table at the 32767 scale; a stored -32768 is read as -32767
-     - bench ``capture`` at bins 0, 256 and 512 and both full scales, passes on the RTL and route-3; the model's self-test passes (22 of 22 at commit a2abb2f)
+     - bench ``capture`` at bins 0, 256 and 512 and both full scales, passes on the RTL and route-6; the model's self-test passes (22 of 22 at commit a2abb2f)
    * - R10
      - Columns narrower than the macros they hold
      - low
      - Column edges from LEF widths and halos; the core grows as needed
-     - floorplan check (``make check-floorplan``, also in CI), passes on route-3's final database
+     - floorplan check (``make check-floorplan``, also in CI), passes on route-6's final database
    * - S1
      - A frame strobe between two firmware writes into the held set swaps in a set of old and new words
      - high
      - ``CTRL.HOLD`` blocks loads and swaps while firmware rewrites a set
-     - bench ``taps``, passes on the RTL and route-3
+     - bench ``taps``, passes on the RTL and route-6
    * - S2
      - An abort with ``fb_clk`` stopped leaves the start pending: a retry is lost, or the aborted capture runs later under the correlator
      - high
      - Four-phase handshake; abort drops the request; starts refused until the acknowledge is seen low
-     - bench ``resets`` (stopped ``fb_clk``), passes on the RTL and route-3
+     - bench ``resets`` (stopped ``fb_clk``), passes on the RTL and route-6
    * - S3
      - Gated capture and correlator flops never see their synchronous reset, because the gates are closed during reset
      - high
      - Every gate enable includes the domain's reset
-     - bench ``resets``, passes on the RTL and route-3, the gate-level runs being from random starts
+     - bench ``resets``, passes on the RTL and route-6, the gate-level runs being from random starts
    * - S4
      - A feedback reset with ``fb_clk`` stopped leaves a stale done toggle that reads as a false done when the clock returns
      - high
      - Levels instead of toggles; the DAC side sees the feedback reset from a level that asserts without a clock and releases one flop after the feedback logic
-     - bench ``resets`` (stopped ``fb_clk``), passes on the RTL and route-3
+     - bench ``resets`` (stopped ``fb_clk``), passes on the RTL and route-6
    * - S5
      - A reset asserted asynchronously into synchronous logic reaches the acknowledge and error flops in different cycles, so a dropped write answers OKAY
      - medium
      - ``reset_sync`` adds two plain flops, so the logic's reset also asserts synchronously and is timed
-     - bench ``resets``, passes on the RTL and route-3; the reset paths are timed in every mode and pass in route-3's sign-off run
+     - bench ``resets``, passes on the RTL and route-6; the reset paths are timed in every mode and pass in route-6's sign-off run
    * - T1
      - Bench run ``control_reset``: a control reset in ``capture`` between triggers, so that the DAC side sees no edge while it lasts. Afterwards a ``RELOAD`` is carried out a second time and a tap write answered OKAY is lost. It failed on the RTL of commit 93ef4fa, on its synthesized netlist and on route-3's final netlist
      - high
      - A control reset sets ``req_resync``, which stays set until the DAC side's ``ack_resync`` returns it; until then the DAC side follows the request toggle and a memory access or command waits after its AXI handshake (commit 0260bd3)
-     - bench ``control_reset``, passes on the RTL of commit 0260bd3; not yet run on a netlist of that RTL. No run reaches the wait of a crossing read
+     - bench ``control_reset``, passes on the RTL of commit 0260bd3 and in route-6's gate-level check on its synthesized and final netlists. Since commit b5a4211 the run also reaches the waits of a crossing write and read during the resync, and route-6's mutant check catches 29 of 30 and 19 of 20 with the two survivors of earlier runs
    * - T2
      - Four-state check without its hand-kept power-up list, on the synthesized netlist of commit 1cf5aa3: 2 of 810 samples unknown (``axi_rdata`` with ``axi_rvalid`` high), from the unreset tap address ``mem_addr`` through a mux whose legs are equal, so only the simulation is wrong
      - low
      - ``mem_addr`` gets a synchronous reset and the power-up list is removed (commit 93ef4fa)
-     - ``make xcheck`` passes with no list on the RTL and the synthesized netlist of commits 93ef4fa and 0260bd3; a netlist with ``axi_bvalid``'s reset removed fails with 68 of 810. No final netlist of that RTL exists yet
+     - ``make xcheck`` passes with no list on the RTL and the synthesized netlist of commits 93ef4fa and 0260bd3, and on route-6's final netlist with all 810 samples known (``make signoff`` at commits 9ea54d3 and d80df60); a netlist with ``axi_bvalid``'s reset removed fails with 68 of 810
    * - U1
      - Power-up with no ``dac_clk`` edge before the control reset is released: ``ack_resync`` has no reset and may come up high, so ``req_resync`` clears at the first control edge with the DAC side never having followed. A first tap write is then answered OKAY and never carried out (a crossing harness of ``txeq_regs`` and ``txeq_mem_access`` from random starts: 40 of 200 fail, 95 of 200 on the RTL before T1)
      - medium
      - None in the RTL: with no DAC edge since power-up no DAC domain flop holds a defined value, so no handshake can be trusted. The interface specification now requires the DAC domain's power-up reset to be released with ``dac_clk`` running before the first memory access or command
-     - not covered by any bench run or by the four-state check, both of which run ``dac_clk`` through the power-up reset
+     - not covered: every bench run, on the RTL and in route-6's gate-level check, and the four-state check run ``dac_clk`` through the power-up reset
    * - U2
      - The control reset port falls while an AXI write is pending: at the edge where the logic first sees the reset, ``axi_awready`` raised at the edge before is still high, so the master sees a handshake that is never answered (the same harness, on the RTL before and after T1)
      - low
      - None: the ready was raised before the reset reached the logic. The interface specification states the outcome at that boundary
-     - not covered by a bench run
+     - not covered by any bench run, on the RTL or in route-6's gate-level check
 
 T1 and T2 were found by tests after the design was built, not by a review.
 T2 adds a reset and changes nothing at the ports. T1 changes the register
@@ -125,4 +127,6 @@ mode changes through the two crossing modules in a harness with a scoreboard
 (1,500 random seeds of 30,000 steps pass from a clean power-up, and the
 harness fails on 50 of 50 seeds on the RTL before T1). Rows U1 and U2 are its
 findings. It did not run the whole block at the top level, the gate-level
-netlist or any timing check.
+netlist or any timing check. Those ran later on route-6, the first layout with
+T1's change, whose sign-off run at commit 9ea54d3 passed every bench run on
+both netlists and the timing of every mode.

@@ -68,8 +68,11 @@ Test modes
 
 On the netlist after scan insertion, ``scan_en`` makes every scan flop take
 its scan input, so ``shift`` moves the chains and not the functional logic.
-The chains are covered by the scan shift simulation (``make scan-shift``), and
-``testmodes`` judges nothing while ``scan_en`` is high. It enters ``capture``
+The chains are covered by the scan shift simulation (``make scan-shift``),
+which on route-6's final netlist shifts all 4,644 scan flops in 16 chains
+(161 to 316 flops, 1,937 shifts) with every stream out of its ``scan_out`` as
+the chain list states. ``testmodes`` judges nothing while ``scan_en`` is
+high. It enters ``capture``
 straight from ``func``, where no state is lost, and goes through ``shift`` once
 at the end, after which it judges only what the resets define.
 
@@ -275,9 +278,16 @@ run's cycles. Coverage reaches 99.2% of lines and 97.4% of branches.
 The RTL has changed twice since: the tap memory address got its reset (commit
 93ef4fa) and the crossing its resync (commit 0260bd3). On the RTL of commit
 0260bd3 the same function checks pass with all seven runs, ``control_reset``
-included, and coverage reaches 99.26% of lines and 97.14% of branches. No
-gate-level run has been made on a netlist of that RTL, so the figures below
-for the netlists are those of the RTL of commit 1cf5aa3.
+included, and coverage reaches 99.26% of lines and 97.14% of branches. Run
+route-6 is the first layout of that RTL. Its whole sign-off run at commit
+9ea54d3 (SIGNOFF PASS, 28 checks passed) passed all seven runs,
+``control_reset`` included, on its synthesized and its final netlist, each
+from three random starts and from all ones (``gatesim``, 14 of 14 items).
+With the bench of that commit, coverage is 99.26% of lines and 97.46% of
+branches. The release run at commit d80df60 (``make signoff
+SIGNOFF_ARGS=--release``, SIGNOFF PASS, 29 checks passed) judged the same
+database and gave the same results, all 56 gate-level simulations passing.
+The run times below are older, from the RTL of commit 1cf5aa3.
 
 Sign-off's gate-level check (``--only gatesim``) passes every run on the
 synthesized netlist (``build/synth/txeq.v``, no scan) and on the placed
@@ -569,8 +579,10 @@ Lines stay at 99.26% (672 of 677) and branches rise from 97.14% at commit
 0260bd3 to 97.46% (307 of 315). The wait in ``READ_TAKEN`` is now reached,
 in 11 control cycles of ``control_reset`` and in no other run, and so is the
 wait in ``WRITE_TAKEN``.
-Mutants and the gate-level runs on both netlists have not been run with these
-cases, so they remain open.
+Route-6's sign-off runs at commits 9ea54d3 and d80df60 then ran both with
+these cases. The gate-level check passed ``control_reset`` and the other six
+runs on route-6's synthesized and final netlists, and the mutant check caught
+29 of 30 and 19 of 20 with the same two survivors (section Mutants).
 
 Mutants
 -------
@@ -606,6 +618,11 @@ control logic (14 must be caught).
      - RTL of commit 0260bd3, all seven runs
      - 29 of 30
      - 19 of 20
+   * - route-6's sign-off runs
+     - RTL of commit 0260bd3, bench of commit 9ea54d3 with the crossing's
+       waits, all seven runs (commits 9ea54d3 and d80df60)
+     - 29 of 30
+     - 19 of 20
 
 The run of commit 93ef4fa was made with ``control_reset`` not yet in the
 bench list, because the check needs every run to pass on the RTL. Its verdict
@@ -619,7 +636,7 @@ lines:
            note: survivor 98 (control): rtl/txeq_fir.sv:82: bit 0 of a constant inverted in 'live <= '0;', in the logic of u_fir.live (Yosys's $mux, pin B, bit 0 of 4)
 
 With the crossing resync, ``control_reset`` passes on the RTL, and the check
-on all seven runs (last row) leaves the same two survivors.
+on all seven runs (last two rows) leaves the same two survivors.
 
 The DAC reset with ``dac_clk`` stopped in ``capture`` catches mutant 12
 (``u_rst_dac.rst_level`` with the port stuck high in the test-mode bypass): the
@@ -695,6 +712,12 @@ netlist passes with no such list. A netlist synthesized from a copy of the
 RTL with ``axi_bvalid``'s reset removed fails (``axi_bvalid is x``, and an
 AXI handshake high during control reset).
 
+On route-6's final netlist, the first final netlist of the RTL with the reset,
+``make signoff`` runs the check with no power-up list, and it passes with all
+810 samples known, as does the RTL run beside it (``xcheck: PASS, 810 samples
+of the control outputs known after reset``, in the runs at commits 9ea54d3
+and d80df60). Route-3's final netlist passed only with the list.
+
 Scan inputs in ``func`` and ``capture``
 ---------------------------------------
 
@@ -748,6 +771,36 @@ that these loads change nothing.
 The netlist holds 51,086 cells and nine SRAMs. The gates are Yosys's one-bit
 gates after flattening, and Yosys ran on two threads.
 
+.. list-table:: ``make scan-in-proof`` on route-6's final netlist (``make signoff`` at commit d80df60)
+   :header-rows: 1
+
+   * - Mode
+     - Gates after constant propagation
+     - Flops among them
+     - ``scan_in`` bits
+     - Loads left
+     - Result
+     - Time
+   * - ``func``
+     - 152,360
+     - 4,664
+     - 16
+     - 16
+     - proven
+     - 400 s
+   * - ``capture``
+     - 152,403
+     - 4,674
+     - 16
+     - 16
+     - proven
+     - 410 s
+
+Route-6's netlist holds 51,753 cells and nine SRAMs. Its 86 spare flops drive
+nothing and do not remain among the flops. In the earlier ``make signoff`` at
+commit 9ea54d3 the ``func`` proof passed in 258 s and the ``capture`` proof was
+stopped with the call.
+
 ``make scan-in-proof-broken`` copies the netlist with the SE pin of chain 0's
 first flop (``u_regs/cfg_first[5]`` in route-3) tied high instead of taken
 from ``scan_en``, and passes only if the proof then fails with a
@@ -755,9 +808,10 @@ counterexample in both modes, not on an error. On route-3's netlist the proof
 fails in both, with ``scan_in[0]`` set in the counterexample (276 s in
 ``func``, 270 s in ``capture``).
 
-The proof covers the logic of one netlist, not its timing. It has run only
-on route-3's final netlist, which predates the current RTL. ``make
-signoff`` runs it on the final netlist (step ``scan_in_proof``). It holds only while the chip keeps ``scan_mode``
+The proof covers the logic of one netlist, not its timing. It has run on
+the final netlists of route-3 and route-6, and ``make signoff`` runs it on the
+final netlist (step ``scan_in_proof``). The broken netlist has been tried on
+route-3's only. It holds only while the chip keeps ``scan_mode``
 and ``scan_en`` at the case values (integration notes, Test). The clock gates
 are black boxes because Yosys does not read their Liberty statetable, so an
 input of a clock gate that depended on ``scan_in`` would fail the proof even
@@ -840,13 +894,63 @@ capture's gate. The enables of those gates come from logic that the cut
 leaves out, so they are held high, while each gate's test enable follows
 ``scan_en``.
 
+On run route-6 the cut keeps 191 cells and 266 wires, three gate enables are
+held high, and the registers are these. The spare flops hang on the DAC tree,
+so one of them can be picked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Register clock pin
+     - Insertion at SS without derate, rise and fall (ps)
+   * - DAC
+     - ``u_corr/u_dac_re/digit_negative[2]`` (earliest)
+     - 243.0, 260.6
+   * - DAC
+     - ``u_corr/u_obs_re/sum_row[20]``
+     - 264.9, 283.3
+   * - DAC
+     - ``u_fir/phase[2].u_slice/level[4].held[139]``
+     - 268.1, 291.8
+   * - DAC
+     - ``u_fir/phase[1].u_slice/level[4].held[146]``
+     - 274.1, 297.4
+   * - DAC
+     - ``u_corr/dac_word[20]`` (latest)
+     - 292.6, 316.5
+   * - DAC
+     - ``spare_east_1_flop_0`` (largest distortion)
+     - 278.5, 303.6
+   * - feedback
+     - ``u_capture/u_fb/write_word[33]`` (earliest)
+     - 176.4, 189.4
+   * - feedback
+     - ``u_capture/u_fb/write_address[0]``
+     - 179.0, 192.0
+   * - feedback
+     - ``u_capture/u_fb/write_word[57]``
+     - 179.7, 193.0
+   * - feedback
+     - ``u_capture/u_fb/write_address[3]``
+     - 180.4, 193.6
+   * - feedback
+     - ``u_rst_fb/meta[0]`` (latest)
+     - 186.5, 204.7
+   * - feedback
+     - ``u_rst_fb/pipe[1]`` (largest distortion)
+     - 186.2, 204.5
+
 A fast phase is 500 ps. The controller and the tree stretch the high phase by
 their distortion d, so a register sees 500 + d high and 500 - d low. The
 runt limit is 90% of a phase, 450 ps, as the interface specification sets it
 under Test modes, which leaves the path 50 ps of distortion. STA puts the
 largest d at 30.9 ps at SS (``u_fir/cap_data[16]``) and 14.7 ps at FF
-(``u_fir/dac_data[28]``). The simulation starts at the fast gate's clock pin
-and measures 31.4 and 14.7 ps there. Any phase under 450 ps at any time is a
+(``u_fir/dac_data[28]``) on route-3. The simulation starts at the fast
+gate's clock pin and measures 31.4 and 14.7 ps there. On route-6 STA puts it
+at 25.1 ps at SS (``spare_east_1_flop_0``) and 13.2 ps at FF
+(``u_corr/bin[6]``, which is not simulated), and the simulation measures 25.3
+and 11.7 ps at its registers. Any phase under 450 ps at any time is a
 runt. In steady ``func`` and ``capture`` every fast phase must also stay
 under 550 ps, and every edge must match the STA insertion to within 2 ps.
 That match fails if a cell or a wire on the path has lost its delay.
@@ -891,7 +995,9 @@ fails. The two benches share this check and the mode decode
 (``tests/occ/occ_checks.svh``).
 
 On run route-3 all four runs pass, with 152 triggers each, and the edges
-match STA to within 0.77 ps. The triggers gave these counts at both corners
+match STA to within 0.77 ps. On run route-6, in ``make signoff`` at commit
+d80df60, all four pass too, with 152 triggers each and the edges within
+0.59 ps of STA. The triggers gave these counts on both runs, at both corners
 and with both seeds:
 
 .. list-table::
@@ -916,9 +1022,9 @@ and with both seeds:
      - none
      - every trigger in ``shift``
 
-The one exception was the trigger at 0 ns from ``capture`` to ``shift`` at FF
-with seed 2, where the DAC controller saw ``scan_en`` first and gave none,
-while the feedback controller gave two.
+The one exception, on both runs, was the trigger at 0 ns from ``capture`` to
+``shift`` at FF with seed 2, where the DAC controller saw ``scan_en`` first and
+gave none, while the feedback controller gave two.
 
 The counts follow the controller's quiet window. Coming from ``shift``, the
 fast leg opens only after the scan leg has been seen off (its enable clears
@@ -928,29 +1034,40 @@ none came before +16 ns and both came from +20 ns, well inside the 50 ns
 that the specification allows. Coming from ``func`` the scan leg is already
 off, so the first trigger that clears the ``func`` clock, at +10 ns, gets its
 two pulses. A trigger that the controller has taken always completes, so
-both pulses came for triggers up to the ``scan_en`` edge into ``shift``. The shortest phase seen was 468.6 ps
-at SS and 485.3 ps at FF, both low phases at the DAC registers.
+both pulses came for triggers up to the ``scan_en`` edge into ``shift``. The
+shortest phase seen on route-3 was 468.6 ps at SS and 485.3 ps at FF, and on
+route-6 474.7 ps at SS (``spare_east_1_flop_0``) and 488.3 ps at FF
+(``u_corr/dac_word[20]``), all of them low phases at DAC registers.
 
-Every change from ``shift`` to ``capture`` was judged in all four runs, 37
-per run, with ``scan_clk`` high at 28 or 29 of them when ``scan_en`` fell.
-Each gave one pulse at every watched pin and no other edge before the next
-trigger. Against ``scan_clk``'s 5.0003 ns high phase the pulse measured:
+Every change from ``shift`` to ``capture`` was judged in all four runs on
+both route-3 and route-6, 37 per run, with ``scan_clk`` high at 28 or 29 of
+them when ``scan_en`` fell. Each gave one pulse at every watched pin and no
+other edge before the next trigger. Against ``scan_clk``'s 5.0003 ns high
+phase the pulse measured:
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
+   * - Run and corner
      - High at the controller outputs
      - High at the registers
      - Rise after the ``scan_clk`` edge
-   * - SS
+   * - route-3, SS
      - 5.0058 to 5.0069 ns
      - 5.0136 to 5.0315 ns (``u_fir/cap_data[16]``)
      - 0.156 to 0.422 ns
-   * - FF
+   * - route-3, FF
      - 5.0043 to 5.0044 ns
      - 5.0090 to 5.0167 ns (``u_fir/dac_data[28]``)
      - 0.089 to 0.275 ns
+   * - route-6, SS
+     - 5.0058 to 5.0081 ns
+     - 5.0136 to 5.0269 ns (``spare_east_1_flop_0``)
+     - 0.164 to 0.393 ns
+   * - route-6, FF
+     - 5.0052 to 5.0057 ns
+     - 5.0100 to 5.0150 ns (``u_corr/dac_word[20]``)
+     - 0.096 to 0.250 ns
 
 The unit test (``make occ-test``, RTL of commit 9e747ae) judged 258 of 295
 such changes on the RTL with eight seeds and 138 of 154 on its SS netlist with
@@ -960,7 +1077,7 @@ than 1 ns ahead of an edge (23 and 12) or left ``capture`` first (14 and 4).
 
 ``make occ-final-broken`` writes four broken copies from the build of
 ``make occ-final`` with ``tests/occ/final_mutants.py`` and runs the SS bench
-on each. All four failed on run route-3:
+on each. All four failed on run route-3. They have not been run on route-6:
 
 .. list-table::
    :header-rows: 1
@@ -999,7 +1116,10 @@ An SDF that names a cell missing from the netlist also fails, on Icarus's
 tie cell or an unused port has no extracted wire. It did so on a copy of the
 route-3 SPEF with one net left out (``final_sdf: 1 drivers without
 parasitics``), and ``clock_paths.py`` stops when a kept cell or wire has no
-delay in the SDF.
+delay in the SDF. On route-6 the step first stopped on the 430 spare cell
+outputs, which have no load and so no extracted wire (``final_sdf: 430
+drivers without parasitics``). A driver with no load is exempt since commit
+43f87f8, and a loaded net without its wire still fails.
 
 Limits of this check:
 
@@ -1171,6 +1291,121 @@ domain to the control domain or the ports, or from control to feedback. The
 ports keep their ``shift`` budgets. Setup is at least 9,196.5 ps between
 registers at SS, and 702.0 ps overall, on the 1 ns bound from ``dac_rst_n``.
 
+On run route-6, in ``make signoff`` at commit d80df60, both corners pass as
+well. Of 10,256 endpoints, 4,644 are SI pins, 5 lie in the controllers and
+the mux, and 150 have no check: the 64 pins of the kinds listed above and the
+outputs of the 86 spare flops, which drive nothing. The other 5,457 are
+checked: 4,832 DAC, 363 feedback, 166 control and 96 output ports.
+
+.. list-table:: ``make capture-entry-timing`` on route-6, clock arrivals through the scan legs (ps)
+   :header-rows: 1
+
+   * - Domain
+     - Clock pins
+     - SS, earliest to latest
+     - FF, earliest to latest
+   * - DAC
+     - 4,525
+     - 312.4 to 418.1
+     - 192.9 to 265.3
+   * - feedback
+     - 72
+     - 253.8 to 318.2
+     - 150.3 to 193.8
+   * - control
+     - 165
+     - 248.7 to 294.4
+     - 161.7 to 190.6
+
+.. list-table:: ``make capture-entry-timing`` on route-6, worst hold slack by launch and capture domain (ps)
+   :header-rows: 1
+
+   * - Launch
+     - Capture
+     - Endpoints
+     - SS
+     - FF
+     - Worst endpoint at FF
+   * - DAC
+     - DAC
+     - 4,757
+     - 49.8
+     - 17.2
+     - ``u_corr/u_response/u_macro/wd_in[30]``
+   * - DAC
+     - feedback
+     - 1
+     - 145.1
+     - 80.9
+     - ``u_capture/u_fb/u_sync_request/first``
+   * - DAC
+     - control
+     - 44
+     - 178.2
+     - 85.7
+     - ``u_regs/irq_status[2]``
+   * - DAC
+     - output ports
+     - 56
+     - 131.8
+     - 67.0
+     - ``dac_data[17]``
+   * - feedback
+     - DAC
+     - 2
+     - 98.9
+     - 21.1
+     - ``u_capture/u_sync_done/first``
+   * - feedback
+     - feedback
+     - 310
+     - 58.4
+     - 18.6
+     - ``u_capture/u_obs_mem1/u_macro/wdata_in[54]``
+   * - control
+     - DAC
+     - 136
+     - 80.3
+     - 26.7
+     - ``u_mem_access/bus_wdata[21]``
+   * - control
+     - control
+     - 164
+     - 50.1
+     - 20.6
+     - ``u_rst_ctl/pipe[1]``
+   * - control
+     - output ports
+     - 40
+     - 84.9
+     - 30.1
+     - ``axi_rdata[24]``
+   * - input ports
+     - DAC
+     - 69
+     - 68.0
+     - 16.7
+     - ``u_fir/word[15]``
+   * - input ports
+     - feedback
+     - 48
+     - 340.0
+     - 166.9
+     - ``u_capture/u_fb/write_word[25]``
+   * - input ports
+     - control
+     - 58
+     - 151.4
+     - 65.0
+     - ``u_regs/req_wdata[25]``
+
+No endpoint of route-6 has negative slack at either corner. The worst hold is
+16.7 ps at FF, from ``in_data[15]``, and the worst on a crossing is 21.1 ps.
+The scan gate enables hold by 108.9 ps (DAC) and 116.0 ps (feedback) at SS
+and by 47.7 and 50.8 ps at FF, and the mux's checks by at least 25.4 ps at
+FF. Setup is at least 9,199.5 ps between registers at SS, and 553.2 ps
+overall, again on the 1 ns bound from ``dac_rst_n``.
+
 ``make capture-entry-timing-broken`` runs the SS session on four broken
 inputs, each of which must fail. On route-3 all four did. A SPEF without the
 wire of ``fb_clk_int``, the feedback scan leg's merge output, stops the
@@ -1185,9 +1420,9 @@ reader on them.
 
 Limits of this check:
 
-- It has run on route-3's final netlist only, which predates the tap address
-  reset, the crossing resync and the spare cells. ``make signoff`` does not
-  run it.
+- It has run on the final netlists of route-3 and route-6, and ``make
+  signoff`` runs it (step ``capture_entry``). The four broken inputs have run
+  on route-3 only.
 - ``scan_en`` is a constant here, so its own arrival at the SE pins is not
   timed. A flop whose SE fell after the edge would take SI at it. The 1 ns
   rule of the integration notes comes from STA of the ``scan_on`` flops only.
@@ -1242,10 +1477,11 @@ What is not checked
 - ``dac_clk`` is stopped only in ``capture``, for one DAC reset. A DAC reset
   with ``dac_clk`` stopped in ``func`` is not tried, and neither is a control
   reset with ``dac_clk`` stopped in ``func``.
-- No run reaches the wait of a crossing read while the resync after a control
-  reset is still pending (``READ_TAKEN`` in ``txeq_regs``), so a mutant there
-  would survive. Neither does any run give a second control reset before
-  ``dac_clk`` has had an edge since the first one's wait ended.
-- The seven runs and the four-state check have run on the RTL of commit
-  0260bd3 and on no netlist of it but the synthesized one, which only the
-  four-state check has used. No layout of that RTL exists yet.
+- No run gives a second control reset before ``dac_clk`` has had an edge
+  since the first one's wait ended. The wait of a crossing read during the
+  resync (``READ_TAKEN`` in ``txeq_regs``) is reached by ``control_reset``
+  since commit b5a4211.
+- Route-6 is the only layout of the RTL of commit 0260bd3. The seven runs
+  have run on its synthesized and final netlists in sign-off's gate-level
+  check, without cell delays, and the four-state check on its final
+  netlist.

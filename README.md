@@ -11,127 +11,111 @@ complex tone responses from which firmware solves new taps. The block is built
 flat in ASAP7 with its own Yosys and OpenROAD flow, and the chip carries eight
 copies.
 
-![Final placement, run route-3](runs/route-3-final.png)
+![Final placement, run route-6](runs/route-6-final.png)
 
 The FIR field fills the west half. The macro columns hold the two DAC capture
 memories and the twiddle table, the response table, and the four observation
 register files, with the clock controllers and IO registers in the east strip.
-The picture shows the cells by module after routing and fill (run route-3).
+The picture shows the cells by module after routing and fill (run route-6).
 
 ## Status
 
-The level is **not signed off at this commit**. Route-3 was signed off at
-commit f7e2722: `make signoff SIGNOFF_ARGS=--record` ended in
-`SIGNOFF PASS txeq: 29 passed` on its database, GDS and views, with the
-project's own scan shift, four-state, tree and floorplan checks passing beside
-it. Route-3 was built from the RTL of commit 1cf5aa3 and the flow of commit
-3822fd4. Since then two failing checks have changed the RTL, and the flow has
-gained stages and checks:
-
-- the tap memory address `mem_addr` has a reset (commit 93ef4fa), because
-  the four-state check failed on the netlist without a hand-kept power-up
-  list;
-- the AXI crossing stays in step across a control reset with no DAC clock
-  edge (commit 0260bd3), because the new bench run `control_reset` showed a
-  transfer repeated and one lost in capture mode;
-- spare cells for metal-only ECOs (516 cells, 62.7 um²), a post-route ECO
-  stage between the second route and fill, a DAC register tree without its
-  split buffer, view read-back and context checks, and a clock controller
-  check on the final netlist.
-
-No database of the current RTL and flow has been through the whole flow. A
-rebuild from an
-empty build folder, route-4 (commit 9143286), stopped in the tree stage
-(runs/route-4). A second, route-5, was started from an empty build folder at
-commit 4d15564 and was stopped at the end of the session in its second
-detailed route, after a clean first route and the ECO rounds; it gives no
-sign-off verdict (runs/route-5). The figures below are
-therefore route-3's and describe the design before these changes, unless
-the Run column names another run.
+Release 1.0 is the commit tagged `v1.0` (runs/release-1.0). Its release run
+was made at commit d80df60, and the commits after it up to the tag change
+only this README, `doc/` and `runs/`. Its layout is route-6: `make signoff`
+was started from a fresh clone with an empty build folder and built the level
+from RTL to GDS in one piece. Faults of the hand-off views stopped it twice
+after GDS, and two own checks failed in the third call (the views again, and
+the clock controller check on a fault of its own). Each was fixed at its
+cause, and `make signoff` went on in the same build folder, where only the
+post-route ECO stage, fill and the views were redone (runs/route-6). The
+third call gave `SIGNOFF PASS txeq: 28 passed` and recorded
+`runs/signoff.csv`. The release run, `make signoff SIGNOFF_ARGS=--release` at
+commit d80df60, gave `SIGNOFF PASS txeq: 29 passed` with all ten of the
+project's own steps passing. The figures below come from route-6.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 4 samples per cycle | 4.000 | route-3, bench `workload` |
-| Latency, input pin to DAC pin | at most 8 cycles | 6 | route-3, bench `workload` |
-| Setup, func and capture, 1.0 GHz | slack not negative | +146.1 ps at SS, +248.7 at TT, +304.4 at FF | route-3 |
-| Hold, func and capture | slack not negative | +36.8 ps at SS, +20.8 at TT, +9.2 at FF | route-3 |
-| Setup and hold, shift | slack not negative | setup +702.0 ps at SS; hold +36.8 ps at SS, +9.2 at FF | route-3 |
-| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | pass (19 of 19 items) | route-3 |
-| Placed cells | about 50,000 | 51,086 placed, 46,054 synthesized | route-3 |
-| Starting utilization | 56% | 55.9% (58.9% placed with taps and repair buffers) | route-3 |
-| Die area (outline goal at RTL freeze) | at most 21,200 um² | 21,163.2 um² | route-3 |
-| Aspect ratio | at most 1.3 | 1.005 (140.8 x 141.5 um core) | route-3 |
-| Static IR drop per rail | 2% | 1.20% VDD, 1.18% VSS at 46.0 mW, both at the tap memory; 0.44% and 0.48% at the floorplan with SRAM power only | route-3 |
-| DRC | no class of error beyond a stock block's | 0 markers judged (the deck ran on 45 of 225 windows) | route-3 |
-| LVS, routing, grid, placement, macros, equivalence | clean | pass | route-3 |
-| Insertion delay, each tree | 350 ps | DAC 344.1, feedback 189.0, control 319.1 ps at SS on the final extracted wires (`make check-clocks`); DAC 300.7 ps on the first route's extracted wires with the split buffer removed (route-3's first route read the same way: 332.2) | route-3; route-5, first route |
-| Skew, each domain and DAC to control | 80 ps | DAC 63.4, feedback 19.9, control 4.7, DAC and control 63.4 ps on the final extracted wires; DAC 50.7 ps on route-5's first route (route-3's: 54.4) | route-3; route-5, first route |
-| SLVT share | at most 25% of cells | 0.0% of 51,086 cells (`make check-floorplan`) | route-3 |
-| Routing layers | signals up to M7 | M2 to M7, detailed route clean, 288,948 um of wire; supply straps on M5 to M9 | route-3 |
-| Power | (figure only) | 46.0 mW on the `workload` run, 23.8 mW of it SRAM | route-3 |
-| Coverage | 90% lines and branches | 99.26% lines, 97.46% branches on the current RTL (99.2% and 97.4% in route-3) | commit b5a4211 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 on the current RTL, as in route-3 | commit 0260bd3 |
-| Gate-level runs | every run on both netlists, four starts | 12 of 12 pass on route-3's netlists (six runs); the seventh run, `control_reset`, failed on them, which the RTL change of commit 0260bd3 fixed | route-3 |
-| Scan shift through every chain | every chain shifts | 16 chains pass on the final netlist (`make scan-shift`) | route-3 |
-| Four-state reset check | no control output unknown after reset | passes on the current RTL and its synthesized netlist with no power-up list; route-3's final netlist passed with one | commit 0260bd3; route-3 |
-| Clock controller pulses | two full-width pulses per trigger, no runt | pass at the register clock pins of the final netlist with SDF from the final wires, SS and FF (4 of 4 runs, 152 triggers each, shortest phase 468.6 ps at SS against 450) | route-3, `make occ-final` |
-| Hand-off views | built and read back | GDS, LEF, netlist, SPEF and six Liberty models read back; the context check of each mode and corner has 0 of 750 (func, capture) or 846 (shift) figures outside its tolerance | route-3's database, `make view-files` |
+| Throughput | 4 samples per cycle | 4.000 | route-6, bench `workload` |
+| Latency, input pin to DAC pin | at most 8 cycles | 6 | route-6, bench `workload` |
+| Setup, func and capture, 1.0 GHz | slack not negative | +130.5 ps at SS, +250.6 at TT, +307.2 at FF | route-6 |
+| Hold, func and capture | slack not negative | +44.9 ps at SS, +26.6 at TT, +14.6 at FF | route-6 |
+| Setup and hold, shift | slack not negative | setup +553.2 ps at SS; hold +44.9 ps at SS, +14.6 at FF | route-6 |
+| Slew, capacitance, port buffers | Liberty and SDC limits, a buffer at every port | pass (19 of 19 items) | route-6 |
+| Placed cells | about 50,000 | 51,753 placed, 46,198 synthesized | route-6 |
+| Starting utilization | 56% | 56.0% (59.0% placed with taps and repair buffers, spares left out) | route-6 |
+| Die area (outline goal at RTL freeze) | at most 21,200 um² | 21,163.2 um² | route-6 |
+| Aspect ratio | at most 1.3 | 1.005 (140.8 x 141.5 um core) | route-6 |
+| Static IR drop per rail | 2% | 1.20% VDD, 1.18% VSS at 46.3 mW, both at the tap memory; 0.44% and 0.48% at the floorplan with SRAM power only | route-6 |
+| DRC | no class of error beyond a stock block's | 0 markers judged (the deck ran on 45 of 225 windows) | route-6 |
+| LVS, routing, grid, placement, macros, equivalence | clean | pass | route-6 |
+| Insertion delay, each tree | 350 ps | DAC 307.3, feedback 203.0, control 297.5 ps at SS on the final extracted wires (`make check-clocks`) | route-6 |
+| Skew, each domain and DAC to control | 80 ps | DAC 52.1, feedback 17.8, control 3.9, DAC and control 52.1 ps | route-6 |
+| SLVT share | at most 25% of cells | 0.0% of 51,753 cells (`make check-floorplan`) | route-6 |
+| Routing layers | signals up to M7 | M2 to M7, detailed route clean, 289,770 um of wire; supply straps on M5 to M9 | route-6 |
+| Power | (figure only) | 46.3 mW on the `workload` run, 23.8 mW of it SRAM (18.0 mW of that the specification's assumed macro power) | route-6 |
+| Coverage | 90% lines and branches | 99.26% lines, 97.46% branches | route-6 |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | route-6 |
+| Gate-level runs | every run on both netlists, four starts | 14 of 14 (all seven runs, `control_reset` included, on the synthesized and the final netlist) | route-6 |
+| Scan shift through every chain | every chain shifts | 16 chains pass on the final netlist (`make scan-shift`) | route-6 |
+| Four-state reset check | no control output unknown after reset | passes on the final netlist with no power-up list (810 samples) | route-6 |
+| Clock controller pulses | two full-width pulses per trigger, no runt | pass at the register clock pins of the final netlist with SDF from the final wires, SS and FF (4 of 4 runs, 152 triggers each, shortest phase 474.7 ps against 450); the scan pulse into capture is one full-width pulse in 37 of 37 changes per run (5.005 to 5.027 ns high against 5.000) | route-6, `make occ-final` |
+| Hand-off views | built and read back | GDS, LEF, netlist, SPEF and six Liberty models read back; the context check of each mode and corner has 0 of 750 (func, capture) or 846 (shift) figures outside its tolerance, worst output difference -3.7 ps at FF and -6.3 ps at SS | route-6 at d80df60, `make views` |
 
 All SRAM timing and power rest on the kit's typical-only fakeram views, so
 every figure that includes an SRAM is an estimate.
 
-What is closed since route-3:
+What is closed:
 
-- the post-route ECO stage: the earlier routed-database ECO rerouted the
-  whole die because `extract_parasitics` rewrites every net's wire and the
-  rewritten geometry is not the same; extraction now runs in sessions that
-  never write the database, and on route-3's second route 98 hold buffers
-  routed to 0 markers with every net keeping its guides, moving hold by
-  1.6 ps, from which the stage's 11 ps margin is derived (runs/eco-route-1);
+- a clean rebuild to SIGNOFF PASS of the current RTL and flow (route-6),
+  with the post-route ECO stage inside it, which found nothing to repair at
+  its 11 ps hold margin and left the database unchanged;
+- the DAC insertion margin: the tree without its split buffer (run cts-4)
+  leaves 42.7 ps under 350 ps on the final wires, against 5.9 ps in route-3,
+  with less DAC skew (52.1 ps against 63.4) and less port register skew
+  (16.3 ps at SS against 36.3);
+- the post-route ECO stage's cause of the earlier whole-die reroute
+  (`extract_parasitics` rewrites every net's wire; extraction now runs in
+  sessions that never write the database) and its 11 ps margin, derived from
+  what a reroute moved (runs/eco-route-1);
 - spare cells: 516 cells in 43 clusters spread by region, inputs tied,
   supplies connected, found by the `spare_` prefix and the `spare` property
   (doc/plan.rst, Spare cells);
-- the four-state check derives nothing by hand any more: the tap address has
-  a reset, which the check's failing netlist run called for;
+- the four-state check derives nothing by hand: the tap address has a reset,
+  which the check's failing netlist run called for;
 - the capture-mode control reset case: bench run `control_reset` failed as
-  reasoned, and the crossing now resynchronizes after a control reset;
+  reasoned, the crossing now resynchronizes after a control reset, and the
+  run passes on the RTL and on both netlists of route-6;
 - mutant 98 (the FIR blanking reset value) is proven equivalent at the
   block's level (`make mutant-proof-fir`);
-- the exceptions account in doc/plan.rst (Constraints): every exception and
-  case analysis with its modes, reason, proof and route-3's endpoint counts,
-  which add up to sign-off's 5,250;
-- the hand-off views are built from the final database and read back, with a
-  context check per mode and corner (doc/integration.rst, Views);
-- integration notes for the chip team (doc/integration.rst), and the
-  clock controller check on the final netlist (`make occ-final`, run by
-  `make signoff`).
+- the false path from `scan_in` in func and capture has a formal proof on
+  the final netlist (`make scan-in-proof`, proven in func and capture on route-6's final netlist);
+- the scan pulse at the change from shift to capture is checked by the clock
+  controller tests at the register clock pins, and its timing by `make
+  capture-entry-timing` (route-6: no negative slack, worst hold 49.8 ps at SS and 16.7 ps at FF, so no endpoint needs masking for its timing);
+- the exceptions account in doc/plan.rst (Constraints), the hand-off views
+  with their context check, the integration notes, and the clock controller
+  check on the final netlist, all run by `make signoff`.
 
 What is open:
 
-- the level is not signed off at this commit: no database of the current
-  RTL and flow has been through the whole flow. Route-4, the first rebuild
-  from an empty build folder, stopped in the tree stage (EST-0104 from an odb move and a
-  delay buffer in one balance pass, fixed by the tree stage of cts-4), and
-  route-5 did not finish in the session (runs/route-5);
-- the post-route ECO stage has run on a copy of route-3's second route only,
-  never inside a whole build, and its route step takes about half a full
-  detailed route (37 minutes on a loaded machine for 195 nets), because the
-  router's first two passes visit the whole die;
+- the post-route ECO stage's repair and reroute steps have run on a copy of
+  route-3's second route only, since route-6 gave them nothing to do; its
+  route step takes about half a full detailed route (37 minutes for 195 nets
+  in run eco-route-1);
 - the ECO rounds before the second route still extract and write in one
   session, so their later rounds time rewritten wires (their wires are all
   removed before the second route);
-- the DAC insertion margin on final wires is unmeasured for the tree of
-  cts-4: route-5's first route gives 49.3 ps of margin with less skew than
-  route-3 at the same point, but route-3's 5.9 ps is the only figure on
-  final wires;
+- the timing models' output arcs do not slow the output wire under the top's
+  load, which makes a model's latest output up to 3.3 ps early at FF; the
+  context check's 5 ps margin covers it with about 1.3 ps to spare
+  (integration notes, Views);
 - mutant 15 (the control clock mux's `leg1_seen` reset) survives: it is
   proven to differ from the original only inside the settling window after
   `scan_mode` falls (`make mutant-proof-mux`), and no bench case kills it;
-- the false path from `scan_in` in func and capture rests on the floorplan
-  check's structural result (every SE pin on `scan_en` through buffers
-  only), with no testbench assertion or formal proof;
-- a slow capture pulse at the change from shift to capture, found by reading
-  the RTL (integration notes, Test), is not simulated;
+- what the scan pulse into capture captures is not simulated, and a fall of
+  `scan_en` less than 1 ns ahead of a `scan_clk` edge is not judged by the
+  clock controller tests (the integration notes ask the tester for 1 ns);
 - the power-up order that the crossing needs (the DAC domain's reset
   released with `dac_clk` running before the first memory access or command,
   design review row U1) is a rule of the interface specification, and no
@@ -160,7 +144,9 @@ Verilog, Python 3, and the ASAP7 platform of OpenROAD-flow-scripts under
 | `make cts`, `make grt`, `make route`, `make eco`, `make eco-route`, `make final`, `make gds` | the later flow stages: clock trees, first route, ECO on the extracted wires and second route, the post-route ECO on the second route's wires, fill, GDS |
 | `make views` | the hand-off views from the final database, each read back, with a context check per mode and corner |
 | `make cts-report`, `make final-report`, `make check-clocks` | timing of every mode after the tree or on the final extracted wires, and the tree check |
-| `make signoff` | rebuilds the level to GDS, then runs the whole `signoff run` beside the scan shift, four-state, tree, clock controller and floorplan checks on the final database (hours; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make scan-in-proof` | the formal proof that no `scan_in` bit reaches a register, SRAM or output in func and capture, on the final netlist |
+| `make capture-entry-timing` | setup and hold of the scan pulse that enters capture, at SS and FF on the final netlist and wires |
+| `make signoff` | rebuilds the level to GDS, then runs the whole `signoff run` beside the views and the scan shift, four-state, tree, clock controller, floorplan, scan input and capture-entry checks on the final database (hours from an empty build folder; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars) |
 
 A stage reruns when the content of its inputs changes, not their dates.
 

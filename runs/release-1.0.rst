@@ -137,4 +137,6 @@ Not run
 * The release run was not repeated from an empty build folder at commit
   d80df60; its physical stages up to the second detailed route are those of
   the empty-folder call at commit 9e747ae.
-* ``.ci/run`` on a clean clone was run separately (see the README).
+* ``.ci/run`` is not part of the release run. It passed 7 of 7 steps on a
+  clean clone of commit f291f36 with an empty HOME (28 minutes), and the
+  commits after f291f36 change only documents and records.

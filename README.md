@@ -32,7 +32,9 @@ post-route ECO stage, fill and the views were redone (runs/route-6). The
 third call gave `SIGNOFF PASS txeq: 28 passed` and recorded
 `runs/signoff.csv`. The release run, `make signoff SIGNOFF_ARGS=--release` at
 commit d80df60, gave `SIGNOFF PASS txeq: 29 passed` with all ten of the
-project's own steps passing. The figures below come from route-6.
+project's own steps passing. `.ci/run` on a clean clone of commit f291f36
+with an empty HOME passed 7 of 7 steps in 28 minutes; the commits after it
+change only documents and records. The figures below come from route-6.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|

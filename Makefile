@@ -19,6 +19,8 @@ include tests/scan/scan_in.mk
 include tests/scan/capture_entry.mk
 include flow/synth.mk
 include flow/pnr.mk
+include eco/eco1.mk
+include flow/eco1.mk
 
 # Content stamps. A stage depends on $(BUILD)/stamps/NAME, which scripts/stamp.sh
 # rewrites only when the digest of its inputs changes.

@@ -9,17 +9,18 @@ PNR_THREADS := 8
 PNR_ENV := PNR_DIR=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS) NETLIST=$(PNR_NETLIST)
 OPENROAD := openroad -no_init -no_splash -exit
 
-# $(call pnr_stage,SCRIPT,LOG,ENV): runs one script, keeps its log and its
-# run time, and shows the log's end when it fails. OpenROAD runs in the
-# background of the recipe's shell, which stops it when make is stopped:
-# under a pipe, a stopped make's router once ran on and wrote its database.
+# $(call pnr_stage,SCRIPT,LOG,ENV[,DIR]): runs one script, keeps its log and
+# its run time under DIR (default PNR_DIR), and shows the log's end when it
+# fails. OpenROAD runs in the background of the recipe's shell, which stops
+# it when make is stopped: under a pipe, a stopped make's router once ran on
+# and wrote its database.
 define pnr_stage
-mkdir -p $(PNR_DIR)/logs
+mkdir -p $(or $(4),$(PNR_DIR))/logs
 start=$$SECONDS; \
-  $(PNR_ENV) $(3) $(OPENROAD) $(1) > $(PNR_DIR)/logs/$(2).log 2>&1 & stage=$$!; \
+  $(PNR_ENV) $(3) $(OPENROAD) $(1) > $(or $(4),$(PNR_DIR))/logs/$(2).log 2>&1 & stage=$$!; \
   trap 'kill $$stage 2>/dev/null' INT TERM; \
-  wait $$stage || { tail -n 40 $(PNR_DIR)/logs/$(2).log; exit 1; }; \
-  echo "$(2) $$((SECONDS - start)) s" | tee -a $(PNR_DIR)/logs/runtime.txt
+  wait $$stage || { tail -n 40 $(or $(4),$(PNR_DIR))/logs/$(2).log; exit 1; }; \
+  echo "$(2) $$((SECONDS - start)) s" | tee -a $(or $(4),$(PNR_DIR))/logs/runtime.txt
 endef
 
 .PHONY: floorplan pdn place place-report check-floorplan cts cts-report check-clocks

@@ -1,10 +1,10 @@
 release-1.0
 ===========
 
-Release 1.0 is the commit tagged ``v1.0``. Its release run was made at commit
-d80df60 in route-6's build folder, and the commits after it up to the tag
-change only the README, ``doc/`` and ``runs/``, so no built file depends on
-them (``git diff --stat d80df60 v1.0``).
+Release 1.0 is commit 51bc8b2. Its release run was made at commit d80df60 in
+route-6's build folder, and the commits after it up to 51bc8b2 change only
+the README, ``doc/`` and ``runs/``, so no built file depends on them
+(``git diff --stat d80df60 51bc8b2``).
 
 The layout is route-6's. ``make signoff`` was started at 04:10 UTC from a
 fresh clone of commit 9e747ae with an empty build folder and built the level

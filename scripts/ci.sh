@@ -12,6 +12,7 @@ source scripts/steps.sh
 
 function_checks() {
   step sign_off_function signoff run signoff/txeq.toml --only lock,design,bench,coverage,mutants --out "$out/signoff-function"
+  step sign_off_eco1_bench bash -c "make eco1-sources && signoff run signoff/txeq_eco1.toml --only lock,design,bench --out $out/signoff-eco1"
   step model_self_test python3 model/test_model.py
   step clock_controller make occ-test
   step four_state make xcheck-rtl
@@ -28,4 +29,4 @@ flow_checks &
 wait
 
 count_results
-[ "$failed" -eq 0 ] && [ "$passed" -eq 7 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 8 ]

@@ -12,7 +12,8 @@ route-6 (commits 9ea54d3 and d80df60, both SIGNOFF PASS, the second a
 release run), on the synthesized and the final netlist of that RTL from three
 random starts and from all ones. The same runs
 passed earlier on route-3's netlists, built from the RTL of commit 1cf5aa3.
-Rows T1 and T2 were added later and are explained below the table.
+Rows T1 and T2 were added later and are explained below the table, and rows
+E1 to E5 come from the review of ECO 1 (release 1.1), described at the end.
 
 .. list-table::
    :header-rows: 1
@@ -118,6 +119,31 @@ Rows T1 and T2 were added later and are explained below the table.
      - low
      - None: the ready was raised before the reset reached the logic. The interface specification states the outcome at that boundary
      - not covered by any bench run, on the RTL or in route-6's gate-level check
+   * - E1
+     - The four-state check expects ``dac_data`` to be 0 from the third ``dac_clk`` edge after the DAC reset port falls until the ninth after it rises, at power-up and around its mid-stream DAC reset pulse, and takes a zero word for the blanking. Release 1.1 drives the mid-scale word 56'h80020008002000 there, so the check fails at its first sample
+     - high
+     - The ECO's patch changes those expectations of ``dac_data`` to the mid-scale word
+     - The four-state check on the ECO's final netlist in ``make signoff``
+   * - E2
+     - Three readers in the bench, besides the four-state check, assume a two's complement ``dac_data`` that is 0 at reset. The latency probe takes the first non-zero word as the impulse and would read 1 cycle, the capture run finds no window of the output stream that matches the capture entries (still two's complement, from S5), and the reset in ``capture`` expects 0
+     - high
+     - The patched bench converts ``dac_data`` back to two's complement once, where it samples the port, and checks the raw offset-binary word directly at reset, at both saturation limits and after words with ``in_valid`` low
+     - All seven bench runs on the patched RTL and on the ECO's final netlist (sign-off's bench and gate-level checks of ``txeq-eco1`` in ``make signoff``), and the port word check of run ``capture``, which must fail on release 1.0's RTL (``make eco1-bench-release-rtl``)
+   * - E3
+     - Every spare gate and tie net is dont_touch, so the first edit of a spare is refused, and the finish stage renames the tie nets, so a lookup by the documented name finds no net
+     - medium
+     - The stage moves each port buffer's input to the register's QN and edits no spare. Its fallback on spares takes each tie net from the gate's input pin and clears dont_touch on what it edits, setting it again afterwards
+     - The ECO stage's log in the ECO 1 run record. With the QN move no spare is edited, so the fallback's edits are covered only by a run that forces them (``ECO1_USE_SPARES=1``)
+   * - E4
+     - The east strip's spare clusters stand at about y = 26, 73 and 120 um and the MSB pins at 66 to 71 um. Taking the nearest free spares sends two bits to the south cluster, with about 86 um more wire and 120 ps each, and uses the inverter that a cluster keeps for its mux select
+     - medium
+     - The QN move, which takes one inverter out of each MSB path instead of adding a gate. Only if the netlist did not allow it, the middle cluster's two ``INVx1`` and two ``NOR2x1`` with B on its tie-low net
+     - The output ports' setup and hold slack at SS and FF, before and after the stage, in the ECO 1 run record
+   * - E5
+     - The stage's detailed route may rip up any neighbour, the DAC clock's root on M5 and M6 among them, and the frozen clock tree check compares only cells, places and sinks, so a moved clock wire would pass unseen
+     - medium
+     - ``txeq-eco1`` bounds ``nets_rerouted`` at 8, the nets that the QN move edits, and freezes V5, M6, V6, M7 and V7
+     - The frozen and goals checks of ``txeq-eco1`` in ``make signoff``
 
 T1 and T2 were found by tests after the design was built, not by a review.
 T2 adds a reset and changes nothing at the ports. T1 changes the register
@@ -130,3 +156,12 @@ findings. It did not run the whole block at the top level, the gate-level
 netlist or any timing check. Those ran later on route-6, the first layout with
 T1's change, whose sign-off run at commit 9ea54d3 passed every bench run on
 both netlists and the timing of every mode.
+
+ECO 1 changes the format of an output port and edits release 1.0's final
+layout, so its plan got the same review. A reviewer with no part in the change
+was given the requirements, the plan with its ECO 1 section, and the released
+sources, and worked the change through the tests that read ``dac_data``, the
+spare cells near the pins and the stage's reroute. Rows E1 to E5 are its
+findings, each fixed in the ECO as built. Their rows name the check that
+covers each one, and the results are in the ECO 1 run record and the release
+1.1 record.

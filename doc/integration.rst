@@ -15,6 +15,42 @@ stage. A few figures were measured only on route-3, the previous signed-off
 build, which predates all of these. Those are named as route-3's where they
 appear, and they must be read again on route-6 before the chip relies on them.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1, a metal-only change on route-6's final
+database. The DAC PHY now receives offset binary on ``dac_data``, with the
+most significant bit of each lane inverted, and the pins read mid-scale
+(56'h80020008002000) at reset, through a DAC reset and the six cycles after
+it, and whenever the filter output is zero (interface specification, Data
+path). Nothing else changes at the ports or registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - ``dac_data`` lanes
+     - two's complement
+     - offset binary
+   * - ``dac_data`` in and after a DAC reset
+     - 56'h0
+     - 56'h80020008002000
+   * - hand-off views, in the build folder
+     - ``views/``, ``pnr/6_final.gds``
+     - ``eco1/views/``, ``eco1/pnr/6_final.gds``
+
+The ECO changes eight nets in the east strip and no cell. The outline, the
+pins and their positions, the abstract's pins, the clocks and their trees, the
+supply pins and the grid, the port budgets and the scan chains are those of
+release 1.0, and the abstract of release 1.1 is compared with release 1.0's.
+The netlist, the SPEF and the timing models differ at the four MSB ports, so
+the chip takes every view of a release from that release's own folder. The
+figures in these notes are route-6's. The four MSB outputs lose one inverter
+each, and their setup at SS and hold at FF, read before and after the change,
+are in the ECO 1 run record.
+
 Outline and pins
 ----------------
 
@@ -411,9 +447,9 @@ table gives what each port does during the reset and right after it.
        history and the identity taps
    * - DAC
      - ``dac_data``
-     - 0
-     - 0 for six more cycles, then the output of the first word taken
-       after release
+     - zero samples (56'h0, or mid-scale in release 1.1)
+     - zero samples for six more cycles, then the output of the first word
+       taken after release
    * - DAC
      - ``temp_code``, ``frame_strobe``
      - no load starts and a strobe does nothing
@@ -600,8 +636,9 @@ Views
 ``make views`` builds the hand-off views from the final database
 (``pnr/6_final.odb`` in the build folder, after the post-route ECO stage and
 fill) and reads each one back with the tool
-that takes it. Everything lands in ``views/`` of the build folder except the
-GDS, which stays beside the database. The views are built, not committed. The
+that takes it. The views of release 1.1 come from the ECO's database in the
+same way (section Release 1.1). Everything lands in ``views/`` of the build
+folder except the GDS, which stays beside the database. The views are built, not committed. The
 timing views are written in one OpenROAD session for each mode and corner,
 with that corner's Liberty alone loaded. The sessions and checks run three at
 a time on two threads each.
@@ -1111,7 +1148,8 @@ These notes give no figure for the following, because no run has measured it:
 - current density in the power grid, which sign-off writes out but does not
   judge;
 - the chip-level drop above the block's M9 straps;
-- the use of a spare cell in a metal fix, since no fix has been made.
+- the use of a spare cell in a metal fix, since no fix has used one (ECO 1
+  moves port buffer inputs and edits no spare).
 
 The crossing slack under Clocks comes from an OpenROAD session on route-3's
 final database and SPEF that is not a make target, and it was checked against

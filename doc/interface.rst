@@ -42,7 +42,7 @@ Ports
      - out
      - 56
      - ``dac_clk``
-     - four Q1.13 samples, lane p at bits 14p+13:14p
+     - four 14-bit samples, lane p at bits 14p+13:14p, Q1.13 in release 1.0 and offset binary in release 1.1 (see Data path)
    * - ``temp_code``
      - in
      - 3
@@ -155,6 +155,37 @@ rounded half up by adding 2^11 and dropping 12 bits, then saturated to the
 range -8192 to 8191 and driven as lane p of ``dac_data``. A word sampled with
 ``in_valid`` low contributes four zero samples.
 
+The sample format at the pins depends on the release. Release 1.0 drives each
+lane in two's complement. Release 1.1 drives offset binary for the DAC PHY,
+which inverts the most significant bit of each lane (``dac_data[13]``,
+``[27]``, ``[41]`` and ``[55]``) and changes no other bit. Lane p then reads
+y + 8192 as an unsigned 14-bit number, so mid-scale is 0x2000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Lane format
+     - Zero sample
+     - ``dac_data`` for four zero samples
+     - 8191 and -8192
+   * - 1.0
+     - two's complement, Q1.13
+     - 0x0000
+     - 56'h0
+     - 0x1FFF and 0x2000
+   * - 1.1
+     - offset binary, bit 14p+13 inverted
+     - 0x2000
+     - 56'h80020008002000
+     - 0x3FFF and 0x0000
+
+Wherever this specification says that ``dac_data`` carries zero samples, the
+pins read the word in the fourth column. As in release 1.0, an output is zero
+only once every sample in its tap window is zero, so one word with
+``in_valid`` low does not by itself put release 1.1 at mid-scale. The DAC
+capture and the correlator are the same in both releases (see Capture).
+
 Words sampled during a DAC reset enter the filter as zeros, so the outputs
 after release are computed with zero history.
 
@@ -222,7 +253,11 @@ Capture
 
 The DAC side records 512 consecutive output words of the filter, the same words
 that ``dac_data`` carries one cycle later. Entry e holds four lanes, each
-sign-extended from 14 to 16 bits, lane i at bits 16i+15:16i. The first entry is
+sign-extended from 14 to 16 bits, lane i at bits 16i+15:16i. The capture takes
+the filter output ahead of the output register, so its entries stay in two's
+complement in release 1.1 as well, where the pins carry the same samples in
+offset binary. The entries read over AXI and the correlator's sums are
+therefore the same in both releases. The first entry is
 the filter output of a cycle within 8 ``dac_clk`` cycles after the ``dac_clk``
 edge at which the DAC domain takes the command. The exact cycle is not
 specified, so a testbench aligns the capture with the stream by content.
@@ -488,7 +523,7 @@ dropped with no response.
    * - Reset alone
      - Effect
    * - DAC
-     - ``in_data`` ignored; ``dac_data`` is 0 during reset and the 6 cycles after it; taps back to identity and reloaded if armed (see Tap sets); a running capture or correlator ends without status; an AXI access to a DAC domain resource outstanding or issued during the reset answers SLVERR and has no effect, while one that completed before the DAC domain saw the reset answers OKAY and has taken effect
+     - ``in_data`` ignored; ``dac_data`` carries zero samples during reset and the 6 cycles after it, as given for each release under Data path; taps back to identity and reloaded if armed (see Tap sets); a running capture or correlator ends without status; an AXI access to a DAC domain resource outstanding or issued during the reset answers SLVERR and has no effect, while one that completed before the DAC domain saw the reset answers OKAY and has taken effect
    * - control
      - registers to their reset values, selection disarmed, AXI handshakes low; active taps, held set and running engines are left alone; a memory access or command that the DAC domain has already taken is still carried out, and its response is lost, while one that it has not taken is dropped. With or without ``dac_clk`` edges during the reset, no access is carried out twice or lost after it, and a memory access or command that follows waits as described in Transfers
    * - feedback

@@ -81,6 +81,9 @@ Filter
 Samples are Q1.15 and taps Q2.10, so a product is Q3.25 in 28 bits and the sum
 of eight products needs 31 bits. Dropping 12 bits with round half up leaves
 Q3.13, which saturates to the 14-bit Q1.13 output. The identity tap is 0x400.
+Release 1.0 drives that output to the pins in two's complement. Release 1.1
+drives offset binary, with the most significant bit of each lane inverted
+after the output register (section ECO 1).
 
 Lane p of word n needs samples x[4n+p-k] for k < NTAPS. With 10 taps these reach
 back into words n-1, n-2 and n-3, so every phase slice keeps a
@@ -121,6 +124,11 @@ and one carry-propagate adder closes each phase.
 
 That is 6 stages pin to pin against the limit of 8. The two spare stages are
 kept for timing and are spent only on evidence from placed timing.
+
+The output register resets to zero, and after a DAC reset S5 loads zeros until
+the pipeline has flushed, so ``dac_data`` carries zero samples through the
+reset and the six cycles after it. The capture tap-off at S5 always sees two's
+complement, in both releases.
 
 Tap loading
 -----------
@@ -940,10 +948,24 @@ when the content of its inputs changes.
      - ``gds``
      - ``gds.py``
      - ``6_final.gds``
+   * - release 1.1: patched sources and their synthesis
+     - ``eco1-sources``, ``eco1-synth``
+     - ``eco/eco1.patch``, ``synth.tcl``
+     - ``eco1/design.json``, ``eco1/synth/txeq.v``
+   * - release 1.1: ECO 1 on release 1.0's final database, port timing
+       before and after, GDS
+     - ``eco1``, ``eco1-gds``
+     - ``eco1.tcl``, ``eco1_wires.py``, ``gds.py``
+     - ``eco1/pnr/6_final.odb``, ``eco1/pnr/6_final.gds``
    * - hand-off views and their read-back and context checks
      - ``views``
      - ``views*.tcl``, ``views_gds.py``
      - ``views/``
+   * - release 1.1: hand-off views from the ECO's database, abstract pins
+       against release 1.0's
+     - ``eco1-views``
+     - the view scripts, ``eco/lef_pins.py``
+     - ``eco1/views/``
 
 OpenROAD runs every stage on eight threads, whatever the machine offers, so
 that a stage's result does not move with the machine. The detailed router
@@ -962,6 +984,17 @@ that the router may rip up a neighbour to clear a marker. A mode that meets
 every target leaves the database as it was, and so does the route step when no
 net needs it.
 
+The ECO 1 stage edits and routes in one session on the detailed router's
+twelve threads. It opens an incremental global route, makes the edits of
+section ECO 1, removes the wires of the edited nets and closes the global
+route, so that only those nets get new guides. The detailed route then runs
+with every other net's wire and guides kept. The stage stops on any router
+violation, on an edited net left without a wire and on a filler added by the
+filler placer. It writes the database, DEF and netlist, and extracts only
+after that, for the reason given above. ``eco1_wires.py`` then lists each
+edited net with its layers and wire length from the DEF. The port reports are
+one OpenSTA session for each mode and database, on two threads each.
+
 ``make signoff`` builds ``gds`` and ``views``, then runs the sign-off command
 beside the project's own checks on the final database: the scan shift
 simulation, the four-state check on the final netlist with no forced power-up
@@ -970,3 +1003,125 @@ SPEF (``make occ-final``) and the floorplan check. The first build of this
 sequence from an empty build folder (run route-4) stopped in the tree stage.
 Run route-6 went through the post-route ECO stage, fill and views with the
 current RTL and gave SIGNOFF PASS (28 passed).
+
+For release 1.1, ``make signoff`` goes on to build ECO 1 and its views from
+release 1.0's final database, and runs configuration ``txeq-eco1`` and the
+same project checks on the ECO's final database (section ECO 1).
+
+ECO 1
+-----
+
+Release 1.1 drives ``dac_data`` in offset binary, which the chip's DAC PHY
+takes, and differs from release 1.0 in nothing else. The most significant bit
+of each lane (``dac_data[13]``, ``[27]``, ``[41]`` and ``[55]``) is inverted,
+so a zero sample reads 0x2000 and the pins read 56'h80020008002000 through a
+DAC reset and its flush and whenever the filter output is zero. Latency,
+throughput, registers, memory map, clocks, scan chains and ports stay as they
+are.
+
+The chip's base layers were committed with release 1.0, so the change is a
+metal-only ECO on release 1.0's final database. Release 1.0's RTL, testbench,
+model and flow scripts are not touched, so ``make`` still rebuilds release 1.0
+and ``make signoff`` still signs it off. The change to the sources is kept as
+a patch (``eco/eco1.patch``), which ``make`` applies to a copy of them under
+``eco1/src`` in the build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - sources
+     - ``rtl/``, ``tb/``, ``model/``, ``tests/xcheck/``
+     - the same with the patch applied, in ``eco1/src``
+   * - sign-off configuration
+     - ``txeq``
+     - ``txeq-eco1``
+   * - synthesized netlist
+     - ``synth/txeq.v``
+     - ``eco1/synth/txeq.v``, the patched RTL's
+   * - final database
+     - ``pnr/6_final.odb``
+     - ``eco1/pnr/6_final.odb``
+   * - hand-off views
+     - ``views/``
+     - ``eco1/views/``
+
+Where the inversion goes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The inversion sits after the output register. An inverter ahead of the
+register would need a flop that sets at reset to give mid-scale, and putting
+a set flop in place of a reset flop is a base-layer change. After the
+register, the register keeps its zero reset and the inverter turns that zero
+into mid-scale at the pins. In the RTL, ``u_fir`` keeps its ``dac_data``
+register as it is, and ``txeq`` drives each lane's MSB inverted in the
+``g_offset_binary`` generate. The capture takes the stream at S5, ahead of the
+output register, so the DAC capture memories, their AXI reads and the
+correlator keep two's complement and their results do not move. No flop is
+added or changed, so the scan chains are those of release 1.0.
+
+Physical change
+~~~~~~~~~~~~~~~
+
+The kit's flops have only an inverted output, so in release 1.0's final
+netlist each of the four MSBs runs from the output register's QN through an
+``INVx1`` to its ``BUFx4`` port buffer. The ECO stage moves each port
+buffer's input from the inverter's output to QN, which gives the inversion
+without a spare cell. Two nets change per bit, the QN net, which gains the
+buffer, and the inverter's output net, which loses it, so eight in all. The
+inverter stays on QN with no load. No cell is added, removed or moved.
+
+Each of the four output paths loses one inverter. Setup should gain, but the
+output budget's hold requirement is zero, and hold at FF is the figure to
+watch. The stage reads setup and hold slack at SS and FF at the four MSB
+ports, and at the worst ``dac_data`` port, in every mode before and after the
+change (design review E4). The figures are in the ECO 1 run record.
+
+If the final netlist had not had that shape, the stage would fall back on the
+spares of the east strip. Its three clusters stand at about y = 26, 73 and
+120 um and the MSB pins at y = 66 to 71 um, so only the middle cluster is
+near. A far cluster would add about 86 um of wire and 120 ps to a bit (design
+review E4). The middle cluster's two ``INVx1`` and two ``NOR2x1``, each
+``NOR2x1`` with input B left on the cluster's tie-low net so that Y = !A, go
+between the inverter's output and the port buffer. The spares and their tie
+nets are dont_touch and the finish stage renames the tie nets, so the stage
+takes each tie net from the gate's own input pin, clears dont_touch on what it
+edits and sets it again afterwards (design review E3). The fallback edits nine
+nets (four inverter outputs, four new nets and the cluster's tie net), one
+more than the ``nets_rerouted`` goal below allows, so it would need a goal of
+its own. ``ECO1_USE_SPARES=1`` forces it.
+
+Routing
+~~~~~~~
+
+Only the edited nets lose their wires. Every other net keeps its wire and its
+global route guides, as in the post-route ECO stage, and the detailed router
+may still rip up a neighbour to clear a marker. That neighbour could be a
+clock net, the DAC clock's root on M5 and M6 among them, and sign-off's frozen
+clock tree compares only cells, places and sinks (design review E5). The
+ECO's configuration therefore freezes M6, M7 and the vias V5, V6 and V7 that
+reach them, none of which the edited nets need, and bounds ``nets_rerouted``
+at 8, the edited nets, which catches a rerouted neighbour on any layer.
+
+Fill goes back into the same gaps. No cell moved, so the filler placer must
+find no free site, and the stage stops if it places a filler. The GDS is then
+streamed again from the ECO's DEF.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+The configuration ``txeq-eco1`` includes the specification's locked limits
+and has release 1.0's modes, macros, crossings and inserted scan, which both
+configurations include from ``signoff/txeq_shared.toml``. Its design is the
+patched copy and its synthesized netlist the patched RTL's, which the
+equivalence check holds the ECO's final netlist to. Its frozen table starts from release 1.0's final
+database and keeps the ports, placement, base layers, pins, pin order, outline
+and clock tree, with the layers above. Its goals allow no cell added, removed
+or moved and at most 8 rerouted nets.
+
+The hand-off views of release 1.1 are built from the ECO's database, and
+their abstract is compared with release 1.0's, which it must match pin for
+pin, in direction, use and shapes. The patched testbench and its runs are
+described in the test plan (section Release 1.1).

@@ -1432,6 +1432,71 @@ Limits of this check:
 - What the pulse captures is not simulated, and the SRAM figures rest on the
   kit's typical-only fakeram views, so they are estimates.
 
+Release 1.1
+-----------
+
+Release 1.1 drives ``dac_data`` in offset binary, with the most significant
+bit of each lane inverted (interface specification, Data path). Its testbench,
+reference model and four-state check are release 1.0's with the ECO's patch
+applied, in the copy of the sources that ``make`` builds under ``eco1/src`` in
+the build folder. The committed files stay as they are and still judge
+release 1.0. ``make eco1-bench`` runs every run of the patched bench on the
+patched RTL, ``make eco1-xcheck`` the patched four-state check on the patched
+RTL and a netlist, and ``make eco1-model-test`` the patched model's self-test,
+which adds the port word of the new format.
+
+The patched bench converts the port back to two's complement in one place.
+It XORs ``dac_data`` with the mid-scale word, which inverts bit 14p+13 of each
+lane p, and every check that used to read ``dac_data`` reads the result
+instead. The filter comparison, the latency probe, the alignment of the DAC
+capture with the output stream and the expectations in ``capture`` mode
+therefore see the same values as on release 1.0. Without the conversion the
+probe, which takes the first non-zero word as the impulse, would read a
+latency of 1, the capture run would find no window of the stream that matches
+its entries, which stay in two's complement, and the resets in ``capture``
+would expect 0 (design review E2).
+
+The ``capture`` run also keeps the raw port words and checks them against the
+offset-binary values of the specification:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Expected on every lane
+   * - power-up reset and its flush, to the ninth edge after the port rises
+     - 0x2000
+   * - constant +8191
+     - 0x3FFF
+   * - DAC reset under +8191, from the third edge after the port falls to
+       the ninth after it rises
+     - 0x2000, then 0x3FFF again
+   * - constant -8192
+     - 0x0000
+   * - four words with ``in_valid`` low that carry +8191, under the identity
+       taps
+     - 0x2000 for each of them, then 0x0000 again
+
+The run prints the number of port words it checked. ``make
+eco1-bench-release-rtl`` builds the patched bench with release 1.0's RTL,
+runs ``capture`` alone and passes only if the port word check reports a
+failure and the run fails. Its output is in the ECO 1 run record.
+
+The patched four-state check expects the mid-scale word where release 1.0's
+expects 0, from the third ``dac_clk`` edge after the DAC reset port falls to
+the ninth after it rises, at power-up and around its DAC reset pulse. Its two
+checks that the stream is on the pins before and after that pulse compare
+with the mid-scale word instead of 0 (design review E1). Every other sample
+is judged as before.
+
+``make signoff`` runs the sign-off configuration ``txeq-eco1`` beside
+release 1.0's. Its bench check runs all seven runs of the patched bench on the
+patched RTL, and its gate-level check runs them on the patched RTL's
+synthesized netlist and on the ECO's final netlist. The project's own checks,
+the patched four-state check among them, run on the ECO's final netlist and
+database as they do on release 1.0's. The results are in the ECO 1 run record
+and the release 1.1 record.
+
 What is not checked
 -------------------
 
@@ -1481,6 +1546,9 @@ What is not checked
   since the first one's wait ended. The wait of a crossing read during the
   resync (``READ_TAKEN`` in ``txeq_regs``) is reached by ``control_reset``
   since commit b5a4211.
+- In release 1.1 the raw offset-binary word is compared with the
+  specification only in the cases of the port word check in ``capture``.
+  Everywhere else it is judged through the bench's conversion.
 - Route-6 is the only layout of the RTL of commit 0260bd3. The seven runs
   have run on its synthesized and final netlists in sign-off's gate-level
   check, without cell delays, and the four-state check on its final

@@ -83,7 +83,7 @@ proc msb_path {port} {
   set register_net [[signal_input_of [$inverter_out getInst]] getNet]
   set register_out [driver_of $register_net]
   if {$register_out ne "" && [[$register_out getMTerm] getName] eq "QN"
-      && [[[$register_out getInst] getMaster] isSequential]} {
+      && [regexp {^(SDF|DFF)} [master_of $register_out]]} {
     dict set path register_net $register_net
     dict set path register [[$register_out getInst] getName]
     dict set path inverter [[$inverter_out getInst] getName]

@@ -29,13 +29,19 @@ sign_off() {
   tail -n 1 "$out/$name.txt" | grep -q '^SIGNOFF PASS '
 }
 
-# The two configurations run one after the other, since --record rewrites
-# the one runs/signoff.csv. The views are checked beside them, which do not
+# With --record the two configurations run one after the other, since each
+# rewrites runs/signoff.csv. The views are checked beside them, which do not
 # read them, so that a view that fails its check leaves the verdicts to come.
 # The own scripts run in three lanes, release 1.0's database first.
 sign_off_lane() {
-  step sign_off sign_off signoff/txeq.toml sign_off
-  step sign_off_eco1 sign_off signoff/txeq_eco1.toml sign_off_eco1
+  if [[ " ${SIGNOFF_ARGS:-} " == *" --record "* ]]; then
+    step sign_off sign_off signoff/txeq.toml sign_off
+    step sign_off_eco1 sign_off signoff/txeq_eco1.toml sign_off_eco1
+  else
+    step sign_off sign_off signoff/txeq.toml sign_off &
+    step sign_off_eco1 sign_off signoff/txeq_eco1.toml sign_off_eco1 &
+    wait
+  fi
 }
 
 views_lane() {

@@ -9,8 +9,9 @@ synth = "build/eco1/synth/txeq.v"
 odb = "build/eco1/pnr/6_final.odb"
 gds = "build/eco1/pnr/6_final.gds"
 
-# The base layers are committed, so only signal wiring may change. M6 and M7
-# carry the DAC clock trunk, which the reroute must not touch.
+# The base layers are committed, so only signal wiring may change. The upper
+# signal layers carry the clock roots, the DAC clock's among them, which the
+# reroute must leave alone.
 [frozen]
 start = "build/pnr/6_final.odb"
 keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]

@@ -18,8 +18,8 @@ $(ECO1_SYNTH_DIR)/txeq.v: $(BUILD)/stamps/eco1-synth
 	  || { tail -n 20 $(ECO1_SYNTH_DIR)/synth.log; exit 1; }
 	grep -m 1 "txeq$$" $(ECO1_SYNTH_DIR)/cells_per_unit.txt
 
-# The stage edits, then routes on the detailed router's twelve threads. The
-# sample MSB ports are then timed in every mode, on release
+# The stage edits, routes the edited nets alone on the detailed router's
+# twelve threads, and refills. The sample MSB ports are then timed in every mode, on release
 # 1.0's database and on the ECO's, one session each.
 ECO1_BASE_DIR := $(BUILD)/pnr
 ECO1_BASE_DB := $(ECO1_BASE_DIR)/6_final.odb
@@ -27,7 +27,7 @@ ECO1_REPORTS := $(foreach mode,func capture shift,$(foreach label,before after,\
   $(ECO1_PNR_DIR)/reports/eco1_ports_$(mode)_$(label).txt))
 
 $(BUILD)/stamps/eco1: FORCE
-	@$(STAMP) $@ flow/common.tcl flow/constraints.tcl flow/eco1.tcl flow/eco1_wires.py \
+	@$(STAMP) $@ flow/common.tcl flow/constraints.tcl flow/eco1.tcl flow/eco1_route.py flow/eco1_wires.py \
 	  constraints/func.sdc constraints/capture.sdc constraints/shift.sdc constraints/common.tcl
 
 eco1: $(ECO1_PNR_DIR)/6_final.odb
@@ -38,9 +38,12 @@ $(ECO1_PNR_DIR)/6_final.odb: $(BUILD)/stamps/eco1 $(ECO1_BASE_DB)
 	rm -rf $(ECO1_PNR_DIR)
 	$(call pnr_stage,flow/eco1.tcl,eco1_edit,PNR_DIR=$(ECO1_PNR_DIR) \
 	  ECO1_STEP=edit ECO1_INPUT_DB=$(ECO1_BASE_DB) ECO1_OUTPUT_DB=$(ECO1_PNR_DIR)/6_1_edit.odb,$(ECO1_PNR_DIR))
-	$(call pnr_stage,flow/eco1.tcl,eco1_route,PNR_DIR=$(ECO1_PNR_DIR) PNR_THREADS=$(ROUTE_THREADS) \
-	  ECO1_STEP=route ECO1_INPUT_DB=$(ECO1_PNR_DIR)/6_1_edit.odb ECO1_OUTPUT_DIR=$(ECO1_PNR_DIR),$(ECO1_PNR_DIR))
-	python3 flow/eco1_wires.py $(ECO1_PNR_DIR)/reports/eco1_edited_nets.txt $(ECO1_PNR_DIR)/6_final.def \
+	$(call pnr_stage,-python flow/eco1_route.py,eco1_route,PNR_DIR=$(ECO1_PNR_DIR) PNR_THREADS=$(ROUTE_THREADS) \
+	  ECO1_INPUT_DB=$(ECO1_PNR_DIR)/6_1_edit.odb ECO1_EDITED=$(ECO1_PNR_DIR)/reports/eco1_edited_nets.txt \
+	  ECO1_OUTPUT_DB=$(ECO1_PNR_DIR)/6_2_route.odb,$(ECO1_PNR_DIR))
+	$(call pnr_stage,flow/eco1.tcl,eco1_finish,PNR_DIR=$(ECO1_PNR_DIR) \
+	  ECO1_STEP=finish ECO1_INPUT_DB=$(ECO1_PNR_DIR)/6_2_route.odb ECO1_OUTPUT_DIR=$(ECO1_PNR_DIR),$(ECO1_PNR_DIR))
+	python3 flow/eco1_wires.py $(ECO1_PNR_DIR)/reports/eco1_edited_nets.txt $(ECO1_BASE_DIR)/6_final.def $(ECO1_PNR_DIR)/6_final.def \
 	  | tee -a $(ECO1_PNR_DIR)/reports/eco1.summary.rpt
 
 $(ECO1_PNR_DIR)/reports/eco1_ports_%_before.txt: $(ECO1_PNR_DIR)/6_final.odb

@@ -1,5 +1,6 @@
 # ECO 1: offset-binary samples, a metal-only change on release 1.0's final
-# database. Steps, a session each: edit, route, and report for each mode.
+# database. Steps, a session each: edit, route (flow/eco1_route.py), finish,
+# and report for each mode.
 
 set step $::env(ECO1_STEP)
 set input_db $::env(ECO1_INPUT_DB)
@@ -196,71 +197,10 @@ if {$step eq "edit"} {
   exit
 }
 
-if {$step eq "route"} {
+# The route step is flow/eco1_route.py, which routes the edited nets alone
+
+if {$step eq "finish"} {
   set output_dir $::env(ECO1_OUTPUT_DIR)
-  set_routing_layers -signal M2-M7 -clock M4-M7
-
-  # The flow's global route capacities, so that the edited nets see what the
-  # others were routed with
-  set_global_routing_layer_adjustment M2 0.5
-  set_global_routing_layer_adjustment M3 0.4
-  set_global_routing_layer_adjustment M4-M7 0.15
-  global_route -start_incremental
-
-  # The edits ran in the session before, which the incremental global route
-  # has not seen. Disconnecting and reconnecting one pin of each edited net
-  # marks it for routing.
-  set edited {}
-  set list_file [open $edited_file]
-  foreach name [split [string trim [read $list_file]] \n] {
-    lappend edited [$block findNet $name]
-  }
-  close $list_file
-  set to_route 0
-  foreach net $edited {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
-      error "eco1: edited net [$net getName] still has a wire"
-    }
-    set iterm [lindex [$net getITerms] 0]
-    with_touch [list [$iterm getInst] $net] {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    incr to_route
-  }
-  global_route -end_incremental -congestion_report_file $report_dir/eco1_congestion.rpt
-
-  # Every net keeps its global route guides, as in the flow's post-route ECO
-  set start [clock seconds]
-  detailed_route \
-    -output_drc $report_dir/eco1_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
-  set minutes [expr {([clock seconds] - $start) / 60.0}]
-
-  set violations 0
-  set report [open $report_dir/eco1_drc.rpt]
-  foreach line [split [read $report] \n] {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr violations
-    }
-  }
-  close $report
-  set still_open 0
-  foreach net $edited {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
-      incr still_open
-    }
-  }
-  report_line [format "route: %d nets routed in %.1f min, %d router violations, %d left without a wire" \
-    $to_route $minutes $violations $still_open]
-  if {$violations > 0 || $still_open > 0} {
-    write_db $output_dir/6_final_failed.odb
-    error "eco1: $violations router violations and $still_open unrouted nets left"
-  }
 
   # Fill goes back into the same gaps. No cell moved, so the filler placer
   # must find every row site taken.

@@ -1,7 +1,7 @@
-"""Lists each net that the ECO stage edited, with the layers and length of
-its new wire, from the final DEF.
+"""Lists each net that the ECO stage edited, with the layers, vias and
+length of its wire in each DEF given (release 1.0's, then the ECO's).
 
-Usage: eco1_wires.py EDITED_NETS DEF
+Usage: eco1_wires.py EDITED_NETS DEF...
 """
 
 import re
@@ -33,9 +33,7 @@ def net_sections(def_path, names):
     return sections
 
 
-def main(list_path, def_path):
-    with open(list_path) as handle:
-        names = [line.strip() for line in handle if line.strip()]
+def report(names, def_path):
     escaped = {name: name.replace("[", "\\[").replace("]", "\\]") for name in names}
     sections = net_sections(def_path, set(names) | set(escaped.values()))
     units = 1000
@@ -50,21 +48,42 @@ def main(list_path, def_path):
         if text is None:
             sys.exit(f"eco1_wires: net {name} is not in {def_path}")
         layers = set()
+        vias = set()
         length = 0
-        for segment in re.findall(r"(?:ROUTED|NEW)\s+(M\d)\s+([^\n]*?)(?=\s+NEW|\s*;|$)", " ".join(text)):
-            layer, rest = segment
-            layers.add(layer)
-            points = re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", rest)
-            previous = None
-            for x_text, y_text in points:
-                x = previous[0] if x_text == "*" else int(x_text)
-                y = previous[1] if y_text == "*" else int(y_text)
-                if previous:
-                    length += abs(x - previous[0]) + abs(y - previous[1])
-                previous = (x, y)
-        routed = " ".join(sorted(layers, key=lambda layer: int(layer[1:]))) if layers else "no wire"
-        print(f"wire {name}: {routed}, {length / units:.2f} um")
+        joined = " ".join(text).rstrip(" ;")
+        for statement in re.split(r"\+ ROUTED |\bNEW ", joined)[1:]:
+            tokens = statement.replace("(", " ( ").replace(")", " ) ").split()
+            points = []
+            index = 1
+            while index < len(tokens) and tokens[index] == "(":
+                close = tokens.index(")", index)
+                points.append(tokens[index + 1:close])
+                index = close + 1
+            rest = tokens[index:]
+            if rest and rest[0] not in ("RECT", "VIRTUAL", "MASK"):
+                vias.add(rest[0])
+            if len(points) >= 2:
+                layers.add(tokens[0])
+                previous = None
+                for point in points:
+                    x = previous[0] if point[0] == "*" else int(point[0])
+                    y = previous[1] if point[1] == "*" else int(point[1])
+                    if previous:
+                        length += abs(x - previous[0]) + abs(y - previous[1])
+                    previous = (x, y)
+        if not layers and not vias:
+            print(f"wire {name} in {def_path}: no wire")
+            continue
+        ordered = sorted(layers, key=lambda layer: int(layer[1:]))
+        print(f"wire {name} in {def_path}: {' '.join(ordered)} and {' '.join(sorted(vias))}, {length / units:.2f} um")
+
+
+def main(list_path, def_paths):
+    with open(list_path) as handle:
+        names = [line.strip() for line in handle if line.strip()]
+    for def_path in def_paths:
+        report(names, def_path)
 
 
 if __name__ == "__main__":
-    main(sys.argv[1], sys.argv[2])
+    main(sys.argv[1], sys.argv[2:])

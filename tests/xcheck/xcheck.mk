@@ -3,6 +3,7 @@
 XCHECK_BUILD ?= $(BUILD)/xcheck
 XCHECK_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 XCHECK_NETLIST ?= $(BUILD)/synth/txeq.v
+XCHECK_TB ?= tests/xcheck/xcheck_tb.sv
 XCHECK_MACROS := $(wildcard tb/models/*.v)
 
 # Kit cell models as libraries, so that only the cells in use are elaborated
@@ -32,10 +33,10 @@ xcheck-rtl: $(XCHECK_BUILD)/rtl.vvp
 xcheck-netlist: $(XCHECK_BUILD)/netlist.vvp
 	$(call xcheck_run,netlist)
 
-$(XCHECK_BUILD)/rtl.vvp: tests/xcheck/xcheck.mk tests/xcheck/xcheck_tb.sv $(XCHECK_RTL) $(XCHECK_MACROS)
+$(XCHECK_BUILD)/rtl.vvp: tests/xcheck/xcheck.mk $(XCHECK_TB) $(XCHECK_RTL) $(XCHECK_MACROS)
 	@mkdir -p $(XCHECK_BUILD)
 	@rm -f $@
-	iverilog -g2012 -o $@ -s xcheck_tb tests/xcheck/xcheck_tb.sv $(XCHECK_RTL) $(XCHECK_MACROS) \
+	iverilog -g2012 -o $@ -s xcheck_tb $(XCHECK_TB) $(XCHECK_RTL) $(XCHECK_MACROS) \
 	  $(addprefix -l $(XCHECK_CELL_DIR)/,$(XCHECK_CELL_FILES)) 2>&1 | grep -v '$(XCHECK_QUIET)' || true
 	@test -s $@
 
@@ -51,11 +52,11 @@ $(XCHECK_BUILD)/netlist.v: $(XCHECK_NETLIST)
 	@mkdir -p $(XCHECK_BUILD)
 	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $< > $@
 
-$(XCHECK_BUILD)/netlist.vvp: tests/xcheck/xcheck.mk tests/xcheck/xcheck_tb.sv $(XCHECK_BUILD)/netlist.v $(XCHECK_MACROS) \
+$(XCHECK_BUILD)/netlist.vvp: tests/xcheck/xcheck.mk $(XCHECK_TB) $(XCHECK_BUILD)/netlist.v $(XCHECK_MACROS) \
     $(addprefix $(XCHECK_BUILD)/cells/,$(XCHECK_CELL_FILES))
 	@rm -f $@
 	grep -c 'buf #0.01' $(XCHECK_BUILD)/cells/asap7sc7p5t_SEQ_RVT_TT_220101.v
-	iverilog -g2012 -o $@ -s xcheck_tb tests/xcheck/xcheck_tb.sv $(XCHECK_BUILD)/netlist.v $(XCHECK_MACROS) \
+	iverilog -g2012 -o $@ -s xcheck_tb $(XCHECK_TB) $(XCHECK_BUILD)/netlist.v $(XCHECK_MACROS) \
 	  $(addprefix -l $(XCHECK_BUILD)/cells/,$(XCHECK_CELL_FILES)) -l $(XCHECK_CELL_DIR)/empty.v \
 	  2>&1 | grep -v '$(XCHECK_QUIET)' || true
 	@test -s $@

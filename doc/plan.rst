@@ -955,7 +955,7 @@ when the content of its inputs changes.
    * - release 1.1: ECO 1 on release 1.0's final database, port timing
        before and after, GDS
      - ``eco1``, ``eco1-gds``
-     - ``eco1.tcl``, ``eco1_wires.py``, ``gds.py``
+     - ``eco1.tcl``, ``eco1_route.py``, ``eco1_wires.py``, ``gds.py``
      - ``eco1/pnr/6_final.odb``, ``eco1/pnr/6_final.gds``
    * - hand-off views and their read-back and context checks
      - ``views``
@@ -984,16 +984,16 @@ that the router may rip up a neighbour to clear a marker. A mode that meets
 every target leaves the database as it was, and so does the route step when no
 net needs it.
 
-The ECO 1 stage edits and routes in one session on the detailed router's
-twelve threads. It opens an incremental global route, makes the edits of
-section ECO 1, removes the wires of the edited nets and closes the global
-route, so that only those nets get new guides. The detailed route then runs
-with every other net's wire and guides kept. The stage stops on any router
-violation, on an edited net left without a wire and on a filler added by the
-filler placer. It writes the database, DEF and netlist, and extracts only
-after that, for the reason given above. ``eco1_wires.py`` then lists each
-edited net with its layers and wire length from the DEF. The port reports are
-one OpenSTA session for each mode and database, on two threads each.
+The ECO 1 stage runs in three sessions. The first makes the edits of section
+ECO 1 and removes the wires of the edited nets. The second routes those nets
+alone on the detailed router's twelve threads (``eco1_route.py``, section
+ECO 1, Routing) and stops on any router violation or an edited net left
+without a wire. The third checks that the filler placer finds no free site,
+writes the database, DEF and netlist, and extracts only after that, for the
+reason given above. ``eco1_wires.py`` then lists each edited net with its
+layers, vias and wire length in release 1.0's DEF and in the ECO's. The port
+reports are one OpenSTA session for each mode and database, on two threads
+each.
 
 ``make signoff`` builds ``gds`` and ``views``, then runs the sign-off command
 beside the project's own checks on the final database: the scan shift
@@ -1096,14 +1096,24 @@ its own. ``ECO1_USE_SPARES=1`` forces it.
 Routing
 ~~~~~~~
 
-Only the edited nets lose their wires. Every other net keeps its wire and its
-global route guides, as in the post-route ECO stage, and the detailed router
-may still rip up a neighbour to clear a marker. That neighbour could be a
-clock net, the DAC clock's root on M5 and M6 among them, and sign-off's frozen
-clock tree compares only cells, places and sinks (design review E5). The
-ECO's configuration therefore freezes M6, M7 and the vias V5, V6 and V7 that
-reach them, none of which the edited nets need, and bounds ``nets_rerouted``
-at 8, the edited nets, which catches a rerouted neighbour on any layer.
+Only the edited nets lose their wires, and only they may be routed again.
+The detailed router rips up neighbours to clear its markers, whatever their
+wire type or dont_touch: on a trial with the flow's incremental route, one
+edited net on a small routed block brought six rerouted neighbours, three of
+them clock nets (ECO 1 run record). A neighbour could be the DAC clock's root
+on M5 and M6, and sign-off's frozen clock tree compares only cells, places
+and sinks (design review E5). The route step therefore holds every other
+routed net for the duration of the route: its wire is detached and its shapes
+are copied into special wiring, its pins are disconnected and its guides
+cleared, so the router sees it as fixed metal and routes the edited nets
+alone. Afterwards each held net gets its own wire and pins back, in their old
+order, and the special copies are deleted. dont_touch is lifted on the held
+spare cells and tie nets for the disconnection and set again at the end.
+
+The ECO's configuration checks the result. It freezes M6, M7 and the vias V5,
+V6 and V7 that reach them, none of which the edited nets need, and bounds
+``nets_rerouted`` at 8, the edited nets, which catches a rerouted neighbour on
+any layer.
 
 Fill goes back into the same gaps. No cell moved, so the filler placer must
 find no free site, and the stage stops if it places a filler. The GDS is then

@@ -985,10 +985,10 @@ every target leaves the database as it was, and so does the route step when no
 net needs it.
 
 The ECO 1 stage runs in three sessions. The first makes the edits of section
-ECO 1 and removes the wires of the edited nets. The second routes those nets
-alone on the detailed router's twelve threads (``eco1_route.py``, section
-ECO 1, Routing) and stops on any router violation or an edited net left
-without a wire. The third checks that the filler placer finds no free site,
+ECO 1 and removes the wires of the nets that lost a pin. The second routes what the edits need and nothing
+else on the detailed router's twelve threads (``eco1_route.py``, section
+ECO 1, Routing) and stops on any router violation or a net left without a
+wire. The third checks that the filler placer finds no free site,
 writes the database, DEF and netlist, and extracts only after that, for the
 reason given above. ``eco1_wires.py`` then lists each edited net with its
 layers, vias and wire length in release 1.0's DEF and in the ECO's. The port
@@ -1096,19 +1096,26 @@ its own. ``ECO1_USE_SPARES=1`` forces it.
 Routing
 ~~~~~~~
 
-Only the edited nets lose their wires, and only they may be routed again.
-The detailed router rips up neighbours to clear its markers, whatever their
-wire type or dont_touch: on a trial with the flow's incremental route, one
-edited net on a small routed block brought six rerouted neighbours, three of
-them clock nets (ECO 1 run record). A neighbour could be the DAC clock's root
-on M5 and M6, and sign-off's frozen clock tree compares only cells, places
-and sinks (design review E5). The route step therefore holds every other
+A net that loses a pin loses its wire, and only the edited nets may be routed
+again. The detailed router rips up neighbours to clear its markers, whatever
+their wire type or dont_touch: on a trial with the flow's incremental route,
+one edited net on a small routed block brought six rerouted neighbours, three
+of them clock nets (ECO 1 run record). A neighbour could be the DAC clock's
+root on M5 and M6, and sign-off's frozen clock tree compares only cells,
+places and sinks (design review E5). The route step therefore holds every
 routed net for the duration of the route: its wire is detached and its shapes
 are copied into special wiring, its pins are disconnected and its guides
-cleared, so the router sees it as fixed metal and routes the edited nets
-alone. Afterwards each held net gets its own wire and pins back, in their old
-order, and the special copies are deleted. dont_touch is lifted on the held
-spare cells and tie nets for the disconnection and set again at the end.
+cleared, so the router sees it as fixed metal. dont_touch is lifted on the
+held spare cells and tie nets for the disconnection and set again at the end.
+
+A net that gains a pin keeps its wire. Two of the four QN nets run up to M6 on
+their way to the scan path, and a full reroute of them, which the first
+version of the stage did, changed their M6 wiring. So the new pin and the
+inverter's input, which is already on the QN net, move to a temporary net,
+and the router joins the two on M2 to M5. That wire is then appended to the QN
+net's wire and both pins go back to the QN net. Afterwards each held net gets
+its own wire and pins back, in their old order, and the special copies are
+deleted.
 
 The ECO's configuration checks the result. It freezes M6, M7 and the vias V5,
 V6 and V7 that reach them, none of which the edited nets need, and bounds

@@ -40,6 +40,7 @@ $(ECO1_PNR_DIR)/6_final.odb: $(BUILD)/stamps/eco1 $(ECO1_BASE_DB)
 	  ECO1_STEP=edit ECO1_INPUT_DB=$(ECO1_BASE_DB) ECO1_OUTPUT_DB=$(ECO1_PNR_DIR)/6_1_edit.odb,$(ECO1_PNR_DIR))
 	$(call pnr_stage,-python flow/eco1_route.py,eco1_route,PNR_DIR=$(ECO1_PNR_DIR) PNR_THREADS=$(ROUTE_THREADS) \
 	  ECO1_INPUT_DB=$(ECO1_PNR_DIR)/6_1_edit.odb ECO1_EDITED=$(ECO1_PNR_DIR)/reports/eco1_edited_nets.txt \
+	  ECO1_LINKS=$(ECO1_PNR_DIR)/reports/eco1_links.txt \
 	  ECO1_OUTPUT_DB=$(ECO1_PNR_DIR)/6_2_route.odb,$(ECO1_PNR_DIR))
 	$(call pnr_stage,flow/eco1.tcl,eco1_finish,PNR_DIR=$(ECO1_PNR_DIR) \
 	  ECO1_STEP=finish ECO1_INPUT_DB=$(ECO1_PNR_DIR)/6_2_route.odb ECO1_OUTPUT_DIR=$(ECO1_PNR_DIR),$(ECO1_PNR_DIR))

@@ -138,9 +138,14 @@ if {$step eq "edit"} {
     set direct 0
   }
 
-  # Each edit removes a pin from a routed net or adds one, so every edited
-  # net loses its wire and is routed again
+  # Each edit removes a pin from a routed net or adds one. A net that loses a
+  # pin loses its wire and is routed again. A net that gains one keeps its
+  # wire, and the route step adds a link from the new pin to one of the
+  # net's own pins (the links file), because some QN nets reach M5 and M6,
+  # which a full reroute would change.
   set edited {}
+  set stripped {}
+  set links {}
   set cleared 0
   if {$direct} {
     # The port buffer's input moves from the inverter to the register's QN.
@@ -154,6 +159,9 @@ if {$step eq "edit"} {
         $buffer_in connect $register_net
       }]
       lappend edited $register_net $inverter_net
+      lappend stripped $inverter_net
+      lappend links [list [$register_net getName] [[$buffer_in getInst] getName] [[$buffer_in getMTerm] getName] \
+        [dict get $path inverter] A]
       report_line [format "%s: port buffer %s moved from %s (%s out) to %s (%s QN)" \
         [dict get $path port] [[$buffer_in getInst] getName] [$inverter_net getName] \
         [dict get $path inverter] [$register_net getName] [dict get $path register]]
@@ -177,6 +185,7 @@ if {$step eq "edit"} {
         $buffer_in connect $msb_net
       }]
       lappend edited $inverter_net $tie_net $msb_net
+      lappend stripped $inverter_net $tie_net
       report_line [format "%s: spare %s (%s) between %s and port buffer %s, on new net %s" \
         [dict get $path port] [$gate getName] [[$gate getMaster] getName] [$inverter_net getName] \
         [[$buffer_in getInst] getName] [$msb_net getName]]
@@ -188,11 +197,18 @@ if {$step eq "edit"} {
   set list_file [open $edited_file w]
   foreach net $edited {
     puts $list_file [$net getName]
+  }
+  close $list_file
+  foreach net [lsort -unique $stripped] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  close $list_file
+  set links_file [open $report_dir/eco1_links.txt w]
+  foreach link $links {
+    puts $links_file [join $link \t]
+  }
+  close $links_file
   write_db $::env(ECO1_OUTPUT_DB)
   exit
 }
@@ -247,7 +263,7 @@ if {$step eq "report"} {
       foreach {kind check} {max setup min hold} {
         set worst ""
         foreach path [find_timing_paths -to [get_ports $port] -path_delay $kind -scenes $corner -group_path_count 100] {
-          set slack [expr {1e12 * [get_property $path slack]}]
+          set slack [get_property $path slack]
           if {$worst eq "" || $slack < $worst} {
             set worst $slack
           }

@@ -156,6 +156,12 @@ with open(drc_path) as handle:
         if line.strip().startswith("violation type:"):
             violations += 1
 still_open = [net.getName() for net in to_route if net.getWire() is None]
+
+# The layer range is kept in the database, and the floorplan check holds it
+# to the flow's
+tcl("set_routing_layers -signal M2-M7 -clock M4-M7")
+if block.getMaxRoutingLayer() != block.getDb().getTech().findLayer("M7").getRoutingLevel():
+    sys.exit("eco1_route: the routing layer range was not restored")
 report_line(f"route: detailed route took {minutes:.1f} min, {violations} router violations, "
             f"{len(still_open)} nets left without a wire")
 

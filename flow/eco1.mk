@@ -72,3 +72,11 @@ eco1-views: $(ECO1_PNR_DIR)/6_final.gds
 	  PNR_DIR=$(ECO1_PNR_DIR) VIEW_DIR=$(ECO1_VIEW_DIR) view-files
 	@cat $(ECO1_VIEW_DIR)/checks/*.ok
 	python3 eco/lef_pins.py $(VIEW_DIR)/txeq.lef $(ECO1_VIEW_DIR)/txeq.lef
+
+# Picture of the edited nets for the run record
+ECO1_IMAGE ?= runs/eco1-nets.png
+.PHONY: eco1-image
+eco1-image: $(ECO1_PNR_DIR)/6_final.odb
+	IMAGE_DB=$(abspath $<) IMAGE_NETS=$(abspath $(ECO1_PNR_DIR)/reports/eco1_edited_nets.txt) IMAGE_PNG=$(abspath $(ECO1_IMAGE)) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui scripts/eco1_image.tcl > $(ECO1_PNR_DIR)/logs/eco1_image.log 2>&1
+	test -s $(ECO1_IMAGE)

@@ -320,3 +320,23 @@ nine macros (4,253 um²).
      - 51,753
      - 7,367
      - `route-6 <route-6.rst>`_
+   * - route-7, release 1.0 rebuilt from an empty build folder (SIGNOFF PASS)
+     - two routes, post-route ECO stage, fill, GDS, views, whole sign-off run
+     - +130.5
+     - 0
+     - +14.6 (FF)
+     - 0
+     - 0
+     - 51,753
+     - 7,367
+     - `route-7 <route-7.rst>`_
+   * - eco1, release 1.1: ECO 1 on route-7 (SIGNOFF PASS)
+     - metal-only ECO, fill check, GDS, views, whole sign-off run
+     - +130.5
+     - 0
+     - +14.6 (FF)
+     - 0
+     - 0
+     - 51,753
+     - 7,367
+     - `eco1 <eco1.rst>`_

@@ -15,3 +15,19 @@ txeq,setup_slack_ns,0.130507
 txeq,synth_cells,46198
 txeq,timed_endpoints,30373
 txeq,wire_length_um,289770
+txeq-eco1,bench_cycles,10394
+txeq-eco1,bench_latency_cycles,6
+txeq-eco1,bench_samples_per_cycle,4
+txeq-eco1,cell_area_um2,7367.23
+txeq-eco1,core_area_um2,19924.9
+txeq-eco1,die_area_um2,21163.2
+txeq-eco1,excepted_endpoints,5278
+txeq-eco1,exceptions,23
+txeq-eco1,hold_slack_ns,0.014553
+txeq-eco1,max_delays_ns,1
+txeq-eco1,period_ns,1
+txeq-eco1,power_mw,46.2701
+txeq-eco1,setup_slack_ns,0.13052
+txeq-eco1,synth_cells,46202
+txeq-eco1,timed_endpoints,30373
+txeq-eco1,wire_length_um,289770

@@ -133,7 +133,7 @@ E1 to E5 come from the review of ECO 1 (release 1.1), described at the end.
      - Every spare gate and tie net is dont_touch, so the first edit of a spare is refused, and the finish stage renames the tie nets, so a lookup by the documented name finds no net
      - medium
      - The stage moves each port buffer's input to the register's QN and edits no spare. Its fallback on spares takes each tie net from the gate's input pin and clears dont_touch on what it edits, setting it again afterwards
-     - The ECO stage's log in the ECO 1 run record. With the QN move no spare is edited, so the fallback's edits are covered only by a run that forces them (``ECO1_USE_SPARES=1``)
+     - The ECO stage's log in the ECO 1 run record. With the QN move no spare is edited, so the fallback's edits are covered only by a run that forces them (``ECO1_USE_SPARES=1``), which was run up to its edits and not routed
    * - E4
      - The east strip's spare clusters stand at about y = 26, 73 and 120 um and the MSB pins at 66 to 71 um. Taking the nearest free spares sends two bits to the south cluster, with about 86 um more wire and 120 ps each, and uses the inverter that a cluster keeps for its mux select
      - medium
@@ -142,7 +142,7 @@ E1 to E5 come from the review of ECO 1 (release 1.1), described at the end.
    * - E5
      - The stage's detailed route may rip up any neighbour, the DAC clock's root on M5 and M6 among them, and the frozen clock tree check compares only cells, places and sinks, so a moved clock wire would pass unseen
      - medium
-     - ``txeq-eco1`` bounds ``nets_rerouted`` at 8, the nets that the QN move edits, and freezes V5, M6, V6, M7 and V7
+     - The route step holds every other net as fixed metal and joins each new pin to its net by a link on M2 to M5, appended to the net's old wire. ``txeq-eco1`` bounds ``nets_rerouted`` at 8, the nets that the QN move edits, and freezes V5, M6, V6, M7 and V7
      - The frozen and goals checks of ``txeq-eco1`` in ``make signoff``
 
 T1 and T2 were found by tests after the design was built, not by a review.

@@ -18,8 +18,8 @@ appear, and they must be read again on route-6 before the chip relies on them.
 Release 1.1
 -----------
 
-Release 1.1 is release 1.0 with ECO 1, a metal-only change on route-6's final
-database. The DAC PHY now receives offset binary on ``dac_data``, with the
+Release 1.1 is release 1.0 with ECO 1, a metal-only change on release 1.0's
+final database (route-6, rebuilt as route-7 with every figure equal). The DAC PHY now receives offset binary on ``dac_data``, with the
 most significant bit of each lane inverted, and the pins read mid-scale
 (56'h80020008002000) at reset, through a DAC reset and the six cycles after
 it, and whenever the filter output is zero (interface specification, Data

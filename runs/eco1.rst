@@ -203,6 +203,28 @@ nets, took the tie net from each gate's A pin, and cleared and set
 dont_touch again on the gates and the tie net. Its route and the timing of
 its paths were not run, and it would edit nine nets against the goal's 8.
 
+Bench of release 1.1
+--------------------
+
+The patched bench passes its seven runs on the patched RTL (sign-off's bench
+check, 13 of 13 items, and ``make eco1-bench``). Its port word check, in run
+``capture``, fails on release 1.0's RTL as it must (``make
+eco1-bench-release-rtl`` at commit f65834f):
+
+.. code-block:: text
+
+   offset-binary dac_data 00000000000000 after edge 19 (power-up reset), expected 80020008002000, 31 of 31 words
+   offset-binary dac_data 7ffdfff7ffdfff after edge 3224 (+8191 in every lane), expected ffffffffffffff, 8 of 8 words
+   offset-binary dac_data 00000000000000 after edge 3235 (DAC reset in mid-stream), expected 80020008002000, 15 of 15 words
+   offset-binary dac_data 80020008002000 after edge 12596 (-8192 in every lane), expected 00000000000000, 8 of 8 words
+   offset-binary dac_data 00000000000000 after edge 12610 (words with in_valid low), expected 80020008002000, 4 of 4 words
+   BENCH FAIL 350125 errors in test capture
+   eco1-bench-release-rtl: the port word check fails on release 1.0's RTL, as it must
+
+The patched four-state bench fails on release 1.0's RTL too (``dac_data is
+00000000000000`` in the reset window), and passes on the patched RTL and on
+both netlists of release 1.1 (810 samples).
+
 Sign-off
 --------
 

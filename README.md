@@ -36,8 +36,13 @@ release 1.0's own run gave `SIGNOFF PASS txeq: 30 passed`. The project's
 own checks passed on both final databases but one: the floorplan check failed
 on the ECO's, on the routing layer range that the link route had left in the
 database, and the stage was fixed and run again at commit 49b10af (runs/eco1).
-The release run is recorded in runs/release-1.1. The figures below come from
-route-7 and its ECO (runs/route-7, runs/eco1).
+Release 1.1's release run, `make signoff SIGNOFF_ARGS=--release` from a
+clean checkout of commit f65834f in that build folder, gave `SIGNOFF PASS
+txeq: 29 passed` and `SIGNOFF PASS txeq-eco1: 29 passed` with all 16 of the
+project's own steps passing on both databases (runs/release-1.1); the
+commits after f65834f change only this README, `doc/` and `runs/`. `.ci/run`
+on a clean clone of f65834f with an empty HOME passed 8 of 8 steps. The
+figures below come from route-7 and its ECO (runs/route-7, runs/eco1).
 
 | Target | Limit | Release 1.1 (ECO 1) | Run |
 |---|---|---|---|

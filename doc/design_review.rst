@@ -133,7 +133,7 @@ E1 to E5 come from the review of ECO 1 (release 1.1), described at the end.
      - Every spare gate and tie net is dont_touch, so the first edit of a spare is refused, and the finish stage renames the tie nets, so a lookup by the documented name finds no net
      - medium
      - The stage moves each port buffer's input to the register's QN and edits no spare. Its fallback on spares takes each tie net from the gate's input pin and clears dont_touch on what it edits, setting it again afterwards
-     - The ECO stage's log in the ECO 1 run record. With the QN move no spare is edited, so the fallback's edits are covered only by a run that forces them (``ECO1_USE_SPARES=1``), which was run up to its edits and not routed
+     - The ECO stage's log in the ECO 1 run record. With the QN move no spare is edited, so the fallback's edits are covered only by a run that forces them (``ECO1_USE_SPARES=1``), which was run through its route and func timing on a scratch copy and not signed off
    * - E4
      - The east strip's spare clusters stand at about y = 26, 73 and 120 um and the MSB pins at 66 to 71 um. Taking the nearest free spares sends two bits to the south cluster, with about 86 um more wire and 120 ps each, and uses the inverter that a cluster keeps for its mux select
      - medium

@@ -194,14 +194,37 @@ database and stops if the database does not hold M7 as its top layer.
 Spare fallback
 --------------
 
-The fallback on the middle east cluster (``ECO1_USE_SPARES=1``) was run up to
-its edits on a copy of route-7's ``5_3_eco_ports.odb``, the last database
-before the second route that has the port buffers. It chose
-``spare_east_1``, the middle cluster, put ``inverter_0``, ``inverter_1``,
-``nor2_0`` and ``nor2_1`` between the inverters and the port buffers on new
-nets, took the tie net from each gate's A pin, and cleared and set
-dont_touch again on the gates and the tie net. Its route and the timing of
-its paths were not run, and it would edit nine nets against the goal's 8.
+The fallback on the middle east cluster was run twice with
+``ECO1_USE_SPARES=1``, outside ``make`` and in scratch folders, with the
+stage's own scripts and steps.
+
+* Up to its edits, on a copy of route-7's ``5_3_eco_ports.odb``, the last
+  database before the second route that has the port buffers.
+* Edit, route, finish and the func port report, on route-7's final database
+  at commit 664854c (scratch folder, not the build's ``eco1``). It chose
+  ``spare_east_1``, the middle cluster, and put ``inverter_0``,
+  ``inverter_1``, ``nor2_0`` and ``nor2_1`` between the inverters and the
+  port buffers on four new nets. The tie net was found from each gate's A
+  pin under its renamed name (``spare_east_1_tie_low_net``), and dont_touch
+  was cleared and set again on the gates and the tie net. Nine nets were
+  routed whole on M2 to M5 with everything else held, in 5.5 min (72, 43, 27,
+  25, 25, 9, 6, 6, 2, 2, 2, then 0 markers), 5.9 to 16.7 um each, and the
+  filler placer again found no free site.
+
+.. code-block:: text
+
+   func, after the fallback (ps): setup SS, hold SS, setup FF, hold FF
+   dac_data[13]   249.4   175.4   353.9   88.5
+   dac_data[27]   258.4   170.4   357.9   85.4
+   dac_data[41]   240.8   179.2   350.1   91.1
+   dac_data[55]   235.7   184.8   347.4   93.4
+
+Each MSB loses 35 to 51 ps of setup at SS against release 1.0, more than
+the 15 to 30 ps that the plan estimated, and bit 55 becomes the worst
+``dac_data`` port (+235.7 ps, against +242.1 for the untouched bits); hold
+gains. Capture and shift, sign-off and the project's checks were not run on
+this database, and it edits nine nets, one more than the configuration's goal
+allows.
 
 Bench of release 1.1
 --------------------
@@ -270,7 +293,8 @@ copy of the ECO's LEF with ``dac_data[13]``'s rectangle moved by 48 nm:
 Not run or not checked
 ----------------------
 
-* The spare fallback's route and timing (above).
+* The spare fallback's sign-off, its capture and shift timing and the
+  project's checks on it (above).
 * The ECO's own DRC is the sign-off deck on 45 of the die's 225 windows, as
   in every run; the four links lie in the east strip, and whether a sampled
   window covers them was not checked.

@@ -104,10 +104,10 @@ What is closed:
 
 What is open:
 
-- the spare fallback of ECO 1 has run only up to its edits, on a copy of
-  route-7's last database before the second route; its route and timing
-  were not run, and it would edit nine nets, one more than the ECO
-  configuration's goal allows;
+- the spare fallback of ECO 1 was run through its route and func timing on
+  a scratch copy only (clean route, MSB setup +235.7 ps at SS, 35 to 51 ps
+  below release 1.0's); it was not signed off, and it edits nine nets, one
+  more than the ECO configuration's goal allows (runs/eco1);
 - whether the sign-off deck's 45 windows cover the four new links was not
   checked;
 - the post-route ECO stage's repair and reroute steps have run on a copy of

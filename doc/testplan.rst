@@ -12,8 +12,15 @@ How the bench checks
 
 ``dac_clk`` and ``ctl_clk`` are made in one process, so ``ctl_clk`` rises
 exactly on every other ``dac_clk`` rising edge with no delta-cycle skew.
-``fb_clk`` runs at 1.0 ns with a 0.37 ns phase offset, except in ``resets``,
-where it runs at 1.0037 ns so that its phase sweeps through the DAC clock.
+The ``dac_clk`` period comes from ``+period_ns``, which ``make bench`` and
+sign-off set to the first clock of ``design.json`` (1.0 ns), and which
+``make bench TB_PERIOD=0.8`` (or ``eco1-bench``) sets to another value.
+``ctl_clk`` runs at twice that period. ``fb_clk`` runs at the same period
+with its first edge 0.37 periods later, so its edges stay clear of every
+``dac_clk`` edge (0.13 periods at the closest). In ``resets`` it runs 0.37%
+slow so that its phase sweeps through the DAC clock. The bench works in 1 ps
+steps and rounds each ``fb_clk`` period as a whole, so ``resets`` runs it at
+1.004 ns against 1.0 ns and at 0.803 ns against 0.8 ns.
 Every run starts with all three resets held low for 40 ``dac_clk``
 cycles. The domain clocks start through the clock controllers a few cycles
 after the port clocks, so outputs are judged in this first reset only from the

@@ -107,7 +107,7 @@
    // run control
    string test_name;
    real dac_period;
-@@ -271,6 +279,7 @@
+@@ -281,6 +289,7 @@
    bit strobe_hist [HSIZE];
    bit strict_hist [HSIZE];
    logic [55:0] out_hist [HSIZE];
@@ -115,7 +115,7 @@
    bit vec_hist [HSIZE];
    logic [55:0] vec_expect [HSIZE];
    bit window_ok [HSIZE];
-@@ -506,7 +515,8 @@
+@@ -516,7 +525,8 @@
        x_hist[dac_edge] = (word_in_reset(dac_edge) || !in_valid) ? 64'h0 : in_data;
        strobe_hist[dac_edge] = frame_strobe && !word_in_reset(dac_edge);
        #0.05;
@@ -125,7 +125,7 @@
        window_ok[dac_edge] = 0;
        check_word(dac_edge);
        if (scan_en === 0 && scan_out !== '0) begin
-@@ -2083,6 +2093,33 @@
+@@ -2093,6 +2103,33 @@
      end
    endtask
  
@@ -159,7 +159,7 @@
    task automatic run_capture();
      logic [31:0] cfg_pos;
      logic [31:0] cfg_neg;
-@@ -2095,6 +2132,8 @@
+@@ -2105,6 +2142,8 @@
      logic [127:0] none [$];
      logic [63:0] entry;
      logic [1:0] resp;
@@ -168,7 +168,7 @@
  
      string names [4];
      logic [31:0] cfgs [4];
-@@ -2118,12 +2157,24 @@
+@@ -2128,12 +2167,24 @@
      read_expect(A_TWIDDLE + 14'(4 * 128), twiddle_image[128], 32'hFFFFFFFF, OKAY);
      write_reg(A_IRQ_ENABLE, 32'hF);
  
@@ -193,7 +193,7 @@
      capture_and_check(0, 1, 1);
      if (cap_dac[0] != 8191) begin
        fail($sformatf("DAC capture of a 0x7FFF input holds %0d, expected 8191", cap_dac[0]));
-@@ -2143,6 +2194,24 @@
+@@ -2153,6 +2204,24 @@
      const_word = lanes16(16'h8000);
      obs_const_word = {4{12'h800}};
      dac_cycles(40);
@@ -218,7 +218,7 @@
      capture_and_check(0, 1, 1);
      if (cap_dac[0] != -8192 || cap_obs[0] != -2048) begin
        fail($sformatf("negative full-scale captures hold %0d and %0d", cap_dac[0], cap_obs[0]));
-@@ -2738,8 +2807,8 @@
+@@ -2748,8 +2817,8 @@
        want = pulse_output(pulse_count);
      end
      #10.0;
@@ -229,7 +229,7 @@
                       trigger_time.size(), mode_want));
      end
      occ_trigger = 1;
-@@ -2747,13 +2816,13 @@
+@@ -2757,13 +2826,13 @@
      #10.0;
      occ_trigger = 0;
      #11.0;

@@ -165,11 +165,11 @@ module txeq_tb;
     if (!$value$plusargs("period_ns=%f", dac_period)) begin
       dac_period = 1.0;
     end
-    fb_period = 1.0;
+    fb_period = dac_period;
     if (test_name == "resets") begin
-      fb_period = 1.0037;
+      fb_period = dac_period * 1.0037;
     end
-    fb_phase = 0.37;
+    fb_phase = dac_period * 0.37;
     fb_running = 1;
     dac_running = 1;
     setup_done = 1;
@@ -184,12 +184,22 @@ module txeq_tb;
   end
 
   // feedback clock, stops low
+  // Delays round to the 1 ps precision, so the second half takes what the
+  // first left over. Each period then rounds as a whole, and the slow
+  // feedback clock of run resets keeps its drift at any period.
+  real fb_high;
+
   initial begin
     fb_clk = 0;
     wait (setup_done);
+    fb_high = $floor(fb_period * 500.0 + 0.5) / 1000.0;
     #(fb_phase);
     forever begin
-      #(fb_period / 2.0);
+      #(fb_high);
+      if (fb_running || fb_clk) begin
+        fb_clk = !fb_clk;
+      end
+      #(fb_period - fb_high);
       if (fb_running || fb_clk) begin
         fb_clk = !fb_clk;
       end

@@ -68,3 +68,12 @@ eco1-xcheck-rtl: $(ECO1_DESIGN)
 
 eco1-xcheck-netlist: $(ECO1_DESIGN)
 	@$(MAKE) --no-print-directory $(ECO1_XCHECK_ARGS) xcheck-netlist
+
+# Which windows of a sign-off DRC run draw the ECO's new links whole; fails
+# when a link lies in none. The sign-off run picks its windows by --seed.
+ECO1_LINK_DRC ?= $(BUILD)/signoff/txeq-eco1/drc
+
+.PHONY: eco1-link-windows
+eco1-link-windows:
+	$(GDS_PYTHON) eco/link_windows.py $(ECO1_DIR)/pnr/reports/eco1_edited_nets.txt \
+	  $(BUILD)/pnr/6_final.def $(ECO1_DIR)/pnr/6_final.def $(ECO1_LINK_DRC)

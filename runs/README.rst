@@ -340,3 +340,7 @@ nine macros (4,253 um²).
      - 51,753
      - 7,367
      - `eco1 <eco1.rst>`_
+
+Records of other kinds: the release runs (`release-1.0 <release-1.0.rst>`_,
+`release-1.1 <release-1.1.rst>`_) and the bench's feedback clock period
+(`bench-fb-period <bench-fb-period.rst>`_).

@@ -290,12 +290,49 @@ The abstract comparison (``eco/lef_pins.py``) was seen failing once, on a
 copy of the ECO's LEF with ``dac_data[13]``'s rectangle moved by 48 nm:
 ``lef_pins: 1 of 328 pins differ``.
 
+DRC over the links
+------------------
+
+Sign-off's DRC runs the deck on 45 of the die's 225 windows (a 15 by 15 grid,
+about 9.7 um square), drawn from ``--seed``. ``make eco1-link-windows``
+(``eco/link_windows.py``) takes the new wires, vias and patches of each net
+that gained wire from release 1.0's DEF and the ECO's, and looks for a window
+GDS of a sign-off run that draws all of them. In release 1.1's release run,
+the window in column 14, row 6 draws the links of bits 13 and 27, and those
+of bits 41 and 55, which lie in row 7, are in no window, so the script fails:
+
+.. code-block:: text
+
+   link u_fir/_0046_: 19 shapes in (135.837 68.625) (137.998 68.932) um, drawn whole in no window
+   link u_fir/_0004_: 7 shapes in (135.801 70.083) (136.864 70.552) um, drawn whole in no window
+   link u_fir/_0018_: 19 shapes in (137.673 61.713) (142.534 64.342) um, drawn whole in window1.gds
+   link u_fir/_0032_: 15 shapes in (140.805 62.559) (140.914 65.124) um, drawn whole in window1.gds
+   link_windows: 2 of 4 links drawn whole in one of 45 windows
+
+The seed 1 draw holds both windows, so ``signoff run signoff/txeq_eco1.toml
+--only drc --seed 1`` ran on the ECO's database at commit 664d063, and
+``signoff run signoff/txeq.toml --only drc --seed 1`` on route-7's for
+comparison:
+
+.. code-block:: text
+
+   link_windows: 4 of 4 links drawn whole in one of 45 windows
+   PASS  drc          3 of 3 items passed, 1122 s
+           note: the deck ran on 45 of the die's 225 windows; --seed draws others
+           note: 66706 markers lie in 17 rules that stock blocks break too, and are not judged
+
+The deck found no marker outside the stock rules, and its 66,706 stock
+markers are the same, place for place, as on release 1.0's database with the
+same windows (1,615 in the window of bits 13 and 27, 1,842 in that of bits
+41 and 55). The links add no DRC marker of any rule.
+
 Not run or not checked
 ----------------------
 
 * The spare fallback's sign-off, its capture and shift timing and the
   project's checks on it (above).
 * The ECO's own DRC is the sign-off deck on 45 of the die's 225 windows, as
-  in every run; the four links lie in the east strip, and whether a sampled
-  window covers them was not checked.
+  in every run. The four links were checked in the seed 1 draw (above).
+  The default draw and seed 1 together cover 79 windows; the other 146 were
+  not run on the ECO's database.
 * Every SRAM figure rests on the kit's typical-only views and is an estimate.

@@ -62,7 +62,7 @@ figures below come from route-7 and its ECO (runs/route-7, runs/eco1).
 | Die area (outline goal at RTL freeze) | at most 21,200 um² | 21,163.2 um² | eco1 |
 | Aspect ratio | at most 1.3 | 1.005 (140.8 x 141.5 um core) | eco1 |
 | Static IR drop per rail | 2% | 1.20% at 46.27 mW, at the tap memory | eco1 |
-| DRC | no class of error beyond a stock block's | 0 markers judged (the deck ran on 45 of 225 windows) | eco1 |
+| DRC | no class of error beyond a stock block's | 0 markers judged (the deck ran on 45 of 225 windows); with `--seed 1`, whose windows hold the four links, 0 judged and the same 66,706 stock markers as release 1.0 | eco1 |
 | LVS, routing, grid, placement, macros | clean | pass | eco1 |
 | Insertion delay, each tree | 350 ps | DAC 307.3, feedback 203.0, control 297.5 ps at SS on the final extracted wires | eco1, `make check-clocks` |
 | Skew, each domain and DAC to control | 80 ps | DAC 52.1, feedback 17.8, control 3.9, DAC and control 52.1 ps | eco1 |
@@ -94,6 +94,14 @@ What is closed:
   QN move with no spare edited, the MSB port slack read before and after,
   and the reroute held to the edited nets by the route step and by
   sign-off's frozen layers and goals;
+- DRC over ECO 1's four links: the release run's windows held two of them,
+  so the deck ran alone on the ECO's database with `--seed 1`, whose windows
+  hold all four, and found nothing but the stock markers that release 1.0
+  has in the same windows (runs/eco1, `make eco1-link-windows`);
+- the bench's feedback clock follows `+period_ns` since commit 664d063,
+  ahead of a 1.25 GHz grade: at 1.0 ns both releases' benches give the same
+  verdicts, figures and `fb_clk` edges as before, and at 0.8 ns all seven
+  runs pass on both releases' sources (runs/bench-fb-period);
 - release 1.0's items as listed in runs/release-1.0: the clean rebuild to
   SIGNOFF PASS (now twice, route-6 and route-7), the DAC insertion margin,
   the post-route ECO stage's cause of the earlier whole-die reroute, spare
@@ -108,8 +116,6 @@ What is open:
   a scratch copy only (clean route, MSB setup +235.7 ps at SS, 35 to 51 ps
   below release 1.0's); it was not signed off, and it edits nine nets, one
   more than the ECO configuration's goal allows (runs/eco1);
-- whether the sign-off deck's 45 windows cover the four new links was not
-  checked;
 - the post-route ECO stage's repair and reroute steps have run on a copy of
   route-3's second route only, since route-6 and route-7 gave them nothing
   to do;
@@ -140,7 +146,7 @@ Verilog, Python 3, and the ASAP7 platform of OpenROAD-flow-scripts under
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks, as CI runs them: the test command |
-| `make bench` | the top-level testbench, every run of `design.json` |
+| `make bench` | the top-level testbench, every run of `design.json`, at the first clock's period or at `TB_PERIOD` (ns) |
 | `make vectors` | the model's self-test, then the testbench vectors in `tests/cases/` |
 | `make occ-test` | the clock controller test on RTL and on its SS netlist |
 | `make occ-final` | the clock controller check on the final routed netlist with SDF from its extracted wires, at SS and FF |
@@ -156,6 +162,7 @@ Verilog, Python 3, and the ASAP7 platform of OpenROAD-flow-scripts under
 | `make capture-entry-timing` | setup and hold of the scan pulse that enters capture, at SS and FF on the final netlist and wires |
 | `make eco1-sources`, `make eco1-synth` | release 1.1's sources: `eco/eco1.patch` applied to a copy under `build/eco1/src`, and their synthesis |
 | `make eco1-bench`, `make eco1-bench-release-rtl`, `make eco1-xcheck`, `make eco1-model-test` | the patched bench's seven runs, its port word check seen failing on release 1.0's RTL, the patched four-state check, the patched model's self-test |
+| `make eco1-link-windows` | which windows of a sign-off DRC run (`ECO1_LINK_DRC`, by default the last `txeq-eco1` run) draw each new link of ECO 1 whole; fails when a link is in none |
 | `make eco1`, `make eco1-gds`, `make eco1-views`, `make eco1-image` | ECO 1 on release 1.0's final database (edit, route of the edits alone, refill, port slack before and after), its GDS, its views with the abstract's pins compared with release 1.0's, and the picture of its nets |
 | `make signoff` | rebuilds release 1.0 to GDS and ECO 1 on it, then runs `signoff run` for both configurations (`txeq`, `txeq-eco1`) beside the views and the scan shift, four-state, tree, clock controller, floorplan, scan input and capture-entry checks on both final databases (hours from an empty build folder; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars) |
 
@@ -171,7 +178,7 @@ A stage reruns when the content of its inputs changes, not their dates.
 | `tests/` | vectors, clock controller, four-state and scan shift tests, mutant proofs |
 | `constraints/` | SDC for `func`, `shift` and `capture` |
 | `flow/` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, ECO, finish and view scripts, and the ECO 1 stage |
-| `eco/` | ECO 1: the patch of release 1.1's RTL, bench, model and four-state check, its make rules, the abstract pin comparison |
+| `eco/` | ECO 1: the patch of release 1.1's RTL, bench, model and four-state check, its make rules, the abstract pin comparison, the DRC window check of its links |
 | `signoff/` | sign-off configurations of release 1.0 (`txeq.toml`) and 1.1 (`txeq_eco1.toml`) with their shared part, the specification's locked limits, the generated bump feed points |
 | `doc/` | plan, interface, design review, integration notes, test plan |
 | `runs/` | run table, run records and layout pictures |

@@ -87,6 +87,10 @@ Each item is one run on the synthesized or the final netlist, passing from
 three random starts and from all ones. Neither record (``runs/signoff.csv``)
 was renewed.
 
+``.ci/run`` on a clean clone of commit 11bacd3 with an empty HOME passed 8
+of 8 steps, among them the sign-off function checks of ``txeq`` (bench,
+coverage, mutants) and ``txeq-eco1`` (bench).
+
 Not run
 -------
 

@@ -104,6 +104,7 @@ if {$step eq "repair"} {
   set output_db $::env(ECO_OUTPUT_DB)
   set mode $::env(MODE)
   set margin $::env(ECO_POST_HOLD_MARGIN)
+  set setup_margin $::env(ECO_POST_SETUP_MARGIN)
   if {$mode eq "func"} {
     file delete $summary_file
   }
@@ -114,11 +115,11 @@ if {$step eq "repair"} {
   set worst_setup [expr {1e12 * [sta::worst_slack_cmd max]}]
   set slew_violations [sta::max_slew_violation_count]
   set cap_violations [sta::max_capacitance_violation_count]
-  report_line [format "%s: %d slew and %d capacitance violations, hold margin %s ps" \
-    $mode $slew_violations $cap_violations $margin]
+  report_line [format "%s: %d slew and %d capacitance violations, hold margin %s ps, setup margin %s ps" \
+    $mode $slew_violations $cap_violations $margin $setup_margin]
 
   # A mode that meets everything leaves the database as it was read
-  if {$worst_hold >= $margin && $worst_setup >= 0 && $slew_violations == 0 && $cap_violations == 0} {
+  if {$worst_hold >= $margin && $worst_setup >= $setup_margin && $slew_violations == 0 && $cap_violations == 0} {
     report_line "$mode: nothing violates, database unchanged"
     copy_unchanged $input_db $output_db
     exit
@@ -130,7 +131,7 @@ if {$step eq "repair"} {
   if {$slew_violations > 0 || $cap_violations > 0} {
     repair_design
   }
-  if {$worst_setup < 0} {
+  if {$worst_setup < $setup_margin} {
     # The resizer follows the nets it changes through the global router,
     # which a session that reads a routed database has not started: the
     # grade's first func round stopped with signal 11 in the router, first
@@ -138,7 +139,8 @@ if {$step eq "repair"} {
     # runs incrementally around the repair, which sizes, swaps pins and
     # swaps threshold voltage only.
     global_route -start_incremental
-    repair_timing -setup -skip_last_gasp -skip_buffer_removal -skip_buffering -skip_gate_cloning
+    repair_timing -setup -setup_margin $setup_margin \
+      -skip_last_gasp -skip_buffer_removal -skip_buffering -skip_gate_cloning
     global_route -end_incremental
   }
   if {$worst_hold < $margin} {
@@ -205,6 +207,23 @@ if {$step eq "repair"} {
 if {$step eq "route"} {
   set output_db $::env(ECO_OUTPUT_DB)
 
+  # Nets that an earlier attempt of this step could not route around
+  set retry_file $report_dir/5_6_eco_route_retry.txt
+  if {[file exists $retry_file]} {
+    set retry [open $retry_file]
+    foreach name [split [string trim [read $retry]] \n] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco_route: no net $name to route again"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      report_line "route: wire of $name removed, named by an earlier attempt"
+    }
+    close $retry
+  }
+
   # Nets left without a wire by the repair rounds
   set unrouted {}
   foreach net [$block getNets] {
@@ -247,21 +266,20 @@ if {$step eq "route"} {
   report_line "route: [llength $unrouted] nets to reroute"
 
   # The router can stop with DRT-1231, a pin without an access point, on a
-  # net that no repair touched (the grade's first build, on a FIR flop's scan
-  # enable). That net loses its wire too and the route runs again, at most
-  # four times in all.
+  # net that no repair touched: the grade's first build stopped so in the
+  # third pass, on a FIR flop's scan enable. That net loses its wire and the
+  # route runs again from the repaired database, in a new session (see the
+  # recipe in flow/pnr.mk). Run again inside the session that stopped, the
+  # router read 9,217 markers after its first pass, against 129 (run g1250-1).
   set start [clock seconds]
-  for {set attempt 1} {1} {incr attempt} {
-    set route_log ""
-    set failed [catch {tee -variable route_log [list detailed_route \
-      -output_drc $report_dir/5_6_eco_drc.rpt \
-      -droute_end_iter 64 \
-      -verbose 1]} message]
-    puts $route_log
-    if {!$failed} {
-      break
-    }
-    if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+  set route_log ""
+  set failed [catch {tee -variable route_log [list detailed_route \
+    -output_drc $report_dir/5_6_eco_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1]} message]
+  puts $route_log
+  if {$failed} {
+    if {![regexp {Pin (\S+) does not have access point} "$route_log $message" -> pin_name]} {
       error $message
     }
     set slash [string last / $pin_name]
@@ -274,14 +292,11 @@ if {$step eq "route"} {
       error "eco_route: no instance for the pin $pin_name that the router could not reach"
     }
     set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    report_line "route: attempt $attempt stopped on $pin_name, wire of [$net getName] removed"
-    odb::dbWire_destroy [$net getWire]
-    lappend unrouted $net
-    global_route -start_incremental
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
-    global_route -end_incremental
+    report_line "route: stopped on $pin_name, the next attempt routes [$net getName] too"
+    set retry [open $retry_file a]
+    puts $retry [$net getName]
+    close $retry
+    exit 3
   }
   set minutes [expr {([clock seconds] - $start) / 60.0}]
 

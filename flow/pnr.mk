@@ -221,11 +221,33 @@ $(PNR_DIR)/5_5_route.odb: $(BUILD)/stamps/route $(PNR_DIR)/5_4_grt.odb
 # database is extracted in a session of its own (see flow/eco_route.tcl).
 # Hold margin: the full second route's loss of 10.8 ps at FF, rounded up
 ECO_POST_HOLD_MARGIN ?= 11
+# Setup margin: the rerouted nets' wires differ from the ones that the repair
+# was timed on, and a repair to zero left the grade's first build at +1.0 ps
+# (run g1250-1). Release 1.0's second route reads +130.5 ps and is not repaired.
+ECO_POST_SETUP_MARGIN ?= 5
 ECO_ROUTE_ENV = ECO_ROUTE_STEP=$(1) MODE=$(2) ECO_INPUT_DB=$(3) ECO_OUTPUT_DB=$(4) \
-  ECO_POST_HOLD_MARGIN=$(ECO_POST_HOLD_MARGIN)
+  ECO_POST_HOLD_MARGIN=$(ECO_POST_HOLD_MARGIN) ECO_POST_SETUP_MARGIN=$(ECO_POST_SETUP_MARGIN)
+
+# The route step of the post-route ECO ends with status 3 when the router
+# stops on a pin without an access point, having named that pin's net in
+# reports/5_6_eco_route_retry.txt. It then runs again in a new session from
+# the repaired database, four attempts at most, each with its own log.
+define eco_route_attempts
+rm -f $(PNR_DIR)/reports/5_6_eco_route_retry.txt
+for attempt in 1 2 3 4; do \
+  start=$$SECONDS; log=$(PNR_DIR)/logs/5_6_eco_route_$$attempt.log; \
+  $(PNR_ENV) PNR_THREADS=$(ROUTE_THREADS) $(call ECO_ROUTE_ENV,route,,$(PNR_DIR)/5_6_eco_shift.odb,$@.part) \
+    $(OPENROAD) flow/eco_route.tcl > $$log 2>&1 & stage=$$!; \
+  trap 'kill $$stage 2>/dev/null' INT TERM; \
+  wait $$stage; status=$$?; \
+  echo "5_6_eco_route_$$attempt $$((SECONDS - start)) s" | tee -a $(PNR_DIR)/logs/runtime.txt; \
+  [ $$status -eq 0 ] && break; \
+  if [ $$status -ne 3 ] || [ $$attempt -eq 4 ]; then tail -n 40 $$log; exit 1; fi; \
+done
+endef
 
 $(BUILD)/stamps/eco-route: FORCE
-	@$(STAMP) $@ flow/common.tcl flow/constraints.tcl flow/eco_route.tcl \
+	@$(STAMP) $@ flow/common.tcl flow/constraints.tcl flow/eco_route.tcl flow/pnr.mk \
 	  constraints/func.sdc constraints/capture.sdc constraints/shift.sdc constraints/common.tcl
 
 $(PNR_DIR)/5_6_eco.odb: $(BUILD)/stamps/eco-route $(PNR_DIR)/5_5_route.odb
@@ -235,7 +257,7 @@ $(PNR_DIR)/5_6_eco.odb: $(BUILD)/stamps/eco-route $(PNR_DIR)/5_5_route.odb
 	$(call pnr_stage,flow/eco_route.tcl,5_6_eco_capture,$(call ECO_ROUTE_ENV,repair,capture,$(PNR_DIR)/5_6_eco_func.odb,$(PNR_DIR)/5_6_eco_capture.odb))
 	$(call pnr_stage,flow/eco_route.tcl,5_6_eco_extract_capture,$(call ECO_ROUTE_ENV,extract,,$(PNR_DIR)/5_6_eco_capture.odb))
 	$(call pnr_stage,flow/eco_route.tcl,5_6_eco_shift,$(call ECO_ROUTE_ENV,repair,shift,$(PNR_DIR)/5_6_eco_capture.odb,$(PNR_DIR)/5_6_eco_shift.odb))
-	$(call pnr_stage,flow/eco_route.tcl,5_6_eco_route,PNR_THREADS=$(ROUTE_THREADS) $(call ECO_ROUTE_ENV,route,,$(PNR_DIR)/5_6_eco_shift.odb,$@.part))
+	$(eco_route_attempts)
 	$(call pnr_stage,flow/eco_route.tcl,5_6_eco_extract_final,$(call ECO_ROUTE_ENV,extract,,$@.part))
 	$(call pnr_stage,flow/eco_route.tcl,5_6_eco_report_func,ECO_BASE_DB=$(PNR_DIR)/5_5_route.odb $(call ECO_ROUTE_ENV,report,func,$@.part))
 	$(call pnr_stage,flow/eco_route.tcl,5_6_eco_report_capture,ECO_BASE_DB=$(PNR_DIR)/5_5_route.odb $(call ECO_ROUTE_ENV,report,capture,$@.part))

@@ -149,27 +149,27 @@ E1 to E5 and G1 to G5 come from the reviews of ECO 1 (release 1.1) and of the
      - In ``capture`` the control domain runs on ``scan_clk``, and its paths to and from the DAC domain are timed. With ``scan_clk`` at 10 ns and ``dac_clk`` at 0.8 ns the edges meet only every 20 ns, so the timer pairs the DAC edge at 9.6 ns with the ``scan_clk`` edge at 10 ns and gives these paths 400 ps, against 1000 ps in release 1.0. Route-3's crossing slack in ``func`` (+325.0 and +473.8 ps at 1000 ps) would become about -275 and -126 ps
      - high
      - The grade's ``capture`` mode times ``scan_clk`` at 9.6 ns, twelve DAC periods, so that these paths get a whole DAC period. ``SCAN_CAPTURE_PERIOD_PS`` in ``constraints/common.tcl`` sets it (9600 in the grade, the shift period by default). ``shift`` keeps 10 ns
-     - Capture-mode setup at SS in the sign-off run of ``txeq1250`` on the grade's final database, with the worst slack of these paths given in the grade's run record
+     - Capture-mode setup at SS in the sign-off run of ``txeq1250`` on the grade's final database: +8.7 ps in run g1250-2 (SIGNOFF PASS), whose worst capture path is an ``obs_data`` capture, not one of these crossings
    * - G2
      - Release 1.0's floorplan script sizes the core from the cell and macro area at 56%, in steps of 0.54 um in height and 0.432 um in width, and release 1.0 reads 56.0% with about 10 um² to spare. Any growth at synthesis at 800 ps widens the core one step, which puts the die at about 21,226 um², over the 21,200 um² goal, and moves the east edge with its ``dac_data`` and ``obs_data`` pins. The pin placer also picks pin tracks from the placement
      - high
      - The grade's floorplan takes the die, core, macro positions and pins from release 1.0 as fixed inputs and only reports its utilization. They are held in ``flow/outline_release10.tcl``, written by ``flow/write_outline.tcl`` from release 1.0's final database, and ``make check-outline`` fails when the committed file differs from one written again from that database
-     - The ``die_area_um2`` goal of ``txeq1250``, the comparison of the grade's abstract pins with release 1.0's LEF, and the floorplan check's outline comparison on the grade's database
+     - The ``die_area_um2`` goal of ``txeq1250``: 21,163.2 um² in run g1250-2 (SIGNOFF PASS). The floorplan check's outline comparison passed on g1250-1's placed database; on a final database, and the comparison of the grade's abstract pins with release 1.0's LEF, run in ``make signoff``
    * - G3
      - The bench ran ``fb_clk`` at 1.0 ns (1.0037 ns in run ``resets``) whatever ``+period_ns`` gave. With the grade's design file (``fb_clk`` at 0.8 ns), sign-off's bench check, which needs some run to apply each clock's period within 1%, fails, and the feedback side of capture is never simulated at its own rate
      - medium
      - ``fb_clk`` follows ``+period_ns`` (commit 664d063). At 1.0 ns both releases' benches give the same verdicts, figures and ``fb_clk`` edges as before, and at 0.8 ns all seven runs pass on both releases' sources under ``make`` (run bench-fb-period)
-     - Sign-off's bench and gate-level checks of ``txeq1250``
+     - Sign-off's bench and gate-level checks of ``txeq1250``: 13 of 13 bench items and 14 of 14 gate-level runs in run g1250-2 (SIGNOFF PASS)
    * - G4
      - Useful skew inside the 80 ps skew limit can break sign-off's limit on the registers of port paths, 5% of the period from their mean arrival, 40 ps at 800 ps. The feedback port registers already read 26.9 ps on route-7, and 50 ps of useful skew on the ``frame_strobe`` register fails it
      - medium
      - No useful skew on port registers, which sign-off's clocks check holds. Other registers may be skewed only inside the 80 ps limit
-     - Sign-off's clocks check of ``txeq1250`` on the grade's final database
+     - Sign-off's clocks check of ``txeq1250`` on the grade's final database: port register skew 19.2 ps on ``dac_clk`` and 25.8 ps on ``fb_clk`` against 40 ps in run g1250-2 (SIGNOFF PASS)
    * - G5
      - Every ``set_max_delay`` in the constraints (the reset ports, ``occ_trigger``, the crossings between the fast clocks and the scan leg crossing) was 1000 ps, while the specification's limit on the longest bound is 0.8 ns in the grade, so sign-off's sdc check fails in every mode
      - low
      - Every bound is one fast period, the smaller of the DAC and feedback periods (``fast_bound`` in ``constraints/common.tcl``), 0.8 ns in the grade and 1.0 ns in release 1.0. Release 1.0's constraints as the timer writes them on route-7's database are the same as before in every mode (commit 765cb1f). The integration notes give the tester's reset rule at 0.8 ns for the grade
-     - Sign-off's sdc and slack checks of ``txeq1250``
+     - Sign-off's sdc and slack checks of ``txeq1250``: longest bound 0.8 ns, 23 exceptions, every mode's slack not negative in run g1250-2 (SIGNOFF PASS)
 
 T1 and T2 were found by tests after the design was built, not by a review.
 T2 adds a reset and changes nothing at the ports. T1 changes the register
@@ -202,5 +202,5 @@ the grade's constraints and flow. The reviewer found the rest of the plan's
 figures sound, among them the port budgets left inside at 800 ps, the setup
 gap of about 70 ps, the clock controllers' 360 ps pulse width criterion and a
 static drop near 1.5%. The checks that cover rows G1 to G5 run in the grade's
-sign-off, which has not been run yet, so each of these rows stays open until
-that run.
+sign-off, which passed on run g1250-2's final database, with a static drop of
+1.38%.

@@ -105,14 +105,13 @@ lowering ``scan_en`` at least 1 ns ahead of a ``scan_clk`` edge (At-speed
 capture) were read on release 1.0's layout and must be read again on the
 grade's.
 
-The grade draws more power. We expect about a quarter more dynamic power from
-the faster clock, plus the leakage of the faster cells that it uses. On
-route-6's workload figures that comes to about 53 mW before the added
-leakage, against 46.27 mW, with the specification's 18.0 mW for the SRAMs
-unchanged. Static drop should then stay near 1.4 to 1.5% on the same grid,
-which leaves the chip about 0.5 to 0.6% at the M9 straps instead of 0.80%.
-These are estimates, and the chip must take the grade's power and drop from
-its sign-off run.
+The grade draws more power. The plan expected about a quarter more dynamic
+power from the faster clock, about 53 mW on route-6's workload figures before
+the leakage of the faster cells. The grade's sign-off run (run g1250-2) gives
+52.97 mW on the ``workload`` run at TT, against release 1.1's 46.27 mW, and a
+static drop of 1.38% on VDD and 1.34% on VSS, which leaves the chip about
+0.6% at the M9 straps instead of 0.80%. As for every release, the SRAM share
+rests on the kit's typical-only fakeram views, so the figure is an estimate.
 
 The chip takes every view of the grade from the grade's own build folder,
 ``build/g1250`` (``make g1250-views``), and uses it in each of the eight slots.

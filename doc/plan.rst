@@ -1352,15 +1352,32 @@ its best figure and its cause.
 How the grade closed
 ~~~~~~~~~~~~~~~~~~~~
 
-The grade is not closed yet. Its first build (run g1250-1) shows where it
-stands. Synthesis at 800 ps gives release 1.1's netlist, so the margin comes
-from placement and repair. Placed with ideal clocks, the block met 800 ps by
-47.4 ps, with the correlator's 40-bit accumulate as the worst path. After the
-trees, the repairs at the grade's clocks brought every stage to within a few
-picoseconds of zero, and both routes converged with no overflow. On the second
-route's extracted wires the worst func path is an ``obs_data`` capture at
--6.2 ps, where the hold buffers for the port's 0 ps minimum at FF take most of
-the 320 ps left inside. The post-route repair resizes six cells for it, and
-the reroute of their nets is the step that has not finished. No RTL change
-has been called for by any timing report, and SLVT is almost unused (8 of
-47,975 cells).
+The grade closed by implementation alone, in two builds (runs g1250-1 and
+g1250-2). Synthesis at 800 ps gives release 1.1's netlist, so the margin
+comes from placement and repair. Placed with ideal clocks, the block met
+800 ps by 47.4 ps, with the correlator's 40-bit accumulate as the worst path.
+After the trees, the repairs at the grade's clocks brought every stage to
+within a few picoseconds of zero, and both routes converged with no overflow.
+On the second route's extracted wires the worst func path was an
+``obs_data`` capture at -6.2 ps, where the hold buffers for the port's 0 ps
+minimum at FF take most of the 320 ps left inside.
+
+Two changes to the post-route ECO stage closed it. Its setup repair now
+aims at a margin of 5 ps instead of zero, since the reroute of the repaired
+nets moves the slack by a few picoseconds either way; release 1.0 reads
++130.5 ps there, so its stage still does nothing. Its route step, when the
+detailed router stops with DRT-1231 on a pin that no repair touched, now
+writes that pin's net down and ends, and the next attempt starts in a new
+session from the repaired database with that net's wire removed. In the
+same session the retry had gone from 129 to 9,217 markers in its first pass.
+In g1250-2 the repair resized 11 cells (+6.4 ps on the old wires), the first
+attempt stopped on the same ``scan_en`` pin as in g1250-1, and the second
+converged to 0 markers. On the final wires func and capture setup read
++8.7 ps at SS and hold +12.9 ps at FF, and ``signoff run
+signoff/txeq1250.toml`` gave SIGNOFF PASS (29 passed).
+
+No timing report called for an RTL change, so the grade's sources are
+release 1.1's. LVT makes up 17,702 of the final 51,051 cells (fill, taps
+and macros left out) and SLVT 32 (0.06%), far under the 25% limit. Power on
+the ``workload`` run at TT is 52.97 mW against release 1.1's 46.27 mW, and
+static drop 1.38% on VDD and 1.34% on VSS.

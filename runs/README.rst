@@ -350,6 +350,16 @@ nine macros (4,253 um²).
      - 47,975 after the first global route
      - not read
      - `g1250-1 <g1250-1.rst>`_
+   * - g1250-2, the grade's post-route ECO stage, final database and sign-off (SIGNOFF PASS)
+     - post-route ECO (second route attempt), fill, GDS, whole sign-off run
+     - +8.7
+     - 0
+     - +12.9 (FF)
+     - 0
+     - 0
+     - 51,051 (fill, taps and macros left out)
+     - 7,318
+     - `g1250-2 <g1250-2.rst>`_
 
 Records of other kinds: the release runs (`release-1.0 <release-1.0.rst>`_,
 `release-1.1 <release-1.1.rst>`_) and the bench's feedback clock period

@@ -178,3 +178,6 @@ the first pass, in a fresh session, instead of retrying inside the failed
 one; or take the six resizes through the next full route. Then fill, GDS,
 views, ``signoff run signoff/txeq1250.toml --record`` and the grade's own
 checks.
+
+Run g1250-2 took the first of these and reached SIGNOFF PASS (run record
+g1250-2).

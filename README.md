@@ -22,45 +22,46 @@ Release 1.1 changes eight nets of this layout and no cell.
 
 ## Status
 
-Release 1.2, the 1.25 GHz grade (`txeq1250`), is in progress and not yet
-signed off. It is release 1.1's function, built from release 1.1's patched
-sources at its own clocks (DAC and feedback 800 ps, control 1600 ps,
-`scan_clk` 10 ns in shift and 9.6 ns in capture), on release 1.0's die,
-core, macro positions and pins (doc/plan.rst, section 1.25 GHz grade). Its
-first build, run g1250-1 (runs/g1250-1), ran from synthesis through the
-second route at the flow of commit 275bda1. Synthesis at 800 ps gave release
-1.1's own netlist (46,202 cells), the floorplan put every macro and all 326
-signal pins on release 1.0's outline at 56.0% utilization, the tree check
-passed on placement wires (DAC insertion 320.0 ps at most, skew 39.8 ps),
-both global routes had no overflow and both detailed routes converged to 0
-markers. On the second route's extracted wires func setup read -6.2 ps at SS
-and hold +12.9 ps at FF, with capture setup +2.0 ps and shift setup
-+466.5 ps. The post-route ECO stage resized six cells, which took func setup
-to +1.0 ps on the old wires, but its route of the twelve touched nets
-stopped with DRT-1231 (a pin without an access point) on a `scan_en` pin
-that no repair touched. The stage now removes that net's wire and routes
-again, but the second attempt's first pass read 9,217 markers (129 in the
-first) and was stopped at the end of the session, so the grade has no final
-database, GDS, views or sign-off run yet. `.ci/run` on a clean clone of
-commit 9cfe05b with an empty HOME passed 9 of 9 steps, the grade's
-`lock`, `design` and `bench` among them.
+Release 1.2 is the 1.25 GHz grade (`txeq1250`): release 1.1's function,
+built from release 1.1's patched sources at its own clocks (DAC and feedback
+800 ps, control 1600 ps, `scan_clk` 10 ns in shift and 9.6 ns in capture), on
+release 1.0's die, core, macro positions and pins (doc/plan.rst, section
+1.25 GHz grade). Run g1250-1 built it through the second route (runs/g1250-1)
+and run g1250-2 finished it from there at the flow of commit 5d709fc
+(runs/g1250-2): the post-route ECO stage repaired setup to a 5 ps margin,
+its route stopped once with DRT-1231 on an untouched `scan_en` pin and
+converged to 0 markers in a new session with that net's wire removed, and
+fill and GDS followed. `signoff run signoff/txeq1250.toml --record` on that
+database gave `SIGNOFF PASS txeq1250: 29 passed` and wrote the grade's rows
+of `runs/signoff.csv` (commit 13ba44b). The figures in the grade's column
+below come from that run. Release 1.2's release run, `make signoff SIGNOFF_ARGS=--release` from an
+empty build folder at commit 13ba44b, has not finished, so release 1.2 is
+not made yet. `.ci/run` on a clean clone of
+commit 13ba44b with an empty HOME passed 9 of 9 steps in 11 minutes, the
+grade's `lock`, `design` and `bench` among them.
 
-| Target | Limit | Release 1.1 (ECO 1) | 1.25 GHz grade, run g1250-1 |
+| Target | Limit (1.25 GHz grade where it differs) | Release 1.1 (ECO 1) | 1.25 GHz grade, run g1250-2 |
 |---|---|---|---|
 | Clocks | | DAC and feedback 1000 ps, control 2000 ps, scan 10 ns | DAC and feedback 800 ps, control 1600 ps, scan 10 ns (9.6 ns in capture) |
-| Setup, func, at SS | slack not negative | +130.5 ps | -6.2 ps on the second route's wires, +1.0 ps after the post-route repair on the old wires |
-| Setup, capture, at SS | slack not negative | +130.5 ps | +2.0 ps on the second route's wires |
-| Hold, func and capture, at FF | slack not negative | +14.6 ps | +12.9 ps on the second route's wires |
-| Setup and hold, shift | slack not negative | setup +553.2 ps, hold +14.6 ps at FF | setup +466.5 ps at SS, hold +12.9 ps at FF |
+| Output format | offset binary | offset binary | offset binary: bench 13 of 13 items at 0.8, 0.8, 1.6 and 10 ns, gate-level 14 of 14 |
+| Setup, func and capture, at SS | slack not negative | +130.5 ps | +8.7 ps (`obs_data[40]` to `u_capture/u_fb/write_word[52]`) |
+| Setup at TT | slack not negative | +250.6 ps | +93.7 ps |
+| Hold, every mode, at FF | slack not negative | +14.6 ps | +12.9 ps (`u_capture/write_word[42]` to the DAC capture memory's `wd_in`) |
+| Output ports, setup at SS | slack not negative | +242.1 ps (worst `dac_data`) | +38.7 ps |
+| Setup, shift, at SS | slack not negative | +553.2 ps | +466.8 ps |
+| Longest `set_max_delay` | one fast period (0.8 ns) | 1.0 ns | 0.8 ns; 23 exceptions over 5,278 of 30,373 endpoints |
 | Synthesized cells | about 50,000, at most 100,000 | 46,202 | 46,202 (the same netlist) |
+| Cells, area | | 51,753 placed; 7,367.2 um² | 51,051 without fill, taps and macros; 7,317.9 um² |
 | Die area | at most 21,200 um² | 21,163.2 um² | 21,163.2 um², release 1.0's outline taken as fixed |
 | Starting utilization | reported in the grade | 56.0% | 56.0% |
-| Macro positions and pins | release 1.0's in the grade | release 1.0's | equal to release 1.0's outline on the placed database (floorplan check) |
-| SLVT share | at most 25% of cells | 0.0% | 8 of 47,975 cells after the first global route |
-| Trees, insertion and skew | 350 ps, 80 ps | DAC 307.3, skew 52.1 ps on final wires | DAC 320.0 at most, skew 39.8 ps on placement wires; final wires not read |
-| Routing | no overflow, no marker | clean | no overflow on either global route, 0 markers after each detailed route; post-route ECO route not finished |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | not run: no final database |
-
+| SLVT share | at most 25% of cells | 0.0% | 32 of 51,051 cells (0.06%); LVT 17,702 |
+| Port register skew | 5% of the period (50 ps; 40 ps in the grade) | passes | `dac_clk` 19.2 ps, `fb_clk` 25.8 ps (sign-off `clocks`) |
+| Trees, insertion and skew | 350 ps, 80 ps | DAC 307.3, skew 52.1 ps on final wires | DAC 320.0 at most, skew 39.8 ps on g1250-1's placement wires; on final wires in the release run only |
+| Static IR drop per rail | 2% | 1.20% | 1.38% VDD, 1.34% VSS |
+| Power, `workload` at TT | (figure only) | 46.27 mW | 52.97 mW |
+| Routing | no overflow, no marker | clean, 289,770 um | 0 overflow, 0 markers, 289,264 um |
+| DRC, LVS | clean | pass (45 of 225 windows) | DRC 3 of 3 (45 of 225 windows), LVS 7 of 7 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (release run, f65834f) | SIGNOFF PASS txeq1250, 29 passed (g1250-2) |
 
 Release 1.1 is ECO 1: `dac_data` in offset binary, as a metal-only change on
 release 1.0's final database (runs/eco1). The ECO stage moved each sample
@@ -142,17 +143,21 @@ What is closed:
   ahead of a 1.25 GHz grade: at 1.0 ns both releases' benches give the same
   verdicts, figures and `fb_clk` edges as before, and at 0.8 ns all seven
   runs pass on both releases' sources (runs/bench-fb-period);
-- toward the 1.25 GHz grade: clock periods as make and constraint
-  variables whose defaults leave release 1.0's constraints as the timer
-  writes them unchanged in every mode; the grade's own build folder, design
-  file and sign-off configuration `txeq1250`, which passes `lock`, `design`
-  and `bench` (13 of 13 bench items at 0.8, 0.8, 1.6 and 10 ns); release
-  1.0's outline as a fixed floorplan input, compared item by item by the
+- the 1.25 GHz grade's implementation and sign-off on run g1250-2
+  (`SIGNOFF PASS txeq1250: 29 passed`), with review rows G1 to G5 each
+  covered by a check of that run (doc/design_review.rst); clock periods as
+  make and constraint variables whose defaults leave release 1.0's
+  constraints as the timer writes them unchanged in every mode; the grade's
+  own build folder, design file and sign-off configuration; release 1.0's
+  outline as a fixed floorplan input, compared item by item by the
   floorplan check (seen failing on a moved pin); the own checks at the
   grade's clocks (clock controllers 8 of 8 RTL and 4 of 4 netlist seeds at
   800 ps, with 360 ps as full width), each printing exactly what it printed
-  before at 1.0 GHz; `make signoff` for three configurations; and the
-  specification's sections on the grade with review rows G1 to G5;
+  before at 1.0 GHz; and the specification's sections on the grade;
+- the post-route ECO stage's route after DRT-1231 on a net that no repair
+  touched: the next attempt runs in a new session with that net's wire
+  removed, which converged in g1250-2 where the retry in the same session
+  had gone from 129 to 9,217 markers;
 - release 1.0's items as listed in runs/release-1.0: the clean rebuild to
   SIGNOFF PASS (now twice, route-6 and route-7), the DAC insertion margin,
   the post-route ECO stage's cause of the earlier whole-die reroute, spare
@@ -163,20 +168,22 @@ What is closed:
 
 What is open:
 
-- the 1.25 GHz grade is not signed off, and release 1.2 is not made: run
-  g1250-1 has no final database yet, because the post-route ECO stage's
-  route stopped with DRT-1231 on an untouched `scan_en` pin (its retry,
-  which removes that net's wire in the same session, read 9,217 markers in
-  its first pass and was stopped), so the
-  grade's sign-off run, views, tree check on final wires, clock controller
-  check with SDF, scan shift, four-state check, scan input proof and
-  capture-entry timing have not run on a grade database, and rows G1 to G5
-  stay open;
-- on the second route's extracted wires the grade reads -6.2 ps of func
-  setup at SS (`obs_data` captures behind their hold buffers), which the
-  post-route repair turned into +1.0 ps on the old wires only;
-- `make signoff` for three configurations has been traced with stubs but
-  never run end to end, and the record rows of `txeq1250` do not exist yet;
+- release 1.2 is not made: its release run (`make signoff
+  SIGNOFF_ARGS=--release` from an empty build folder at commit 13ba44b) has
+  not finished, so `make signoff` for three configurations has not yet run
+  end to end, and the project's own checks have not run on a grade final
+  database (views, tree check on final wires, clock controllers with SDF,
+  scan shift, four-state check, scan input proof, capture-entry timing,
+  floorplan check, abstract pins);
+- the first route attempt of the grade's post-route ECO stage stops with
+  DRT-1231 on the same `scan_en` pin in each build so far and costs about 27
+  minutes before the second attempt, which converges; the pin's access is
+  not fixed at its cause;
+- the worst slack of the `capture` crossings between the control and DAC
+  domains that row G1 is about is not given on its own: capture setup as a
+  whole reads +8.7 ps at SS, on an `obs_data` capture;
+- the plan's leakage figure at TT for the grade is not read out on its own
+  (the 52.97 mW includes it);
 - the netlist written from a placed database names a spare tie net after its
   tie cell (`flow/spares.tcl`), which Icarus rejects, so the scan shift
   cannot run on a placement database; final databases name the net apart
@@ -185,9 +192,9 @@ What is open:
   a scratch copy only (clean route, MSB setup +235.7 ps at SS, 35 to 51 ps
   below release 1.0's); it was not signed off, and it edits nine nets, one
   more than the ECO configuration's goal allows (runs/eco1);
-- the post-route ECO stage's repair and reroute steps have run on a copy of
-  route-3's second route only, since route-6 and route-7 gave them nothing
-  to do;
+- release 1.0's builds give the post-route ECO stage nothing to do, so its
+  repair and reroute steps have run on a copy of route-3's second route and
+  on the grade (g1250-1, g1250-2) only;
 - the ECO rounds before the second route still extract and write in one
   session, so their later rounds time rewritten wires (their wires are all
   removed before the second route);

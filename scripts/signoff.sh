@@ -48,19 +48,24 @@ for arg in "${grade_args[@]}"; do
   [ "$arg" != "--record" ] && release_args+=("$arg")
 done
 
+# Memory, not cores, bounds this phase. With the three sign-off runs at the
+# command's default core count beside the six lanes below, 26 OpenROAD
+# sessions held 30 to 41 GB of the machine's 47 GB, and the kernel killed all
+# three sign-off runs (release 1.2's first release run). The sign-off runs
+# therefore go first, each on SIGNOFF_CORES cores, and the lanes after them.
+SIGNOFF_CORES=${SIGNOFF_CORES:-4}
 sign_off_lane() {
-  step sign_off sign_off signoff/txeq.toml sign_off "${release_args[@]}" &
-  step sign_off_eco1 sign_off signoff/txeq_eco1.toml sign_off_eco1 "${release_args[@]}" &
+  step sign_off sign_off signoff/txeq.toml sign_off -j "$SIGNOFF_CORES" "${release_args[@]}" &
+  step sign_off_eco1 sign_off signoff/txeq_eco1.toml sign_off_eco1 -j "$SIGNOFF_CORES" "${release_args[@]}" &
   if [[ " ${grade_args[*]} " == *" --record "* ]]; then
     wait
   fi
-  step sign_off_g1250 sign_off signoff/txeq1250.toml sign_off_g1250 "${grade_args[@]}" &
+  step sign_off_g1250 sign_off signoff/txeq1250.toml sign_off_g1250 -j "$SIGNOFF_CORES" "${grade_args[@]}" &
   wait
 }
 
-# The own scripts run in five lanes of 31 to 38 minutes at the step times of
-# release 1.0's release run, about as long as a sign-off run takes beside them
-# (37 minutes in release 1.1's).
+# The own scripts run in six lanes, after the sign-off runs (31 to 38 minutes
+# a lane at the step times of release 1.0's release run).
 # Release 1.0's and ECO 1's tree and floorplan checks write the same logs
 # under build/pnr, so they share a lane. ECO 1's views compare its abstract
 # with release 1.0's, so they follow release 1.0's views.
@@ -104,7 +109,7 @@ g1250_netlist_lane() {
   step g1250_scan_in_proof make g1250-scan-in-proof SCAN_IN_NETLIST=$grade/pnr/6_final.v SCAN_IN_BUILD=$grade/scan-in-final
 }
 
-sign_off_lane &
+sign_off_lane
 views_lane &
 layout_lane &
 netlist_lane &

@@ -1008,6 +1008,14 @@ For release 1.1, ``make signoff`` goes on to build ECO 1 and its views from
 release 1.0's final database, and runs configuration ``txeq-eco1`` and the
 same project checks on the ECO's final database (section ECO 1).
 
+Since release 1.2 it also builds the 1.25 GHz grade beside them and runs
+``txeq1250`` and the grade's checks on the grade's final database. The three
+sign-off runs go first, side by side on four cores each, and the project's
+checks follow in six lanes. In the first release run of 1.2 the sign-off
+runs went beside the lanes at the command's default core count, 26 OpenROAD
+sessions held 30 to 41 GB of the machine's 47 GB, and the kernel killed all
+three sign-off runs.
+
 ECO 1
 -----
 

@@ -242,7 +242,7 @@ Verilog, Python 3, and the ASAP7 platform of OpenROAD-flow-scripts under
 | `make eco1`, `make eco1-gds`, `make eco1-views`, `make eco1-image` | ECO 1 on release 1.0's final database (edit, route of the edits alone, refill, port slack before and after), its GDS, its views with the abstract's pins compared with release 1.0's, and the picture of its nets |
 | `make g1250-TARGET` | any target above for the 1.25 GHz grade (`txeq1250`): it writes the grade's design file (release 1.1's patched sources at 0.8, 0.8, 1.6 and 10 ns) and runs `make GRADE=1250 TARGET` in `build/g1250` with the grade's clock periods; `make g1250-gds` builds the grade to GDS |
 | `make outline`, `make check-outline` | release 1.0's die, core, macro origins and pin shapes written from its final database into `flow/outline_release10.tcl`, which the grade's floorplan takes as fixed; the check fails when the committed file differs |
-| `make signoff` | rebuilds release 1.0 to GDS with ECO 1 on it and the 1.25 GHz grade beside them, then runs `signoff run` for the three configurations (`txeq`, `txeq-eco1`, `txeq1250`) beside the views and the scan shift, four-state, tree, clock controller, floorplan, scan input and capture-entry checks on the three final databases, the outline check on release 1.0's and the grade's abstract pins against release 1.0's (hours from an empty build folder; `SIGNOFF_ARGS=--record` renews the grade's rows of `runs/signoff.csv` only, `--release` applies the release bars) |
+| `make signoff` | rebuilds release 1.0 to GDS with ECO 1 on it and the 1.25 GHz grade beside them, then runs `signoff run` for the three configurations (`txeq`, `txeq-eco1`, `txeq1250`) side by side on four cores each (`SIGNOFF_CORES`), and after them the views and the scan shift, four-state, tree, clock controller, floorplan, scan input and capture-entry checks on the three final databases, the outline check on release 1.0's and the grade's abstract pins against release 1.0's (hours from an empty build folder; `SIGNOFF_ARGS=--record` renews the grade's rows of `runs/signoff.csv` only, `--release` applies the release bars) |
 
 A stage reruns when the content of its inputs changes, not their dates.
 

@@ -149,7 +149,7 @@ E1 to E5 and G1 to G5 come from the reviews of ECO 1 (release 1.1) and of the
      - In ``capture`` the control domain runs on ``scan_clk``, and its paths to and from the DAC domain are timed. With ``scan_clk`` at 10 ns and ``dac_clk`` at 0.8 ns the edges meet only every 20 ns, so the timer pairs the DAC edge at 9.6 ns with the ``scan_clk`` edge at 10 ns and gives these paths 400 ps, against 1000 ps in release 1.0. Route-3's crossing slack in ``func`` (+325.0 and +473.8 ps at 1000 ps) would become about -275 and -126 ps
      - high
      - The grade's ``capture`` mode times ``scan_clk`` at 9.6 ns, twelve DAC periods, so that these paths get a whole DAC period. ``SCAN_CAPTURE_PERIOD_PS`` in ``constraints/common.tcl`` sets it (9600 in the grade, the shift period by default). ``shift`` keeps 10 ns
-     - Capture-mode setup at SS in the sign-off run of ``txeq1250`` on the grade's final database: +8.7 ps in run g1250-2 (SIGNOFF PASS), whose worst capture path is an ``obs_data`` capture, not one of these crossings
+     - Capture-mode setup at SS in the sign-off run of ``txeq1250`` on the grade's final database: +8.7 ps in run g1250-2 (SIGNOFF PASS), whose worst capture path is an ``obs_data`` capture. The crossings themselves, read on the same database rebuilt in release 1.2's first release run, meet the DAC edge at 800 ps: setup +89.6 ps from ``scan_clk`` to ``dac_clk`` and +259.7 ps back at SS, hold +93.7 and +23.4 ps at FF (release 1.2 record)
    * - G2
      - Release 1.0's floorplan script sizes the core from the cell and macro area at 56%, in steps of 0.54 um in height and 0.432 um in width, and release 1.0 reads 56.0% with about 10 um² to spare. Any growth at synthesis at 800 ps widens the core one step, which puts the die at about 21,226 um², over the 21,200 um² goal, and moves the east edge with its ``dac_data`` and ``obs_data`` pins. The pin placer also picks pin tracks from the placement
      - high

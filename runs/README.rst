@@ -362,5 +362,5 @@ nine macros (4,253 um²).
      - `g1250-2 <g1250-2.rst>`_
 
 Records of other kinds: the release runs (`release-1.0 <release-1.0.rst>`_,
-`release-1.1 <release-1.1.rst>`_) and the bench's feedback clock period
+`release-1.1 <release-1.1.rst>`_, `release-1.2 <release-1.2.rst>`_) and the bench's feedback clock period
 (`bench-fb-period <bench-fb-period.rst>`_).

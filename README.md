@@ -34,9 +34,12 @@ converged to 0 markers in a new session with that net's wire removed, and
 fill and GDS followed. `signoff run signoff/txeq1250.toml --record` on that
 database gave `SIGNOFF PASS txeq1250: 29 passed` and wrote the grade's rows
 of `runs/signoff.csv` (commit 13ba44b). The figures in the grade's column
-below come from that run. Release 1.2's release run, `make signoff SIGNOFF_ARGS=--release` from an
-empty build folder at commit 13ba44b, has not finished, so release 1.2 is
-not made yet. `.ci/run` on a clean clone of
+below come from that run. Release 1.2's first release run, `make signoff SIGNOFF_ARGS=--release`
+from an empty build folder at commit 13ba44b, built all three databases and
+passed every one of the project's 27 own check steps on them, but the kernel
+killed its three sign-off runs for memory (runs/release-1.2); `make signoff`
+now runs them first, on four cores each, and the second release run, at
+commit 974d853, has not finished, so release 1.2 is not made yet. `.ci/run` on a clean clone of
 commit 13ba44b with an empty HOME passed 9 of 9 steps in 11 minutes, the
 grade's `lock`, `design` and `bench` among them.
 
@@ -168,20 +171,14 @@ What is closed:
 
 What is open:
 
-- release 1.2 is not made: its release run (`make signoff
-  SIGNOFF_ARGS=--release` from an empty build folder at commit 13ba44b) has
-  not finished, so `make signoff` for three configurations has not yet run
-  end to end, and the project's own checks have not run on a grade final
-  database (views, tree check on final wires, clock controllers with SDF,
-  scan shift, four-state check, scan input proof, capture-entry timing,
-  floorplan check, abstract pins);
+- release 1.2 is not made: the first release run's sign-off runs were
+  killed for memory, and the second release run (commit 974d853) has not
+  finished, so no `make signoff` has yet given SIGNOFF PASS for all three
+  configurations in one run;
 - the first route attempt of the grade's post-route ECO stage stops with
   DRT-1231 on the same `scan_en` pin in each build so far and costs about 27
   minutes before the second attempt, which converges; the pin's access is
   not fixed at its cause;
-- the worst slack of the `capture` crossings between the control and DAC
-  domains that row G1 is about is not given on its own: capture setup as a
-  whole reads +8.7 ps at SS, on an `obs_data` capture;
 - the plan's leakage figure at TT for the grade is not read out on its own
   (the 52.97 mW includes it);
 - the netlist written from a placed database names a spare tie net after its

@@ -36,7 +36,7 @@ database gave `SIGNOFF PASS txeq1250: 29 passed` and wrote the grade's rows
 of `runs/signoff.csv` (commit 13ba44b). The figures in the grade's column
 below come from that run. Release 1.2's first release run, `make signoff SIGNOFF_ARGS=--release`
 from an empty build folder at commit 13ba44b, built all three databases and
-passed every one of the project's 27 own check steps on them, but the kernel
+passed every one of the project's 26 own check steps on them, but the kernel
 killed its three sign-off runs for memory (runs/release-1.2); `make signoff`
 now runs them first, on four cores each, and the second release run, at
 commit 974d853, has not finished, so release 1.2 is not made yet. `.ci/run` on a clean clone of

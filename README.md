@@ -59,7 +59,12 @@ grade's `lock`, `design` and `bench` among them.
 | Starting utilization | reported in the grade | 56.0% | 56.0% |
 | SLVT share | at most 25% of cells | 0.0% | 32 of 51,051 cells (0.06%); LVT 17,702 |
 | Port register skew | 5% of the period (50 ps; 40 ps in the grade) | passes | `dac_clk` 19.2 ps, `fb_clk` 25.8 ps (sign-off `clocks`) |
-| Trees, insertion and skew | 350 ps, 80 ps | DAC 307.3, skew 52.1 ps on final wires | DAC 320.0 at most, skew 39.8 ps on g1250-1's placement wires; on final wires in the release run only |
+| Trees, insertion and skew | 350 ps, 80 ps; DAC margin at least 20 ps in the grade | DAC 307.3, skew 52.1 ps on final wires | DAC 310.1 at most (margin 39.9 ps), skew 45.2 ps; feedback 204.6 and 19.7 ps; control 296.2 and 4.0 ps, on final wires (release 1.2's first release run, `make g1250-check-clocks`) |
+| Macro positions and pins | release 1.0's in the grade | release 1.0's | die, core, nine macros and 326 pins equal to release 1.0's on the final database (`make g1250-check-floorplan`); abstract's 328 pins equal to release 1.0's (first release run) |
+| Clock controller pulses | no phase under 360 ps at 800 ps (450 ps at 1.0 GHz) | pass at SS and FF | pass at SS and FF on the final netlist with SDF from its wires, shortest phase 374.4 ps, scan pulse into capture right in 37 of 37 changes (first release run, `make g1250-occ-final`) |
+| Capture-entry timing | slack not negative | pass | setup +466.8 ps at SS, hold +12.9 ps at FF (first release run) |
+| Scan shift, four-state check, scan input proof | every chain, no unknown after reset, proved | pass | 16 chains; 810 samples known; proved in func and capture (first release run) |
+| Hand-off views | built and read back | six Liberty models, 0 figures outside | GDS, LEF, netlist, SPEF, SDC and six Liberty models at the grade's clocks, read back, 0 figures outside in every context check (first release run, `make g1250-views`) |
 | Static IR drop per rail | 2% | 1.20% | 1.38% VDD, 1.34% VSS |
 | Power, `workload` at TT | (figure only) | 46.27 mW | 52.97 mW |
 | Routing | no overflow, no marker | clean, 289,770 um | 0 overflow, 0 markers, 289,264 um |

@@ -154,7 +154,7 @@ E1 to E5 and G1 to G5 come from the reviews of ECO 1 (release 1.1) and of the
      - Release 1.0's floorplan script sizes the core from the cell and macro area at 56%, in steps of 0.54 um in height and 0.432 um in width, and release 1.0 reads 56.0% with about 10 um² to spare. Any growth at synthesis at 800 ps widens the core one step, which puts the die at about 21,226 um², over the 21,200 um² goal, and moves the east edge with its ``dac_data`` and ``obs_data`` pins. The pin placer also picks pin tracks from the placement
      - high
      - The grade's floorplan takes the die, core, macro positions and pins from release 1.0 as fixed inputs and only reports its utilization. They are held in ``flow/outline_release10.tcl``, written by ``flow/write_outline.tcl`` from release 1.0's final database, and ``make check-outline`` fails when the committed file differs from one written again from that database
-     - The ``die_area_um2`` goal of ``txeq1250``: 21,163.2 um² in run g1250-2 (SIGNOFF PASS). The floorplan check's outline comparison passed on g1250-1's placed database; on a final database, and the comparison of the grade's abstract pins with release 1.0's LEF, run in ``make signoff``
+     - The ``die_area_um2`` goal of ``txeq1250``: 21,163.2 um² in run g1250-2 (SIGNOFF PASS). In release 1.2's release run (commit 974d853) the floorplan check finds the die, core, nine macros and 326 pins of the grade's final database equal to the outline, and its abstract's 328 pins equal release 1.0's
    * - G3
      - The bench ran ``fb_clk`` at 1.0 ns (1.0037 ns in run ``resets``) whatever ``+period_ns`` gave. With the grade's design file (``fb_clk`` at 0.8 ns), sign-off's bench check, which needs some run to apply each clock's period within 1%, fails, and the feedback side of capture is never simulated at its own rate
      - medium
@@ -203,4 +203,5 @@ figures sound, among them the port budgets left inside at 800 ps, the setup
 gap of about 70 ps, the clock controllers' 360 ps pulse width criterion and a
 static drop near 1.5%. The checks that cover rows G1 to G5 run in the grade's
 sign-off, which passed on run g1250-2's final database, with a static drop of
-1.38%.
+1.38%, and again in release 1.2's release run at commit 974d853, beside the
+project's own checks on the grade's final database.

@@ -1388,4 +1388,10 @@ No timing report called for an RTL change, so the grade's sources are
 release 1.1's. LVT makes up 17,702 of the final 51,051 cells (fill, taps
 and macros left out) and SLVT 32 (0.06%), far under the 25% limit. Power on
 the ``workload`` run at TT is 52.97 mW against release 1.1's 46.27 mW, and
-static drop 1.38% on VDD and 1.34% on VSS.
+static drop 1.38% on VDD and 1.34% on VSS. Leakage at TT, summed over the
+instances of sign-off's power report in release 1.2's release run, is
+1.19 mW, of which 1.16 mW is the nine macros' views; the standard cells leak
+33.0 uW against release 1.1's 32.6 uW, since the kit's TT leakage per cell
+is small beside the macros' even for LVT. Release 1.2's release run (commit
+974d853) rebuilt the grade from an empty build folder and gave SIGNOFF PASS
+with the same figures, beside releases 1.0 and 1.1 (run record release-1.2).

@@ -22,28 +22,35 @@ Release 1.1 changes eight nets of this layout and no cell.
 
 ## Status
 
-Release 1.2 is the 1.25 GHz grade (`txeq1250`): release 1.1's function,
-built from release 1.1's patched sources at its own clocks (DAC and feedback
-800 ps, control 1600 ps, `scan_clk` 10 ns in shift and 9.6 ns in capture), on
-release 1.0's die, core, macro positions and pins (doc/plan.rst, section
-1.25 GHz grade). Run g1250-1 built it through the second route (runs/g1250-1)
-and run g1250-2 finished it from there at the flow of commit 5d709fc
-(runs/g1250-2): the post-route ECO stage repaired setup to a 5 ps margin,
-its route stopped once with DRT-1231 on an untouched `scan_en` pin and
-converged to 0 markers in a new session with that net's wire removed, and
-fill and GDS followed. `signoff run signoff/txeq1250.toml --record` on that
-database gave `SIGNOFF PASS txeq1250: 29 passed` and wrote the grade's rows
-of `runs/signoff.csv` (commit 13ba44b). The figures in the grade's column
-below come from that run. Release 1.2's first release run, `make signoff SIGNOFF_ARGS=--release`
-from an empty build folder at commit 13ba44b, built all three databases and
-passed every one of the project's 26 own check steps on them, but the kernel
-killed its three sign-off runs for memory (runs/release-1.2); `make signoff`
-now runs them first, on four cores each, and the second release run, at
-commit 974d853, has not finished, so release 1.2 is not made yet. `.ci/run` on a clean clone of
-commit 13ba44b with an empty HOME passed 9 of 9 steps in 11 minutes, the
-grade's `lock`, `design` and `bench` among them.
+Release 1.2 is commit 974d853 (runs/release-1.2). It adds the 1.25 GHz
+grade (`txeq1250`): release 1.1's function, built from release 1.1's patched
+sources at its own clocks (DAC and feedback 800 ps, control 1600 ps,
+`scan_clk` 10 ns in shift and 9.6 ns in capture), on release 1.0's die,
+core, macro positions and pins (doc/plan.rst, section 1.25 GHz grade). Its
+release run, `make signoff SIGNOFF_ARGS=--release` in a fresh clone of
+974d853 with an empty build folder, built release 1.0 with ECO 1 and the
+grade side by side and gave `SIGNOFF PASS txeq: 29 passed`, `SIGNOFF PASS
+txeq-eco1: 29 passed` and `SIGNOFF PASS txeq1250: 29 passed`, each passing
+its record check, with all 26 of the project's own check steps passing on
+the three final databases (31 of 31 steps). The commits after 974d853 change
+only this README, `doc/` and `runs/`.
 
-| Target | Limit (1.25 GHz grade where it differs) | Release 1.1 (ECO 1) | 1.25 GHz grade, run g1250-2 |
+The grade closed in two builds. Run g1250-1 built it through the second
+route (runs/g1250-1), and run g1250-2 finished it at the flow of commit
+5d709fc (runs/g1250-2): the post-route ECO stage repaired setup to a 5 ps
+margin, its route stopped once with DRT-1231 on an untouched `scan_en` pin
+and converged to 0 markers in a new session with that net's wire removed,
+and `signoff run signoff/txeq1250.toml --record` gave SIGNOFF PASS and wrote
+the grade's rows of `runs/signoff.csv` (commit 13ba44b). The release run
+gave the same figures to the last digit. A first release run at 13ba44b
+passed every own check step, but the kernel killed its three sign-off runs
+for memory, so `make signoff` now runs them first, on four cores each, and
+the lanes after them (runs/release-1.2). `.ci/run` on a clean clone of
+commit 400437d with an empty HOME passed 9 of 9 steps in 15 minutes, the
+grade's `lock`, `design` and `bench` among them. The grade's column below
+comes from the release run at 974d853 unless a row names another run.
+
+| Target | Limit (1.25 GHz grade where it differs) | Release 1.1 (ECO 1) | 1.25 GHz grade, release 1.2 |
 |---|---|---|---|
 | Clocks | | DAC and feedback 1000 ps, control 2000 ps, scan 10 ns | DAC and feedback 800 ps, control 1600 ps, scan 10 ns (9.6 ns in capture) |
 | Output format | offset binary | offset binary | offset binary: bench 13 of 13 items at 0.8, 0.8, 1.6 and 10 ns, gate-level 14 of 14 |
@@ -59,17 +66,17 @@ grade's `lock`, `design` and `bench` among them.
 | Starting utilization | reported in the grade | 56.0% | 56.0% |
 | SLVT share | at most 25% of cells | 0.0% | 32 of 51,051 cells (0.06%); LVT 17,702 |
 | Port register skew | 5% of the period (50 ps; 40 ps in the grade) | passes | `dac_clk` 19.2 ps, `fb_clk` 25.8 ps (sign-off `clocks`) |
-| Trees, insertion and skew | 350 ps, 80 ps; DAC margin at least 20 ps in the grade | DAC 307.3, skew 52.1 ps on final wires | DAC 310.1 at most (margin 39.9 ps), skew 45.2 ps; feedback 204.6 and 19.7 ps; control 296.2 and 4.0 ps, on final wires (release 1.2's first release run, `make g1250-check-clocks`) |
-| Macro positions and pins | release 1.0's in the grade | release 1.0's | die, core, nine macros and 326 pins equal to release 1.0's on the final database (`make g1250-check-floorplan`); abstract's 328 pins equal to release 1.0's (first release run) |
-| Clock controller pulses | no phase under 360 ps at 800 ps (450 ps at 1.0 GHz) | pass at SS and FF | pass at SS and FF on the final netlist with SDF from its wires, shortest phase 374.4 ps, scan pulse into capture right in 37 of 37 changes (first release run, `make g1250-occ-final`) |
-| Capture-entry timing | slack not negative | pass | setup +466.8 ps at SS, hold +12.9 ps at FF (first release run) |
-| Scan shift, four-state check, scan input proof | every chain, no unknown after reset, proved | pass | 16 chains; 810 samples known; proved in func and capture (first release run) |
-| Hand-off views | built and read back | six Liberty models, 0 figures outside | GDS, LEF, netlist, SPEF, SDC and six Liberty models at the grade's clocks, read back, 0 figures outside in every context check (first release run, `make g1250-views`) |
+| Trees, insertion and skew | 350 ps, 80 ps; DAC margin at least 20 ps in the grade | DAC 307.3, skew 52.1 ps on final wires | DAC 310.1 at most (margin 39.9 ps), skew 45.2 ps; feedback 204.6 and 19.7 ps; control 296.2 and 4.0 ps, on final wires (`make g1250-check-clocks`) |
+| Macro positions and pins | release 1.0's in the grade | release 1.0's | die, core, nine macros and 326 pins equal to release 1.0's on the final database (`make g1250-check-floorplan`); abstract's 328 pins equal to release 1.0's |
+| Clock controller pulses | no phase under 360 ps at 800 ps (450 ps at 1.0 GHz) | pass at SS and FF | pass at SS and FF on the final netlist with SDF from its wires, shortest phase 374.4 ps, scan pulse into capture right in 37 of 37 changes (`make g1250-occ-final`) |
+| Capture-entry timing | slack not negative | pass | setup +466.8 ps at SS, hold +12.9 ps at FF |
+| Scan shift, four-state check, scan input proof | every chain, no unknown after reset, proved | pass | 16 chains; 810 samples known; proved in func and capture |
+| Hand-off views | built and read back | six Liberty models, 0 figures outside | GDS, LEF, netlist, SPEF, SDC and six Liberty models at the grade's clocks, read back, 0 figures outside in every context check (`make g1250-views`) |
 | Static IR drop per rail | 2% | 1.20% | 1.38% VDD, 1.34% VSS |
-| Power, `workload` at TT | (figure only) | 46.27 mW | 52.97 mW |
+| Power, `workload` at TT | (figure only) | 46.27 mW | 52.97 mW; leakage 1.19 mW, 1.16 mW of it the nine macros' views |
 | Routing | no overflow, no marker | clean, 289,770 um | 0 overflow, 0 markers, 289,264 um |
 | DRC, LVS | clean | pass (45 of 225 windows) | DRC 3 of 3 (45 of 225 windows), LVS 7 of 7 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (release run, f65834f) | SIGNOFF PASS txeq1250, 29 passed (g1250-2) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (release run, f65834f) | SIGNOFF PASS txeq1250, 29 passed (release run, 974d853; also g1250-2) |
 
 Release 1.1 is ECO 1: `dac_data` in offset binary, as a metal-only change on
 release 1.0's final database (runs/eco1). The ECO stage moved each sample
@@ -151,9 +158,12 @@ What is closed:
   ahead of a 1.25 GHz grade: at 1.0 ns both releases' benches give the same
   verdicts, figures and `fb_clk` edges as before, and at 0.8 ns all seven
   runs pass on both releases' sources (runs/bench-fb-period);
-- the 1.25 GHz grade's implementation and sign-off on run g1250-2
-  (`SIGNOFF PASS txeq1250: 29 passed`), with review rows G1 to G5 each
-  covered by a check of that run (doc/design_review.rst); clock periods as
+- release 1.2, the 1.25 GHz grade: SIGNOFF PASS for `txeq`, `txeq-eco1`
+  and `txeq1250` with every own check step passing in one `make signoff
+  SIGNOFF_ARGS=--release` from an empty build folder at 974d853, release
+  1.0's and 1.1's records not renewed and their record checks passing;
+  review rows G1 to G5 each covered by a check of that run or of run
+  g1250-2 (doc/design_review.rst); clock periods as
   make and constraint variables whose defaults leave release 1.0's
   constraints as the timer writes them unchanged in every mode; the grade's
   own build folder, design file and sign-off configuration; release 1.0's
@@ -176,16 +186,23 @@ What is closed:
 
 What is open:
 
-- release 1.2 is not made: the first release run's sign-off runs were
-  killed for memory, and the second release run (commit 974d853) has not
-  finished, so no `make signoff` has yet given SIGNOFF PASS for all three
-  configurations in one run;
 - the first route attempt of the grade's post-route ECO stage stops with
-  DRT-1231 on the same `scan_en` pin in each build so far and costs about 27
-  minutes before the second attempt, which converges; the pin's access is
-  not fixed at its cause;
-- the plan's leakage figure at TT for the grade is not read out on its own
-  (the 52.97 mW includes it);
+  DRT-1231 on the same `scan_en` pin in each of its four builds so far and
+  costs 10 to 29 minutes before the second attempt, which converges; the
+  pin's access is not fixed at its cause;
+- the grade's setup margin is +8.7 ps at SS, on an `obs_data` capture
+  behind the hold buffers for the port's 0 ps minimum at FF: it meets the
+  limit, with little room for a change on the chip's side of that port's
+  budget;
+- the crossings of row G1 were read by a timing session given in the
+  release 1.2 record, not by a make target;
+- the integration notes' window for the skew between `dac_clk` and
+  `ctl_clk` and their rule for lowering `scan_en` at least 1 ns ahead of a
+  `scan_clk` edge were read on release 1.0's layout and have not been read
+  again on the grade's;
+- `make signoff` needs about 30 GB in its sign-off phase and 41 GB while
+  both builds route, of the machine's 47 GB; nothing in the flow checks the
+  memory before it starts;
 - the netlist written from a placed database names a spare tie net after its
   tie cell (`flow/spares.tcl`), which Icarus rejects, so the scan shift
   cannot run on a placement database; final databases name the net apart

@@ -13,8 +13,8 @@ First release run, commit 13ba44b
 ---------------------------------
 
 Started at 14:09 UTC. Both builds passed: release 1.0 with ECO 1 in
-5,329 s and the grade in 6,187 s. Every stage gave the figures of its run
-record: the grade's post-route ECO stage read func setup -6.2 ps at SS
+5,329 s and the grade in 6,187 s. The grade's post-route ECO stage gave the
+figures of run g1250-2: it read func setup -6.2 ps at SS
 before the repair and +6.4 ps after it on the old wires, with 11 cells
 resized, its first route attempt stopped with DRT-1231 on
 ``u_fir/phase[1].u_slice/level[4].held[137]/SE`` (707 s), and the second,
@@ -26,8 +26,9 @@ project's checks, each at the command's default core count. Twenty-six
 OpenROAD sessions held 30 to 41 GB of the machine's 47 GB, and the kernel's
 out-of-memory killer ended the three sign-off processes, the largest single
 processes at 3.8 to 4.6 GB each, at 15:55, 16:06 and 16:16 UTC. Each
-sign-off step therefore failed with no verdict line, after its ``design``
-and ``equiv`` checks had passed. Every one of the project's own checks
+sign-off step therefore failed with no verdict line; each had passed its
+first checks (``size``, ``structure`` and ``design``, and for ``txeq`` and
+``txeq1250`` also ``equiv``) before it was killed. Every one of the project's own checks
 passed on all three final databases:
 
 .. code-block:: text

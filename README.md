@@ -46,7 +46,7 @@ gave the same figures to the last digit. A first release run at 13ba44b
 passed every own check step, but the kernel killed its three sign-off runs
 for memory, so `make signoff` now runs them first, on four cores each, and
 the lanes after them (runs/release-1.2). `.ci/run` on a clean clone of
-commit 400437d with an empty HOME passed 9 of 9 steps in 15 minutes, the
+commit 00dd070 with an empty HOME passed 9 of 9 steps in 14 minutes, the
 grade's `lock`, `design` and `bench` among them. The grade's column below
 comes from the release run at 974d853 unless a row names another run.
 

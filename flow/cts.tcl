@@ -242,11 +242,19 @@ puts "cts: trees on [join $tree_names {, }]"
 # names go in as plain text: a Tcl list would escape the backslashes of the
 # slices' gated nets again (CTS-0056).
 
+# In the low-power build the leaf buffers, which drive 15 registers on
+# average, are BUFx6f in place of the builder's BUFx16f: at the leaves' load
+# it is within a few ps of the larger buffer and takes about a third of its
+# internal power and half its input capacitance.
+set leaf_args {}
+if {$low_power} {
+  set leaf_args [list -sink_clustering_buffer BUFx6f_ASAP7_75t_L]
+}
 clock_tree_synthesis -clk_nets [join $tree_names " "] \
   -root_buf BUFx24_ASAP7_75t_L \
   -buf_list [list $tree_buffer BUFx16f_ASAP7_75t_L] \
   -sink_clustering_enable \
-  -dont_use_dummy_load
+  -dont_use_dummy_load {*}$leaf_args
 
 foreach inst $controller_cells {
   $inst setPlacementStatus PLACED

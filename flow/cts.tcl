@@ -291,6 +291,50 @@ foreach iterm [$dac_root_net getITerms] {
   break
 }
 
+# Far leaves in the low-power build. The builder legalizes some of the
+# capture tree's buffers onto the column beside the macros, and in run lp-4
+# one of them drove its seven registers from 74.5 um away: 71 ps of clock
+# slew at TT on the routed wires, over sign-off's 60 ps. Every other leaf
+# lies within 47 um of its registers and stayed at 21 ps or less. A tree
+# buffer whose registers reach further than 50 um gets a BUFx6f at their
+# centre, ahead of the branch balance, which then sees its delay.
+if {$low_power} {
+  set dbu [$block getDbUnitsPerMicron]
+  set far_leaves 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] buffer_x buffer_y
+    set registers {}
+    set farthest 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      set load [$iterm getInst]
+      if {[[$iterm getMTerm] getName] ne "CLK" || ![regexp {^(DFF|SDF)} [[$load getMaster] getName]]} {
+        continue
+      }
+      lassign [$load getLocation] x y
+      set farthest [expr {max($farthest, abs($x - $buffer_x) + abs($y - $buffer_y))}]
+      incr sum_x $x
+      incr sum_y $y
+      lappend registers [get_pins [$load getName]/CLK]
+    }
+    if {[llength $registers] == 0 || $farthest <= 50 * $dbu} {
+      continue
+    }
+    set count [llength $registers]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $registers \
+      -location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]] \
+      -buffer_name clkbuf_near -net_name clknet_near
+    puts [format "cts: %s drove %d registers from %.1f um, BUFx6f added at their centre" \
+      [$inst getName] $count [expr {double($farthest) / $dbu}]]
+    incr far_leaves
+  }
+  puts "cts: $far_leaves far leaves buffered"
+}
+
 # SRAM clock pins back on the nearest leaf net of their own tree
 proc center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]

@@ -381,15 +381,25 @@ nine macros (4,253 um²).
      - not read
      - `lp-2 <lp-2.rst>`_
    * - lp-3, the low-power build with the tap memory's gate alone, RVT flops and recovery
-     - tree stage, tree check passed (DAC 328.3 ps, skew 38.0 ps)
-     - +102.6 (placement wires)
+     - final database (routed in the next session); sign-off failed on the power goal, 43.018 mW
+     - +82.8
      - 0
-     - +9.9 (FF)
-     - n/a
-     - n/a
-     - not read
-     - not read
+     - +13.5 (FF)
+     - 0
+     - 0
+     - 49,163 (fill, taps and macros left out)
+     - 7,172
      - `lp-3 <lp-3.rst>`_
+   * - lp-4, BUFx6f leaf buffers
+     - final database; sign-off failed on clock slew (7 pins at 71.1 ps, TT), power 42.229 mW
+     - +74.7
+     - 0
+     - +14.9 (FF)
+     - 0
+     - 0
+     - 49,304 (fill, taps and macros left out)
+     - 7,147
+     - `lp-4 <lp-4.rst>`_
 
 Records of other kinds: the release runs (`release-1.0 <release-1.0.rst>`_,
 `release-1.1 <release-1.1.rst>`_, `release-1.2 <release-1.2.rst>`_) and the bench's feedback clock period

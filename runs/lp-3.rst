@@ -105,10 +105,37 @@ candidates are the scan-path hold buffers in ``func`` (0.42 mW in release
 1.1) and the active tap digits (0.86 mW), whose gating needs a tree balance
 that can delay the ungated registers (run lp-2).
 
+Routed to the end
+-----------------
+
+In the next session the same database (the flow of commit 3057760) was
+taken from the tree stage to GDS with ``make lp-gds``. The post-route ECO
+stage's route removed six wires cut on their own pins before it ran, one of
+them on a scan flop's SE pin, and converged on its first attempt (15.6 min,
+0 router violations). ``signoff run signoff/txeq_lp.toml`` on that database
+gave 28 passed and failed only on the goals and the record (no row yet):
+
+.. code-block:: text
+
+   FAIL  goals        4 of 5 items passed
+           fail power_mw: 43.018 (at most 43)
+   figures: ... cell_area_um2=7172.3 wire_length_um=2.8502e+05 power_mw=43.018
+            setup_slack_ns=0.082751 hold_slack_ns=0.013528 ...
+   SIGNOFF FAIL txeq-lp (not signed off): 28 passed; failed: goals, record
+
+``make lp-power-report`` on the final database read 43.007 mW (-0.03%
+against sign-off): clock network 4.862, sequential 7.126, combinational
+9.905 and SRAM views 3.115 mW, with 2,324 hold buffers at 0.439 mW and 123
+port buffers at 0.109 mW. From the tree stage, the ECO stages' hold and
+port buffers added 0.26 mW (about 0.5 mW was estimated above) and the routed
+wires took 0.14 mW off the clock network, so the total moved from 43.089 to
+43.007 mW, and these levers missed the goal by 0.018 mW at sign-off.
+The next lever is the tree's leaf buffers (run lp-4).
+
 What was not run
 ----------------
 
-The build was not routed, so nothing here is a sign-off figure, and
-``signoff run signoff/txeq_lp.toml`` has run only ``lock,design,bench``
-(lock 3 of 3, design 14 of 14 on the first patch). The tree stage's power
+In the session of this run the build was not routed; the routed figures
+above come from the next session. None of the project's own checks ran on
+the routed database, whose record row was never written. The tree stage's power
 report has no release 1.1 counterpart at the same stage.

@@ -175,7 +175,7 @@ end.
      - Each fakeram view charges 1.345 pJ on every clock edge, rising and falling, whatever its enable does. The tap memory hangs on an ungated leaf of the DAC tree, so its view draws about 2.69 mW on the workload, more than the whole saving that the goal needs, and no change of its enable can reach it
      - high
      - The power patch puts the tap memory's clock through the clock gate wrapper, enabled by the memory's own enable (``mem_ce`` without reset), as the other eight macros are. The power report lists each SRAM's clock pin
-     - The power report on release 1.1's final database: the tap memory's clock pin 2.688 mW of 46.258 mW (run lp-1). The bench's seven runs and the four-state check pass on the patched RTL, and the power proof of ``txeq_taps`` with the memory's model (``make lp-power-proof``, run lp-3)
+     - The power report on release 1.1's final database: the tap memory's clock pin 2.688 mW of 46.258 mW (run lp-1). The bench's seven runs and the four-state check pass on the patched RTL, and the power proof of ``txeq_taps`` with the memory's model (``make lp-power-proof``, run lp-3). On the build's final database the tap memory's clock pin draws 0.021 mW, and sign-off gives 42.23 mW with the bench passing on both netlists, the tree check passing with the new gated branch and the four-state check passing on RTL and netlist (run lp-5, SIGNOFF PASS)
    * - L2
      - The flow reruns a stage when its scripts change, and ``make signoff`` rebuilds release 1.0 and the grade with the same scripts. A tree or recovery lever there moves release 1.0's power and slack past its record check and reaches the grade's +8.7 ps
      - high
@@ -190,7 +190,7 @@ end.
      - Sign-off's ``equiv`` and ``rtl`` checks compare the final netlist with the patched RTL, so a patch that gates the active tap digits wrongly, or drops an SRAM edge in a cycle wrongly judged unused, passes both, and the bench catches only part of the mutants
      - high
      - Each module that the power patch changes is proved against release 1.1's RTL at its ports, with the kit's gate modelled as a latch and an AND on a free clock, so that each gate is shown to act as the enable of what it clocks. An unproven cell fails the proof, and broken variants of the patch must be rejected
-     - ``make lp-power-proof``: ``txeq_taps`` with the memory's model proved, and the memory gate on the write enable and on the reset rejected (run lp-3). The whole block's proof does not close in reasonable time and is left out, since the patch changes the top only by wiring ``scan_en``. The digit gates of run lp-2, proved and rejected the same way at ``txeq_fir_slice`` and ``txeq_fir``, were dropped
+     - ``make lp-power-proof``: ``txeq_taps`` with the memory's model proved, and the memory gate on the write enable and on the reset rejected (run lp-3; the patch has not changed since, so run lp-5 carries the same RTL). The whole block's proof does not close in reasonable time and is left out, since the patch changes the top only by wiring ``scan_en``. The digit gates of run lp-2, proved and rejected the same way at ``txeq_fir_slice`` and ``txeq_fir``, were dropped
 
 T1 and T2 were found by tests after the design was built, not by a review.
 T2 adds a reset and changes nothing at the ports. T1 changes the register

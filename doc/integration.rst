@@ -119,6 +119,52 @@ equal release 1.0's, a netlist, SPEF at SS and FF, block constraints for each
 mode, and a Liberty timing model for each mode and corner, written at the
 grade's clocks. No view of release 1.0 or 1.1 stands in for one of the grade's.
 
+Low-power build
+---------------
+
+The low-power build (``txeq-lp``) is the block for the chip's next
+tape-out, which asks each of the eight copies for at most 43.0 mW on the
+testbench's ``workload`` run. It has release 1.1's function, offset binary
+on ``dac_data`` included, at the 1.0 GHz clocks, built from release 1.1's
+sources with the power patch on them, and it keeps release 1.0's outline,
+pin positions and abstract pins, so it goes into the same eight slots
+(implementation plan, section Low-power build). These notes apply to it with
+the differences below, whose figures come from its sign-off run (run lp-5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Low-power build
+   * - clocks, port budgets, modes, pins, registers
+     - as in these notes
+     - the same
+   * - workload power at TT, 2.0 mW for each SRAM included
+     - 46.27 mW
+     - 42.23 mW; eight copies about 338 mW instead of 370 mW
+   * - setup slack at SS, ``func`` and ``capture``
+     - +130.5 ps
+     - +69.6 ps
+   * - tap memory's clock
+     - the ungated DAC clock
+     - behind a clock gate enabled by the memory's own enable; the memory's
+       function at its ports is unchanged
+   * - window for the ``ctl_clk`` edge against the ``dac_clk`` edge
+     - 21.9 ps late, 85.8 ps early at FF
+     - 17.7 ps late, 92.8 ps early at FF (Control and DAC clock alignment)
+   * - hand-off views, in the build folder
+     - ``eco1/views/``, ``eco1/pnr/6_final.gds``
+     - ``lp/views/``, ``lp/pnr/6_final.gds``
+
+The chip takes every view of the build from ``build/lp`` (``make
+lp-views``): GDS, an abstract whose 328 pins equal release 1.0's, a netlist,
+SPEF at SS and FF, block constraints for each mode, and a Liberty timing
+model for each mode and corner, each corner written in a session of its
+own. No view of release 1.0 or 1.1 stands in for one of the build's. The
+late side of its clock window is 4.2 ps narrower than release 1.1's at FF,
+so a chip that keeps release 1.1's window is not enough for it.
+
 Outline and pins
 ----------------
 
@@ -404,6 +450,11 @@ direction. The figures include the 10 ps hold uncertainty.
      - 87.7
      - 74.8
      - 207.0
+   * - low-power build (run lp-5)
+     - 17.7
+     - 92.8
+     - 60.0
+     - 211.1
 
 Until release 1.2 these notes gave route-3's window (32.4 ps late and
 62.9 ps early at FF), which is 10.5 ps too wide on the late side for the
@@ -695,6 +746,11 @@ follows.
         - 848.5
         - 1,262.2
         - 1,147.8
+      * - low-power build (run lp-5)
+        - 603.5
+        - 722.3
+        - 1,178.8
+        - 1,148.5
 
    Until release 1.2 these notes asked for 1 ns, from the controllers alone
    on route-3. The SE pins need more, since ``scan_en`` reaches them through

@@ -1455,6 +1455,12 @@ Levers
    * - Power recovery after the tree, then setup repaired back to 100 ps at SS
      - ``flow/cts.tcl``
      - downsizing and slower flavours on paths with slack to spare
+   * - BUFx6f leaf buffers in place of the tree builder's BUFx16f
+     - ``flow/cts.tcl``
+     - about a third of the leaves' internal power and half their input capacitance
+   * - a BUFx6f at the registers of any tree buffer that drives them from more than 50 um
+     - ``flow/cts.tcl``
+     - none; it keeps the clock slew under sign-off's 60 ps at TT (run lp-4 had one such leaf at 71 ps)
 
 The power patch is proved against release 1.1's RTL at the ports of
 ``txeq_taps``, with the memory's model inside, by the method of the mutant
@@ -1479,20 +1485,55 @@ hold at 0. Their cause is that check, and removing it would take an
 exception on the SI pins of every scan flop, which this build does not
 make. The RVT flops' longer clock-to-output is the build's lever on hold.
 
-A tree of lower power than release 1.0's was not tried.
+The tree's leaf buffers were the largest item of the clock network. At the
+tree stage of run lp-3, 308 of its 345 BUFx16f drove registers only, 15 of
+them on average, a load at which BUFx6f is within a few picoseconds of
+BUFx16f and draws about a third of its internal power (the kit's TT tables)
+with half its input capacitance. Given BUFx6f as the sink clustering buffer,
+the builder made 451 smaller clusters of 9.5 registers on average. The DAC
+tree came out shorter and tighter than run lp-3's (321.7 against 328.3 ps at
+most, 34.2 against 38.0 ps of skew, 28.3 ps of insertion margin), the hold
+repairs of the tree stage added 2,053 buffers against 2,144, and the clock
+network fell from 5.004 to 4.181 mW on placement wires (run lp-4).
 
 How the build stands
 ~~~~~~~~~~~~~~~~~~~~
 
-The build has reached the tree stage (run lp-3). With the tap memory's gate,
-RVT flops and the recovery, the DAC tree passes the tree check with 38.0 ps
-of skew and 21.7 ps of insertion margin on placement wires, func setup reads
-+102.6 ps at SS and hold +9.9 ps at FF, and the hold repair added 1,474
-buffers in ``func`` against release 1.0's 1,443. Its power on placement wires
-is 43.089 mW, with the tap memory's clock pin down from 2.688 to 0.021 mW
-and the sequential group down by 0.42 mW. The ECO stages added about 0.5 mW
-of hold and port buffers to release 1.1, so the goal needs a further lever,
-the scan-path hold buffers or the digits' gates. It has not been routed, so
-its power, slack and drop on the final database, and its sign-off, are still
-to come.
+The build closed in run lp-5, at the flow of commit 6d30690: ``signoff run
+signoff/txeq_lp.toml --record`` gave ``SIGNOFF PASS txeq-lp: 29 passed``
+with 42.23 mW on the workload (goal 43.0 mW), setup +69.6 ps at SS (goal
++50 ps) and hold +15.9 ps at FF, and wrote the build's rows of
+``runs/signoff.csv``. Every one of the project's own checks passed on its
+final database. The levers came to this, on final databases:
 
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Levers
+     - Sign-off power
+     - Setup at SS
+   * - release 1.1
+     - none
+     - 46.27 mW
+     - +130.5 ps
+   * - lp-3
+     - tap memory's gate, RVT flops, recovery
+     - 43.018 mW, the goal missed
+     - +82.8 ps
+   * - lp-4
+     - and BUFx6f leaves
+     - 42.229 mW, clock slew failed on one far leaf
+     - +74.7 ps
+   * - lp-5
+     - and the far leaf buffered
+     - 42.23 mW, SIGNOFF PASS
+     - +69.6 ps
+
+The tap memory's gate gave 2.67 mW, the leaf buffers 0.83 mW, the RVT flops
+0.46 mW and the recovery with the build's fewer hold buffers 0.08 mW (power
+report by group against release 1.1's final database). The far leaf's
+buffer raised the DAC skew to 51.2 ps on the final wires, just inside
+route-7's 52 ps. The build's figures come from the build folder of a
+session. Release 1.3's clean ``make signoff``, which builds and signs off
+all four builds together, has not run yet.

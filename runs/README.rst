@@ -400,6 +400,16 @@ nine macros (4,253 um²).
      - 49,304 (fill, taps and macros left out)
      - 7,147
      - `lp-4 <lp-4.rst>`_
+   * - lp-5, the far capture leaf buffered
+     - final database; SIGNOFF PASS txeq-lp, 29 passed, power 42.23 mW
+     - +69.6
+     - 0
+     - +15.9 (FF)
+     - 0
+     - 0
+     - 49,306 (fill, taps and macros left out)
+     - 7,148
+     - `lp-5 <lp-5.rst>`_
 
 Records of other kinds: the release runs (`release-1.0 <release-1.0.rst>`_,
 `release-1.1 <release-1.1.rst>`_, `release-1.2 <release-1.2.rst>`_) and the bench's feedback clock period

@@ -138,6 +138,7 @@ lp_layout_lane() {
   step lp_clock_trees make lp-check-clocks CLOCK_DB=$lp/pnr/6_final.odb CLOCK_SPEF=$lp/pnr/6_final.spef
   step lp_floorplan_targets make lp-check-floorplan CHECK_DB=$lp/pnr/6_final.odb
   step lp_crossings make lp-crossings
+  step lp_integration_timing make lp-crossings-integration CROSSINGS_BUILD=$lp/crossings-final
 }
 
 netlist_lane() {

@@ -22,24 +22,31 @@ Release 1.1 changes eight nets of this layout and no cell.
 
 ## Status
 
-Release 1.3, the low-power build (`txeq-lp`), is in progress and not
-released: release 1.1's function at the 1.0 GHz clocks in release 1.0's
-slot, with at most 43.0 mW on the `workload` run and at least +50 ps of
-setup slack at SS (doc/plan.rst, section Low-power build). It has not been
-built to a final database or signed off yet, so none of its figures is a
-sign-off figure. What stands so far, from runs lp-1 to lp-3 (the tree stage
-at the flow of commit 146b1dc) and from release 1.2's databases:
+Release 1.3, the low-power build (`txeq-lp`), is not released yet:
+release 1.1's function at the 1.0 GHz clocks in release 1.0's slot, with at
+most 43.0 mW on the `workload` run and at least +50 ps of setup slack at SS
+(doc/plan.rst, section Low-power build). The build closed in run lp-5 at
+the flow of commit 6d30690: `signoff run signoff/txeq_lp.toml --record`
+gave `SIGNOFF PASS txeq-lp: 29 passed` and wrote its rows of
+`runs/signoff.csv`, and every one of the project's own checks for the build
+passed on its final database. Those figures come from the build folder of a
+session; release 1.3's clean `make signoff`, with the four builds and the
+record checks of releases 1.0 to 1.2, has not run yet.
 
 | Item | Result | Run |
 |---|---|---|
-| Power measurement | `make power-report` on release 1.1's final database: 46.258 mW against sign-off's 46.27 mW (-0.03%); the tap memory's clock pin 2.688 mW, the active tap digit flops 0.86 mW, the hold buffers 0.74 mW | lp-1 |
-| Power patch | `eco/lp_power.patch` on release 1.1's sources: the tap memory's clock through the clock gate wrapper, enabled by the memory's enable. Bench 7 of 7 and the four-state check on the patched RTL; `make lp-power-proof` proves `txeq_taps` against release 1.1's and rejects two broken variants | lp-2, lp-3 |
-| Digit gating | tried with one gate per slice and one per tap, and dropped: no balanced DAC tree (skew 193.2 ps) | lp-1, lp-2 |
-| Tree stage | DAC tree 328.3 ps at most, skew 38.0 ps; func setup +102.6 ps at SS, hold +9.9 ps at FF; 1,474 func hold buffers; power 43.089 mW on placement wires, before the ECO stages' hold and port buffers (release 1.1 added about 0.5 mW there), so the 43.0 mW goal is likely missed with these levers | lp-3 |
-| Flow levers | RVT flops (`flow/synth.tcl`) and power recovery after the tree with setup repaired back to 100 ps (`flow/cts.tcl`), both behind `LOW_POWER`; release 1.0's synthesis with these scripts is byte for byte its released netlist | lp-1, lp-3 |
-| DRT-1231 | cause found: the second route stores a wire cut on its own pin at a router box edge; the low-power build's post-route route removes such wires first, and on a copy of the grade's database its first attempt converged to 0 markers with the grade's slacks. The grade keeps its released retry, since its route would change | lp-3 |
-| Crossings | `make g1250-crossings` reads row G1's crossings on the grade's final database (+89.6/+259.7 ps setup, +93.7/+23.4 ps hold) and runs in `make signoff` | release 1.2's database |
-| Integration notes | the `ctl_clk` window and the `scan_en` lead re-read on the final layouts of releases 1.0/1.1 and the grade by `make crossings-integration`: the old window was 10.5 ps too wide on the late side at FF for the released layout, and the SE pins need 1.3 ns, not 1 ns; the notes now give both builds' figures | release 1.2's databases |
+| Power, `workload` at TT | 42.23 mW at sign-off (goal at most 43.0 mW; release 1.1 46.27 mW); `make lp-power-report` 42.219 mW: SRAM views -2.667 mW (tap memory's gate), clock network -0.832 mW (leaf buffers), flops -0.459 mW (RVT) against release 1.1 | lp-5 |
+| Setup at SS, func and capture | +69.6 ps (goal at least +50 ps) | lp-5 |
+| Hold at FF | +15.9 ps; 2,265 hold buffers (release 1.1 4,838) | lp-5 |
+| Trees | DAC 266.5 to 317.7 ps, skew 51.2 ps, margin 32.3 ps; feedback 204.5 and 21.8 ps; control 294.7 and 5.6 ps, on final wires (`make lp-check-clocks`) | lp-5 |
+| Outline, macros, pins | release 1.0's die, core, nine macros and pins on the final database (`make lp-check-floorplan`); abstract's 328 pins equal to release 1.0's | lp-5 |
+| Own checks | four-state check on RTL and netlist, scan shift (16 chains), capture-entry timing, clock controllers at SS and FF (shortest phase 474.6 ps), scan input proof, crossings, integration window and `scan_en` lead, views with six context checks (0 figures outside): all pass | lp-5 |
+| Power measurement | `make power-report` on release 1.1's final database: 46.258 mW against sign-off's 46.27 mW (-0.03%) | lp-1 |
+| Power patch | `eco/lp_power.patch`: the tap memory's clock through the clock gate wrapper, enabled by the memory's enable; bench 7 of 7 on RTL and both netlists (sign-off); `make lp-power-proof` proves `txeq_taps` against release 1.1's RTL and rejects two broken variants | lp-3, lp-5 |
+| Levers tried | tap memory's gate, RVT flops and recovery: 43.018 mW, goal missed by 0.018 mW (lp-3); BUFx6f leaf buffers: 42.229 mW, but one capture leaf 74.5 um from its registers gave 71 ps of clock slew (lp-4); that leaf buffered: SIGNOFF PASS (lp-5). Digit gating, one gate per slice or per tap: dropped, no balanced DAC tree (lp-1, lp-2) | lp-1 to lp-5 |
+| Integration notes | the build's own window for `ctl_clk` (17.7 ps late at FF, 4.2 ps narrower than release 1.1's; the check failed on release 1.1's row first) and `scan_en` lead; power and views of the build | lp-5 |
+| DRT-1231 | cause found: a wire cut on its own pin at a router box edge; the build's post-route route removes such wires first and converged on its first attempt in lp-3, lp-4 and lp-5. The grade keeps its released retry, since its route would change | lp-3 to lp-5 |
+| Crossings | `make g1250-crossings` reads row G1's crossings on the grade's final database and runs in `make signoff` | release 1.2's database |
 | `make signoff` | four builds, no more than two at once; sign-off in two pairs on four cores; a memory check at the start (seen refusing at 36 GB available) and the peak memory per phase in `build/signoff-steps/memory.txt`; never run end to end | |
 | CI | `.ci/run` adds `lock,design,bench` of `txeq-lp` (10 steps) | |
 
@@ -166,6 +173,15 @@ still rebuilds it and `make signoff` still signs it off beside the ECO.
 
 What is closed:
 
+- the low-power build's goals and sign-off in a session's build folder:
+  42.23 mW and +69.6 ps, `SIGNOFF PASS txeq-lp: 29 passed` with its record
+  rows written, and every own check for the build passing on its final
+  database (run lp-5); the measurement agreeing with sign-off within 0.03%
+  on release 1.1's and the build's final databases; review rows L1 and L4
+  covered (doc/design_review.rst); the cause of DRT-1231 and the build's
+  route converging on its first attempt; row G1's crossings and the
+  integration notes' window and lead read by make targets on the final
+  layouts, with the build's own row;
 - ECO 1 and its review findings E1 to E5 (doc/design_review.rst): the
   four-state check and three bench readers converted to the new format, the
   QN move with no spare edited, the MSB port slack read before and after,
@@ -207,12 +223,16 @@ What is closed:
 
 What is open:
 
-- the low-power build: no final database yet, so its power, slack, trees,
-  views and own checks are unmeasured, its sign-off configuration
-  (`signoff/txeq_lp.toml`) has not run past `lock,design,bench`, it has no
-  record rows, and whether the tap memory's gate, the RVT flops and the
-  recovery reach 43.0 mW is not known (run lp-3 gives the tree stage);
-- release 1.3's `make signoff` with four builds has never run end to end;
+- release 1.3's release run: `make signoff SIGNOFF_ARGS=--release` from an
+  empty build folder with the four builds has never run end to end, so the
+  low-power build's sign-off, its record check and the memory per phase
+  have not been seen in one clean run, and review rows L2 and L3 are not yet
+  covered;
+- the low-power build's far-leaf buffer is a tree stage of its own: its
+  seven registers arrive 13 ps after every other DAC register and set the
+  DAC skew at 51.2 ps, just inside route-7's 52 ps; moving the far buffer to
+  its registers instead was not tried, and the 50 um threshold rests on this
+  build's leaves alone (run lp-5);
 - the active tap digits' gating (0.86 mW of flops) was dropped because the
   branch balance cannot delay the ungated registers; a fix would pad the
   ungated trunk instead (run lp-2);

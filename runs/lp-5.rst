@@ -54,7 +54,12 @@ commit 6d30690 with 4 cores:
    SIGNOFF PASS txeq-lp: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 The run wrote the build's 16 rows of ``runs/signoff.csv``; the rows of
-``txeq``, ``txeq-eco1`` and ``txeq1250`` were left as they were.
+``txeq``, ``txeq-eco1`` and ``txeq1250`` were left as they were. A second
+run on the same database without ``--record``, at commit f85f879 where the
+rows are committed, compared them::
+
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS txeq-lp: 30 passed; not applicable: frozen, antenna, levels, faults
 
 .. list-table:: Against the goals
    :header-rows: 1
@@ -160,4 +165,6 @@ Weaknesses
 - The 50 um threshold comes from this build's leaves alone (the next
   furthest leaf lies 46.8 um from its registers at 16 ps of slew).
 - This run's figures come from the build folder of a session, not from a
-  clean ``make signoff``; release 1.3's release run has not run.
+  clean ``make signoff``; release 1.3's release run has not run. ``.ci/run``
+  passed 10 of 10 steps on a clean clone of commit f85f879 with an empty
+  HOME (17 minutes).

@@ -28,8 +28,10 @@ most 43.0 mW on the `workload` run and at least +50 ps of setup slack at SS
 (doc/plan.rst, section Low-power build). The build closed in run lp-5 at
 the flow of commit 6d30690: `signoff run signoff/txeq_lp.toml --record`
 gave `SIGNOFF PASS txeq-lp: 29 passed` and wrote its rows of
-`runs/signoff.csv`, and every one of the project's own checks for the build
-passed on its final database. Those figures come from the build folder of a
+`runs/signoff.csv`, a second run at commit f85f879 gave `SIGNOFF PASS
+txeq-lp: 30 passed` with its record check 18 of 18, and every one of the
+project's own checks for the build passed on its final database. `.ci/run`
+passed 10 of 10 steps on a clean clone of f85f879 with an empty HOME. Those figures come from the build folder of a
 session; release 1.3's clean `make signoff`, with the four builds and the
 record checks of releases 1.0 to 1.2, has not run yet.
 

@@ -180,7 +180,7 @@ end.
      - The flow reruns a stage when its scripts change, and ``make signoff`` rebuilds release 1.0 and the grade with the same scripts. A tree or recovery lever there moves release 1.0's power and slack past its record check and reaches the grade's +8.7 ps
      - high
      - Every lever is switched on by ``LOW_POWER``, which only the low-power build's grade sets, and without it each script does what it does in release 1.2
-     - Release 1.0's synthesis with the build's scripts gives the released netlist byte for byte (run lp-3). The record checks of ``txeq``, ``txeq-eco1`` and ``txeq1250`` in release 1.3's clean ``make signoff``, which has not run yet
+     - Release 1.0's synthesis with the build's scripts gives the released netlist byte for byte (run lp-3), and release 1.0's tree stage with the build's tree script gives its released ``4_1_cts.odb`` byte for byte (run lp-5). The record checks of ``txeq``, ``txeq-eco1`` and ``txeq1250`` in release 1.3's clean ``make signoff``, which has not run yet
    * - L3
      - Three sign-off runs on four cores each peaked at 30.1 GB, and release 1.2's first release run lost all its verdicts between 30 and 41 GB of 47 GB. A fourth adds about a third, and a ``--record`` run beside the grade's would overwrite its rows
      - high

@@ -154,6 +154,16 @@ layout lets ``ctl_clk`` come only 17.7 ps after ``dac_clk`` at FF and
 is narrower on the late side and wider on the early side, and the check
 reads that row for ``GRADE=lp``.
 
+Release 1.0 with the new tree stage
+-----------------------------------
+
+Both changes to ``flow/cts.tcl`` sit behind ``LOW_POWER``. The script at
+commit 263245c, run without it on release 1.0's placement (release 1.2's
+release build, 4 threads), wrote a ``4_1_cts.odb`` byte for byte equal to
+that build's, with the same ``cts:`` lines and the same summary (func setup
++168.6 ps at SS, hold +10.0 ps at FF, 2,237 hold buffers). The capture and
+shift hold stages after it were not rerun.
+
 Weaknesses
 ----------
 

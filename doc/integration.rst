@@ -151,7 +151,7 @@ the differences below, whose figures come from its sign-off run (run lp-5).
      - behind a clock gate enabled by the memory's own enable; the memory's
        function at its ports is unchanged
    * - window for the ``ctl_clk`` edge against the ``dac_clk`` edge
-     - 21.9 ps late, 85.8 ps early at FF
+     - 21.9 ps late, 82.5 ps early at FF
      - 17.7 ps late, 92.8 ps early at FF (Control and DAC clock alignment)
    * - hand-off views, in the build folder
      - ``eco1/views/``, ``eco1/pnr/6_final.gds``
@@ -440,11 +440,11 @@ direction. The figures include the 10 ps hold uncertainty.
      - Early at FF
      - Late at SS
      - Early at SS
-   * - releases 1.0 and 1.1 (release 1.2's release run)
+   * - releases 1.0 and 1.1 (both layouts below)
      - 21.9
-     - 85.8
+     - 82.5
      - 63.2
-     - 191.6
+     - 183.1
    * - 1.25 GHz grade (release 1.2's release run)
      - 30.2
      - 87.7
@@ -455,6 +455,17 @@ direction. The figures include the 10 ps hold uncertainty.
      - 92.8
      - 60.0
      - 211.1
+
+Release 1.0's build has given two layouts from the same inputs. Route-7 and
+release 1.3's release run rebuilt the released one (setup +130.5 ps at SS),
+whose window is 27.0 ps late and 82.5 ps early at FF and 68.3 and 183.1 ps
+at SS. Release 1.2's release run gave another, whose first detailed route
+laid different wires (setup +132.0 ps at SS), with 21.9 and 85.8 ps at FF
+and 63.2 and 191.6 ps at SS. The row for releases 1.0 and 1.1 is the
+narrower side of each, so it holds on both. ECO 1 changes no net of these
+paths, and its database gives the same window as release 1.0's in each run.
+Release 1.2 gave the variant's figures alone, 3.3 ps too wide on the early
+side at FF for the released layout, and release 1.3's release run found it.
 
 Until release 1.2 these notes gave route-3's window (32.4 ps late and
 62.9 ps early at FF), which is 10.5 ps too wide on the late side for the
@@ -736,7 +747,12 @@ follows.
         - Feedback ``scan_on``
         - Scan flop SE
         - Clock gate SE
-      * - releases 1.0 and 1.1 (release 1.2's release run)
+      * - releases 1.0 and 1.1, released layout (release 1.3's release run)
+        - 731.6
+        - 763.1
+        - 1,138.5
+        - 1,099.6
+      * - release 1.0's build in release 1.2's release run
         - 743.3
         - 769.0
         - 1,127.3

@@ -19,8 +19,11 @@ else ifeq ($(GRADE),lp)
 CROSSINGS_WINDOW_FF := 17.7 92.8
 CROSSINGS_WINDOW_SS := 60.0 211.1
 else
-CROSSINGS_WINDOW_FF := 21.9 85.8
-CROSSINGS_WINDOW_SS := 63.2 191.6
+# Releases 1.0 and 1.1: the narrower side of each of the two layouts that
+# release 1.0's build has given (integration notes, Control and DAC clock
+# alignment)
+CROSSINGS_WINDOW_FF := 21.9 82.5
+CROSSINGS_WINDOW_SS := 63.2 183.1
 endif
 CROSSINGS_LEAD := 1300
 

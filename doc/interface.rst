@@ -250,18 +250,25 @@ and active taps (the held set) with a valid bit.
 The selected set is ``SET_MAP`` entry ``temp_code`` when ``CTRL.AUTO`` is 1, and
 ``SET_SEL`` when it is 0. A selection counts only while the armed bit is set;
 every write transfer to ``CTRL`` or ``SET_SEL`` sets it, whatever its byte
-strobes, and a control reset clears it.
+strobes, and a control reset clears it. A write to ``CTRL``, ``SET_SEL`` or
+``SET_MAP`` acts in the DAC domain from the first ``dac_clk`` edge after its
+handshake. ``temp_code`` is registered once, so a code sampled at edge k
+selects from edge k + 1.
 
-A load starts when all of these hold: the selection is armed, ``CTRL.HOLD`` is
-0, no load is running, and either the selected set differs from the held set,
-the held set is not valid, or the held set is stale. A load reads the set's
-NTAPS words into the shadow taps in NTAPS consecutive cycles, then makes the
-held set valid and not stale and marks the shadow ready. The selection is
-compared again once the load ends, so a code that changed during a load starts
-another.
+A load starts at the first edge at which all of these hold: the selection is
+armed, ``CTRL.HOLD`` is 0, no load is running, no AXI access to the tap memory
+is waiting, and either the selected set differs from the held set, the held set
+is not valid, or the held set is stale. A load that starts at edge L reads the
+set's NTAPS words into the shadow taps in NTAPS consecutive cycles, then makes
+the held set valid and not stale and marks the shadow ready at edge
+L + NTAPS + 1, so a frame strobe sampled at edge L + NTAPS + 2 or later can swap
+it in. The selection is compared again once the load ends, so a code that
+changed during a load starts another.
 
-The held set becomes stale on an AXI write into one of its NTAPS words and on a
-``COMMAND.RELOAD`` write. A load has priority on the tap memory: an AXI access
+An AXI write to the tap memory and a ``COMMAND.RELOAD`` take effect at a
+``dac_clk`` edge between the transfer's handshake and its response. The held
+set becomes stale on an AXI write into one of its NTAPS words and on a
+``RELOAD``. A load has priority on the tap memory: an AXI access
 that arrives during a load waits for it to end and is served before the next
 load starts. The shadow stops being ready when a load starts, because the load
 overwrites it.
@@ -286,7 +293,11 @@ and the set is swapped in at the next frame strobe after the load.
 Capture
 -------
 
-``COMMAND.CAPTURE_START`` starts two captures.
+``COMMAND.CAPTURE_START`` starts two captures. The DAC domain takes a command
+at the first ``dac_clk`` edge after the edge at which it was sent (see
+Transfers), and the capture acts on it at the next ``dac_clk`` edge, which
+still comes before the response. A ``CAPTURE_START`` raises the capture request
+at that edge (the start edge), and both captures are counted from it.
 
 The DAC side records 512 consecutive output words of the filter, the same words
 that ``dac_data`` carries one cycle later. Entry e holds four lanes, each
@@ -294,36 +305,56 @@ sign-extended from 14 to 16 bits, lane i at bits 16i+15:16i. The capture takes
 the filter output ahead of the output register, so its entries stay in two's
 complement in release 1.1 as well, where the pins carry the same samples in
 offset binary. The entries read over AXI and the correlator's sums are
-therefore the same in both releases. The first entry is
-the filter output of a cycle within 8 ``dac_clk`` cycles after the ``dac_clk``
-edge at which the DAC domain takes the command. The exact cycle is not
-specified, so a testbench aligns the capture with the stream by content.
+therefore the same in both releases. The first entry is a word that
+``dac_data`` carries in one of the 8 ``dac_clk`` cycles that follow the start
+edge. The exact cycle is not specified, so a testbench aligns the capture with
+the stream by content.
 
 The feedback side records 512 consecutive words of ``obs_data``, one per
 ``fb_clk`` cycle, each lane sign-extended from 12 to 16 bits, with the same
-layout. It starts two to four ``fb_clk`` cycles after the DAC side has raised
-its request; firmware removes this offset with the loop delay.
+layout. It starts two to four ``fb_clk`` cycles after the start edge, and
+firmware removes this offset with the loop delay.
 
 The two sides use a four-phase handshake. The DAC side raises a request level.
 The feedback side, once it is idle with its acknowledge low, sees the request
 through a two-flop synchronizer, raises its acknowledge, records 512 words and
 then raises a done level. The DAC side finishes the capture when it has written
 its own 512 words and sees done. It then drops the request, and the feedback
-side drops done and acknowledge once it sees the request low. A capture counts
-as running on the DAC side from the start command until the feedback
-acknowledge is seen low again, so every observation write comes before the DAC
-side reports done, and no new start can meet an old request.
+side drops done and acknowledge once it sees the request low. Outside a
+feedback reset, a capture counts as running on the DAC side from the start edge
+until the feedback acknowledge is seen low again, so every observation write
+comes before the DAC side reports done, and no new start can meet an old
+request. The capture done status is set once the capture has stopped running,
+so a capture memory read issued after it is served.
 
-``COMMAND.ABORT`` ends a running capture: the request drops, the feedback side
-stops writing within four ``fb_clk`` cycles of seeing it, and the capture done
-status is not set. The abort status bit is set. Starts stay refused until the
-feedback acknowledge is seen low, which needs ``fb_clk`` running. When
-``fb_clk`` is stopped and the feedback side never took the request, the
-acknowledge is already low, so a new start is taken at once and runs as soon as
-``fb_clk`` returns.
+With ``fb_clk`` running at the rate of ``dac_clk``, a capture sets capture done
+within 540 ``dac_clk`` cycles of the edge at which its ``CAPTURE_START`` is
+sent, which is its handshake edge outside a control reset. The feedback side
+records for 512 cycles. Each of the four changes of the handshake (request up,
+done up, request down, acknowledge down) is acted on at the third edge of the
+receiving clock after it, or at the fourth when the first synchronizer flop
+resolves late. The start edge comes two cycles after the command is sent, and
+the status reaches ``IRQ_STATUS`` at most three cycles after the acknowledge is
+seen low. That gives 512 + 4 x 4 + 2 + 3 = 533 cycles, and the rest covers an
+``fb_clk`` up to 1% slower than ``dac_clk``.
 
-A ``CAPTURE_START`` while the feedback side is in reset is taken and ends at
-once as an abort, setting the abort status bit. After a DAC reset that found the
+``COMMAND.ABORT`` ends a running capture. The DAC side writes no entry after
+the ``dac_clk`` edge at which the capture acts on the ``ABORT`` and drops the
+request there, and the feedback side writes no word after the fourth ``fb_clk``
+edge that follows. The capture done status is not set, and the abort status bit
+is. Starts stay refused until the feedback acknowledge is seen low, which needs
+``fb_clk`` running. If ``fb_clk`` stops with the acknowledge high, the capture
+keeps running, with or without an ``ABORT``, so ``CAPTURE_START`` and
+``CORR_START`` stay refused until ``fb_clk`` returns (a capture that was not
+aborted then completes) or ``fb_rst_n`` is pulsed low. When ``fb_clk`` is
+stopped and the feedback side never took the request, the acknowledge is
+already low, so a new start is taken at once and runs as soon as ``fb_clk``
+returns.
+
+While the DAC side treats the feedback side as in reset (see Resets), a capture
+ends as an abort and does not count as running, whatever ``ENGINE_STATUS``
+bit 1 shows. A ``CAPTURE_START`` in that time is taken and ends at once as an
+abort, setting the abort status bit. After a DAC reset that found the
 feedback acknowledge high, the DAC side counts the capture as running until it
 sees the acknowledge low, about three ``fb_clk`` and two ``dac_clk`` cycles, so
 a start in that window answers SLVERR like any start during a capture.
@@ -331,16 +362,19 @@ a start in that window answers SLVERR like any start during a capture.
 Correlator
 ----------
 
-``COMMAND.CORR_START`` runs T = ``CORR_CFG.TONES`` + 1 tones. Tone t (0 to T-1)
-has bin k = (``CORR_CFG.FIRST`` + t * ``CORR_CFG.STEP``) mod 1024. For n from 0
-to 2047 the correlator takes sample n of both captures (entry n/4, lane n mod
-4) and the twiddle of phase m = (k * n) mod 1024.
+``COMMAND.CORR_START`` runs T = ``CORR_CFG.TONES`` + 1 tones. A run uses
+``CORR_CFG`` as it stood at ``CORR_START``, and a write during a run acts from
+the next run. Tone t (0 to T-1) has bin k = (``CORR_CFG.FIRST`` + t *
+``CORR_CFG.STEP``) mod 1024. For n from 0 to 2047 the correlator takes sample n
+of both captures (entry n/4, lane n mod 4) and the twiddle of phase
+m = (k * n) mod 1024.
 
 The twiddle table holds 256 words, entry j = {C, S} with C in bits 31:16 and S
 in bits 15:0, both Q1.15, which firmware fills with round(32767 cos(2 pi j /
-1024)) and round(32767 sin(2 pi j / 1024)). A stored -32768 is read as -32767.
-With q = m div 256 and j = m mod 256, the twiddle (c, s) is (C, S) for q = 0,
-(-S, C) for q = 1, (-C, -S) for q = 2 and (S, -C) for q = 3.
+1024)) and round(32767 sin(2 pi j / 1024)). The correlator reads a stored
+-32768 as -32767, and an AXI read returns the word as stored. With q = m div 256
+and j = m mod 256, the twiddle (c, s) is (C, S) for q = 0, (-S, C) for q = 1,
+(-C, -S) for q = 2 and (S, -C) for q = 3.
 
 Each capture gives re = sum of x[n] * c and im = - sum of x[n] * s, formed in
 40 bits, which cannot overflow. The negation of im is done in 40 bits, before
@@ -393,7 +427,8 @@ Registers
 ---------
 
 Register writes honour ``axi_wstrb`` byte by byte. Fields not listed read as 0
-and ignore writes.
+and ignore writes. A write to ``INFO``, ``TAP_STATUS`` or ``ENGINE_STATUS``
+answers OKAY and has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -448,7 +483,7 @@ and ignore writes.
      - ``IRQ_STATUS``
      - 0, 1, 2, 3
      - 0
-     - capture done, correlator done, abort, access error; write 1 to clear
+     - capture done, correlator done, abort, access error (set only by a ``CAPTURE_START`` or ``CORR_START`` refused while a capture or the correlator runs); write 1 to clear
    * - 0x24
      - ``IRQ_ENABLE``
      - 3:0
@@ -459,8 +494,8 @@ and ignore writes.
 running in bit 4, shadow ready in bit 5, the armed bit in bit 6 and the held
 set's stale bit in bit 7. While a load runs, bits 2:0 show the set being
 loaded and bit 3 is 0. Set numbers are shown after aliasing, so above 8 taps
-bits 2:0 read 0 to 3. Register offsets 0x28 to 0xFC answer SLVERR with read
-data 0.
+bits 2:0 read 0 to 3. A ``TAP_STATUS`` read returns the status sampled at its
+handshake edge. Register offsets 0x28 to 0xFC answer SLVERR with read data 0.
 
 ``COMMAND`` bits count only with ``axi_wstrb[0]`` set. A ``COMMAND`` write
 with more than one bit set answers SLVERR and does nothing. A write of 0
@@ -481,9 +516,17 @@ The slave serves one transfer at a time. It takes a write when both
 one of them is high), raising ``axi_awready`` and
 ``axi_wready`` together for one cycle, and a read when ``axi_arvalid`` is high.
 When a write and a read are both pending while it is idle, the write is served
-first. Register accesses answer in a few ``ctl_clk`` cycles; memory accesses and
-commands cross to the DAC domain and answer in a bounded number of cycles, at
-most NTAPS + 8 ``dac_clk`` cycles plus the crossing.
+first. A response comes at the first ``ctl_clk`` edge at which ``axi_bvalid`` or
+``axi_rvalid`` is high. Register accesses answer one ``ctl_clk`` cycle after
+the handshake. Memory accesses and commands are sent to the DAC domain at the
+handshake edge, or later after a control reset (see below), and answer at most
+NTAPS + 8 ``dac_clk`` cycles after the edge at which they were sent, with the
+crossing into the DAC domain and back included. The longest is a tap memory
+read that meets a load starting as it arrives. With t the edge at which the
+read is sent, the DAC domain takes it at t + 1, the load holds the memory
+until t + NTAPS + 2, the read is acknowledged at t + NTAPS + 4, and the
+control side raises ``axi_rvalid`` at its next edge, so the response comes at t + NTAPS + 8 (t + NTAPS + 7 at odd NTAPS, where the control edges
+fall one ``dac_clk`` cycle earlier).
 
 After a control reset the DAC side of the crossing must be brought back in step
 at a ``dac_clk`` edge. A memory access or command is therefore held after its
@@ -562,7 +605,7 @@ dropped with no response.
    * - DAC
      - ``in_data`` ignored; ``dac_data`` carries zero samples during reset and the 6 cycles after it, as given for each release under Data path; taps back to identity and reloaded if armed (see Tap sets); a running capture or correlator ends without status; an AXI access to a DAC domain resource outstanding or issued during the reset answers SLVERR and has no effect, while one that completed before the DAC domain saw the reset answers OKAY and has taken effect
    * - control
-     - registers to their reset values, selection disarmed, AXI handshakes low; active taps, held set and running engines are left alone; a memory access or command that the DAC domain has already taken is still carried out, and its response is lost, while one that it has not taken is dropped. With or without ``dac_clk`` edges during the reset, no access is carried out twice or lost after it, and a memory access or command that follows waits as described in Transfers
+     - registers to their reset values, selection disarmed, AXI handshakes low; active taps, held set and running engines are left alone, and an engine that ends while the control logic is in reset sets no status bit; a memory access or command that the DAC domain has already taken is still carried out, and its response is lost, while one that it has not taken is dropped. With or without ``dac_clk`` edges during the reset, no access is carried out twice or lost after it, and a memory access or command that follows waits as described in Transfers
    * - feedback
      - ``obs_data`` ignored; a running capture ends and sets the abort status bit; the DAC side treats the feedback side as in reset until its reset has been released with ``fb_clk`` running
 

@@ -22,6 +22,7 @@ include tests/scan/capture_entry.mk
 include flow/synth.mk
 include flow/pnr.mk
 include eco/eco1.mk
+include eco/eco2.mk
 include eco/lp.mk
 include flow/power.mk
 include tests/power/power_proof.mk

@@ -729,7 +729,7 @@ Scan inputs in ``func`` and ``capture``
 ---------------------------------------
 
 In ``func`` and ``capture`` the constraints cut every path from ``scan_in``
-(line 187 of the exceptions table in the plan, Constraints), because
+(line 181 of the exceptions table in the plan, Constraints), because
 ``scan_en`` is low and no scan flop selects SI. ``make scan-in-proof`` proves
 that no ``scan_in`` bit can then reach a register, a clock gate, an SRAM or
 an output port. It reads the final netlist of the build folder by default,
@@ -1548,6 +1548,49 @@ output that follows the wrong edge pass. At 1.0 GHz every bound comes out as
 before, and the tests print the same lines. The scan shift, the scan input
 proof and the four-state check do not depend on a clock period and run on the
 grade's final netlist as they do on the releases'.
+
+ECO 2
+-----
+
+ECO 2's patch (``eco/eco2.patch``) adds the run ``withdrawn`` to the bench of
+release 1.1's sources. A master drops its valids as ``ctl_rst_n`` falls, at
+nine points from 0.65 of a ``ctl_clk`` cycle before the edge that raises the
+readies to 0.97 of a cycle after it, for six kinds of transfer: a tap write of
+0x7E7FE to word 35 (which holds 0x6170E), a ``CTRL`` write that would select
+set 0, a ``SET_SEL`` write of 2, ``CAPTURE_START``, a tap read and an ``INFO``
+read. From the first edge after the fall until the reset ends no ready and no
+response may be seen. In the first cycle after the reset word 35 must read
+0x6170E, ``TAP_STATUS`` 0x09 (set 1 held and valid, no load, not armed) with
+the register at 0, ``ENGINE_STATUS`` 0 and the next ``CAPTURE_START`` OKAY
+with no access error, and a withdrawn read is served again at once. A tap
+write and a ``CAPTURE_START`` whose valids stay high through the handshake
+edge must still be carried out, at the six points after the ready rose.
+
+On ECO 2's RTL all eight runs pass (``make eco2-bench``), ``withdrawn`` with
+66 cases in 0.4 s. ``make eco2-bench-release11`` builds the same bench on
+release 1.1's RTL, runs ``withdrawn`` and passes only when it fails with the
+run's own message. It fails with 54 errors: each kind but the tap read fails
+at exactly the six points after the ready rose, as in the fault report.
+
+.. code-block:: text
+
+   withdrawn: tap write at 9 points, 6 failed +0.03 +0.20 +0.40 +0.60 +0.80 +0.97
+   withdrawn: CTRL write at 9 points, 6 failed +0.03 +0.20 +0.40 +0.60 +0.80 +0.97
+   withdrawn: SET_SEL write at 9 points, 6 failed +0.03 +0.20 +0.40 +0.60 +0.80 +0.97
+   withdrawn: CAPTURE_START at 9 points, 6 failed +0.03 +0.20 +0.40 +0.60 +0.80 +0.97
+   withdrawn: tap read at 9 points, 0 failed
+   withdrawn: INFO read at 9 points, 6 failed +0.03 +0.20 +0.40 +0.60 +0.80 +0.97
+   withdrawn: 66 cases
+   BENCH FAIL 54 errors in test withdrawn
+
+A carried-out tap read has no effect at the pins, so that case passes on
+release 1.1 too and only checks that no response comes and that the slave
+serves the next read. The run drives the valids down in the middle of a
+cycle, never within a few picoseconds of an edge, so the split decision of
+design review row W3 is not reached. It runs in ``func`` with ``dac_clk``
+running. A held register write is not judged, because the specification
+leaves open whether a load starts before the reset, and the response watch
+ends with the reset.
 
 What is not checked
 -------------------

@@ -29,9 +29,9 @@ include tests/power/power_proof.mk
 include tests/scan/crossings.mk
 include flow/eco1.mk
 
-# The grade's design file: release 1.1's patched copy, with the power patch
-# on it in the low-power build
-GRADE_SOURCE := $(if $(filter lp,$(GRADE)),$(LP_DESIGN),$(ECO1_DESIGN))
+# The grade's design file: ECO 2's patched copy, with the power patch on it
+# in the low-power build
+GRADE_SOURCE := $(if $(filter lp,$(GRADE)),$(LP_DESIGN),$(ECO2_DESIGN))
 
 $(BUILD)/stamps/grade-design: FORCE $(GRADE_SOURCE)
 	@$(STAMP) $@ $(GRADE_SOURCE) eco/design_copy.py
@@ -45,6 +45,10 @@ $(DESIGN): $(BUILD)/stamps/grade-design $(GRADE_SOURCE)
 	python3 eco/design_copy.py --periods-ps $(GRADE_PERIODS_PS) $(GRADE_SOURCE) > $@.part
 	mv $@.part $@
 endif
+
+std-%:
+	@$(MAKE) --no-print-directory GRADE=std grade-design
+	@$(MAKE) --no-print-directory GRADE=std $*
 
 g1250-%:
 	@$(MAKE) --no-print-directory GRADE=1250 grade-design

@@ -5,10 +5,7 @@ source /opt/signoff/sdc.tcl
 
 # Clock periods, in ps. A grade gives them as Tcl or environment variables
 # (the flow's make rules export them, sign-off's modes set them); each default
-# is release 1.0's. In capture, scan_clk may be timed at a multiple of the DAC
-# period (SCAN_CAPTURE_PERIOD_PS), so that its paths to and from the DAC
-# domain get a whole DAC period (the 1.25 GHz grade's 9.6 ns, twelve DAC
-# periods, against the tester's 10 ns; shift keeps SCAN_PERIOD_PS).
+# is release 1.0's.
 proc clock_period_ps {name default} {
   if {[info exists ::$name]} {
     return [set ::$name]
@@ -22,9 +19,6 @@ set dac_period [clock_period_ps DAC_PERIOD_PS 1000]
 set fb_period [clock_period_ps FB_PERIOD_PS 1000]
 set ctl_period [clock_period_ps CTL_PERIOD_PS 2000]
 set scan_period [clock_period_ps SCAN_PERIOD_PS 10000]
-if {$mode eq "capture"} {
-  set scan_period [clock_period_ps SCAN_CAPTURE_PERIOD_PS $scan_period]
-}
 # One fast period bounds every asynchronous path below
 set fast_bound [expr {min($dac_period, $fb_period)}]
 
@@ -219,6 +213,20 @@ if {$mode eq "capture"} {
   set scan_leg_seen [get_pins {u_occ_dac/u_sync_scan_leg/first*/D u_occ_fb/u_sync_scan_leg/first*/D}]
   set_max_delay $fast_bound -ignore_clock_latency -from [get_clocks scan_clk] -to $scan_leg_seen
   set_false_path -hold -from [get_clocks scan_clk] -to $scan_leg_seen
+}
+
+# scan_clk and dac_clk crossings in capture
+# The control domain runs on scan_clk, which has no phase relation to the
+# DAC pulses. The tester keeps scan_clk low from 5 ns before each rise of
+# occ_trigger until 25 ns after it (integration notes, At-speed capture), and
+# the pulses come three fast periods to 20 ns after the rise. Each path
+# therefore settles while the clock at its other end is still. It is held to
+# one fast period without clock latency and has no hold check.
+if {$mode eq "capture"} {
+  set_max_delay $fast_bound -ignore_clock_latency -from [get_clocks scan_clk] -to [get_clocks dac_clk]
+  set_false_path -hold -from [get_clocks scan_clk] -to [get_clocks dac_clk]
+  set_max_delay $fast_bound -ignore_clock_latency -from [get_clocks dac_clk] -to [get_clocks scan_clk]
+  set_false_path -hold -from [get_clocks dac_clk] -to [get_clocks scan_clk]
 }
 
 # Control clock mux

@@ -12,7 +12,7 @@ route-6 (commits 9ea54d3 and d80df60, both SIGNOFF PASS, the second a
 release run), on the synthesized and the final netlist of that RTL from three
 random starts and from all ones. The same runs
 passed earlier on route-3's netlists, built from the RTL of commit 1cf5aa3.
-Rows T1 and T2 were added later and are explained below the table, and rows
+Rows T1, T2 and W1 to W3 were added later and are explained below the table, and rows
 E1 to E5, G1 to G5 and L1 to L4 come from the reviews of ECO 1 (release
 1.1), of the 1.25 GHz grade and of the low-power build, described at the
 end.
@@ -121,6 +121,21 @@ end.
      - low
      - None: the ready was raised before the reset reached the logic. The interface specification states the outcome at that boundary
      - not covered by any bench run, on the RTL or in route-6's gate-level check
+   * - W1
+     - ``ctl_rst_n`` falls after the slave has raised ``axi_awready`` and ``axi_wready`` for a tap write, and the master, in the same reset, drops its valids before the next edge. The slave carries the write out at that edge with no handshake, and a read after the reset returns the new word. The same holds for ``COMMAND.CAPTURE_START`` (a capture starts that nothing asked for) and for a ``CTRL`` or ``SET_SEL`` write, which arms the selection for the cycles before the logic sees the reset. In release 1.1, 8 of 16 withdrawn tap writes and 4 of 8 withdrawn starts were carried out, the ones where the port fell after the ready rose
+     - high
+     - ECO 2 (``eco/eco2.patch``): the slave acts on a transfer only at the edge where its valids are still high with its readies, and otherwise drops the readies and returns to idle with no effect and no response. Every build since is made from ECO 2's sources
+     - bench ``withdrawn`` on ECO 2's RTL; the same run fails on release 1.1's RTL (``make eco2-bench-release11``). The layouts with the mend have not been built yet
+   * - W2
+     - In ``capture`` the control domain runs on ``scan_clk`` from the tester and the DAC pulses come from ``dac_clk``, with no phase between them, but the constraints timed their paths as synchronous with a common edge at 0, and the grade's 9.6 ns capture period rested on the same pairing. With ``scan_clk`` running at 10 ns, one or two of its edges fall inside the 20 ns in which a trigger's pulses come, so a control flop can change just before a pulse or sample a DAC flop as it changes, and at-speed patterns pass or fail with the trigger's phase
+     - high
+     - The tester keeps ``scan_clk`` low from 5 ns before each rise of ``occ_trigger`` until 25 ns after it (interface specification, Test modes; integration notes, At-speed capture). The constraints hold the paths between ``scan_clk`` and ``dac_clk`` in ``capture`` to one fast period without clock latency and give them no hold check, and ``scan_clk`` is timed at the tester's 10 ns in every grade
+     - sign-off's capture setup at SS and ``make crossings`` (setup of both directions against the bound, no hold path) on each build's final database; ``make crossings-broken`` fails on constraints without the bound. The layouts with the new constraints have not been built yet
+   * - W3
+     - The valids fall asynchronously with ``ctl_rst_n``, and several flops of the slave sample them at each edge (55 to 229 ps from ``axi_awvalid`` to them at SS, in a synthesis of ``txeq_regs`` alone without wires). A fall within about 0.1 to 0.2 ns of the edge where the readies are high can flip the request toggle while the state returns to idle, and one just before the edge that raises the readies can enter the write state without them, so that the next edge carries the write out with no handshake. Each split, forced in a simulation of the RTL, wrote the tap word. The second case was also in release 1.1
+     - medium
+     - None in the RTL: a single flop for each decision would add a ``ctl_clk`` cycle to every response. The integration notes ask for ``ctl_rst_n`` to be asserted clear of the rising edges of ``ctl_clk`` (section Resets)
+     - not covered: no bench run drops the valids near an edge, and the rule is for the chip
    * - E1
      - The four-state check expects ``dac_data`` to be 0 from the third ``dac_clk`` edge after the DAC reset port falls until the ninth after it rises, at power-up and around its mid-stream DAC reset pulse, and takes a zero word for the blanking. Release 1.1 drives the mid-scale word 56'h80020008002000 there, so the check fails at its first sample
      - high
@@ -149,8 +164,8 @@ end.
    * - G1
      - In ``capture`` the control domain runs on ``scan_clk``, and its paths to and from the DAC domain are timed. With ``scan_clk`` at 10 ns and ``dac_clk`` at 0.8 ns the edges meet only every 20 ns, so the timer pairs the DAC edge at 9.6 ns with the ``scan_clk`` edge at 10 ns and gives these paths 400 ps, against 1000 ps in release 1.0. Route-3's crossing slack in ``func`` (+325.0 and +473.8 ps at 1000 ps) would become about -275 and -126 ps
      - high
-     - The grade's ``capture`` mode times ``scan_clk`` at 9.6 ns, twelve DAC periods, so that these paths get a whole DAC period. ``SCAN_CAPTURE_PERIOD_PS`` in ``constraints/common.tcl`` sets it (9600 in the grade, the shift period by default). ``shift`` keeps 10 ns
-     - Capture-mode setup at SS in the sign-off run of ``txeq1250`` on the grade's final database: +8.7 ps in run g1250-2 (SIGNOFF PASS), whose worst capture path is an ``obs_data`` capture. The crossings themselves, read on the same database rebuilt in release 1.2's first release run, meet the DAC edge at 800 ps: setup +89.6 ps from ``scan_clk`` to ``dac_clk`` and +259.7 ps back at SS, hold +93.7 and +23.4 ps at FF (release 1.2 record). ``make g1250-crossings`` reads the same figures on that database and runs in ``make signoff``
+     - Release 1.2 timed ``scan_clk`` at 9.6 ns in the grade's ``capture``, twelve DAC periods, so that these paths got a whole DAC period. That pairing is not one that silicon gives, and row W2 replaces it: the paths are held to one fast period without clock latency against the tester's quiet window, and ``scan_clk`` is timed at 10 ns
+     - Until ECO 2, capture-mode setup at SS in the sign-off run of ``txeq1250``: +8.7 ps in run g1250-2 (SIGNOFF PASS), and the crossings at 9.6 ns read +89.6 and +259.7 ps of setup at SS and +93.7 and +23.4 ps of hold at FF on release 1.2's database (release 1.2 record). Since ECO 2, row W2's cover
    * - G2
      - Release 1.0's floorplan script sizes the core from the cell and macro area at 56%, in steps of 0.54 um in height and 0.432 um in width, and release 1.0 reads 56.0% with about 10 um² to spare. Any growth at synthesis at 800 ps widens the core one step, which puts the die at about 21,226 um², over the 21,200 um² goal, and moves the east edge with its ``dac_data`` and ``obs_data`` pins. The pin placer also picks pin tracks from the placement
      - high
@@ -203,6 +218,21 @@ findings. It did not run the whole block at the top level, the gate-level
 netlist or any timing check. Those ran later on route-6, the first layout with
 T1's change, whose sign-off run at commit 9ea54d3 passed every bench run on
 both netlists and the timing of every mode.
+
+W1 and W2 were found after release 1.3's layouts were built, not by a
+review. ECO 2 mends both: W1 in the RTL of ``txeq_regs``, W2 in the
+constraints and the tester's rule for ``capture``. Both change what is seen
+at the ports and the test-mode contract, so the change got the same review
+as the plan: a reviewer with no part in it was given the requirements, the
+fault report, the patched RTL, the constraints and the documents with the
+change, simulated the withdrawals on both releases (105 of 105 cases had an
+effect on release 1.1 and none on ECO 2) and recomputed the quiet window
+from the clock controller's RTL. The first pulse comes 3.0 to 4.0 ns after
+the trigger's rise at 1.0 GHz and 2.4 to 3.2 ns at 800 ps, the second one
+period later, which leaves at least 3.65 ns of margin in each direction at
+both grades. Row W3 is its finding on the mend. Its other findings were a
+missing test and documents that the change had left untrue, which were put
+right before ECO 2 landed.
 
 ECO 1 changes the format of an output port and edits release 1.0's final
 layout, so its plan got the same review. A reviewer with no part in the change

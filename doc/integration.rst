@@ -79,8 +79,8 @@ from its sign-off run (implementation plan, section 1.25 GHz grade).
      - 625 MHz, from the same root as ``dac_clk``, rising edges aligned with
        every other ``dac_clk`` edge
    * - ``scan_clk``
-     - 100 MHz, timed at 10 ns in ``shift`` and ``capture``
-     - 100 MHz, timed at 10 ns in ``shift`` and 9.6 ns in ``capture``
+     - 100 MHz, held low around each trigger in ``capture``
+     - 100 MHz, held low around each trigger in ``capture``
    * - port register skew held by sign-off, fast clocks and ``ctl_clk``
      - 50 ps and 100 ps
      - 40 ps and 80 ps
@@ -603,6 +603,16 @@ table gives what each port does during the reset and right after it.
      - a new capture records ``obs_data`` once the DAC side has seen the
        release with ``fb_clk`` running
 
+An AXI master that shares ``ctl_rst_n`` drops its valids as the pin falls,
+which can be after the slave has raised its readies. In the builds from ECO
+2's sources such a transfer has no effect and no response, as the interface
+specification states under Transfers. The slave samples the valids in
+several flops at each edge, so a fall within about 0.2 ns of a ``ctl_clk``
+rising edge can still be seen as a handshake by some of them and carry the
+transfer out (design review, row W3). Assert ``ctl_rst_n`` from a flop on
+the falling edge of ``ctl_clk``, or otherwise at least 0.3 ns clear of its
+rising edges at the block's pins, so that every flop sees the valids alike.
+
 A domain may be reset alone, with the effects listed in the interface
 specification. A DAC reset leaves the registers alone, and a control reset
 leaves the active taps and a running capture or correlator alone.
@@ -781,8 +791,10 @@ follows.
    over that time.
 4. Raise ``occ_trigger`` and hold it high for at least 4 ns, then low for at
    least 4 ns before the next trigger. Each fast domain receives exactly two
-   full-width pulses of its own clock within 20 ns of the rising edge.
-5. Wait at least 20 ns after the last trigger's rising edge, raise
+   full-width pulses of its own clock within 20 ns of the rising edge, the
+   first no sooner than three fast periods after it. Keep ``scan_clk`` low
+   from 5 ns before each rising edge of ``occ_trigger`` until 25 ns after it.
+5. Wait at least 25 ns after the last trigger's rising edge, raise
    ``scan_en`` and unload the chains in ``shift``.
 
 The 50 ns in step 3 covers the controller's own quiet window. Coming from
@@ -795,7 +807,17 @@ occ-final``, test plan, section Clock controllers on the final netlist).
 
 The two fast domains are pulsed by separate controllers, so paths between
 them are not captured at speed. The control domain has no controller. In
-``capture`` each ``scan_clk`` edge captures it at the tester's rate.
+``capture`` each ``scan_clk`` edge captures it at the tester's rate, and
+``scan_clk`` has no phase relation to the fast pulses. The quiet window of
+step 4 is what keeps the control domain's paths to and from the DAC domain
+(configuration, request fields and toggle one way, acknowledge, status and
+read data the other) out of a race with the pulses. A control flop's last
+edge before the window comes at least 5 ns plus three fast periods ahead of
+the first pulse, and its next edge at least 5 ns after the last pulse. The
+constraints hold each of these paths to one fast period without clock
+latency and give them no hold check, so a tester that moves ``scan_clk``
+inside the window gets patterns that pass or fail with the trigger's phase.
+At the 1.0 GHz clocks the bound is 1.0 ns, at the 1.25 GHz grade 0.8 ns.
 
 Views
 -----

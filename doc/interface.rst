@@ -167,18 +167,11 @@ taken on the grade's own clocks.
    * - ``ctl_clk``
      - 500 MHz (2000 ps)
      - 625 MHz (1600 ps)
-   * - ``scan_clk`` in ``shift``
+   * - ``scan_clk``
      - 100 MHz (10 ns)
      - 100 MHz (10 ns)
-   * - ``scan_clk`` in ``capture``
-     - 100 MHz (10 ns)
-     - 100 MHz from the tester, timed at 9.6 ns
 
-In ``capture`` each fast domain's two pulses come at its own clock's rate. The
-1.25 GHz grade times ``scan_clk`` at 9.6 ns in ``capture``, twelve DAC periods,
-so that the control domain's paths to and from the DAC domain get a whole DAC
-period. The tester still runs ``scan_clk`` at 10 ns, which is slower than the
-period timed.
+In ``capture`` each fast domain's two pulses come at its own clock's rate.
 
 Data path
 ---------
@@ -514,9 +507,19 @@ Transfers
 The slave serves one transfer at a time. It takes a write when both
 ``axi_awvalid`` and ``axi_wvalid`` are high (a write is not pending while only
 one of them is high), raising ``axi_awready`` and
-``axi_wready`` together for one cycle, and a read when ``axi_arvalid`` is high.
+``axi_wready`` together for one cycle from the first edge at which it sees
+them, and a read in the same way when ``axi_arvalid`` is high.
 When a write and a read are both pending while it is idle, the write is served
-first. A response comes at the first ``ctl_clk`` edge at which ``axi_bvalid`` or
+first. A transfer is carried out only when its valids are still high at the
+edge where its readies are high. A master in reset drops its valids as
+``ctl_rst_n`` falls, which can come after the readies rose. Such a transfer
+had no handshake, so the slave drops its readies at that edge and returns to
+idle, and the transfer has no effect and no response. This holds for register
+and memory writes, reads and ``COMMAND`` writes alike, in every build from ECO
+2's sources. The layouts of releases 1.0 to 1.3 carry such a write or command
+out when the port falls after the readies rose.
+
+A response comes at the first ``ctl_clk`` edge at which ``axi_bvalid`` or
 ``axi_rvalid`` is high. Register accesses answer one ``ctl_clk`` cycle after
 the handshake. Memory accesses and commands are sent to the DAC domain at the
 handshake edge, or later after a control reset (see below), and answer at most
@@ -525,8 +528,9 @@ crossing into the DAC domain and back included. The longest is a tap memory
 read that meets a load starting as it arrives. With t the edge at which the
 read is sent, the DAC domain takes it at t + 1, the load holds the memory
 until t + NTAPS + 2, the read is acknowledged at t + NTAPS + 4, and the
-control side raises ``axi_rvalid`` at its next edge, so the response comes at t + NTAPS + 8 (t + NTAPS + 7 at odd NTAPS, where the control edges
-fall one ``dac_clk`` cycle earlier).
+control side raises ``axi_rvalid`` at its next edge, so the response comes at
+t + NTAPS + 8 (t + NTAPS + 7 at odd NTAPS, where the control edges fall one
+``dac_clk`` cycle earlier).
 
 After a control reset the DAC side of the crossing must be brought back in step
 at a ``dac_clk`` edge. A memory access or command is therefore held after its
@@ -593,9 +597,9 @@ command. Until the DAC domain has had a clock edge, none of its flops holds a
 defined value, so such an access may be answered without taking effect.
 
 An AXI ready that was raised at the control edge before the control logic
-sees its reset is still high at the edge where it does. A master that holds
-its valid across that edge sees a handshake there, and that transfer is
-dropped with no response.
+sees its reset is still high at the edge where it does. A master outside the
+reset that holds its valid across that edge sees a handshake there, and that
+transfer is dropped with no response.
 
 .. list-table::
    :header-rows: 1
@@ -619,6 +623,9 @@ its own clock, full width, for each rising edge of ``occ_trigger``, and no other
 edge; the control domain runs on ``scan_clk``.
 
 The tester holds ``occ_trigger`` high and low for at least 4 ns each. The two
-pulses come within 20 ns of the rising edge. After a change of ``scan_mode`` or
+pulses come within 20 ns of the rising edge. In ``capture`` the tester keeps
+``scan_clk`` low from 5 ns before each rising edge of ``occ_trigger`` until
+25 ns after it, because the control domain's paths to and from the DAC domain
+are timed only against that quiet window. After a change of ``scan_mode`` or
 ``scan_en`` the domain clocks settle to the new mode within 50 ns, and no
 pulse shorter than 90% of a phase of its source clock appears at any time.

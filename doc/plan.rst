@@ -247,6 +247,13 @@ the same tree. The control domain runs on ``scan_clk`` in both test modes,
 through a glitch-free ``clock_mux``. The reset synchronizers pass their port
 straight through in test modes.
 
+In ``capture``, ``scan_clk`` comes from the tester and the pulses from the
+DAC PHY's clock, so no phase links the control domain with the DAC pulses.
+The tester therefore keeps ``scan_clk`` low from 5 ns before each rise of
+``occ_trigger`` until 25 ns after it. The pulses come between three fast
+periods and 20 ns after the rise, so every path between the two domains
+settles while the clock at its other end is still.
+
 Scan uses 16 chains. Each stays inside one clock domain, so no lockup latches
 are needed, and the chains are split across domains by flop count. Clock
 controller and reset synchronizer flops stay off the chains. Because the flow's
@@ -263,9 +270,9 @@ uncertainty and derates, the port budgets and every exception. The block has
 no multicycle paths, clock groups, minimum delays or disabled arcs. Case
 analysis sets the mode pins, stops the clocks that a mode does not time and
 holds a few internal pins whose value the timer cannot carry through a flop.
-Path exceptions bound the asynchronous inputs and the synchronizer crossings to
-one fast period without a hold check, and cut the scan input where ``scan_en``
-is low.
+Path exceptions bound the asynchronous inputs, the synchronizer crossings and,
+in ``capture``, the paths between ``scan_clk`` and ``dac_clk`` to one fast
+period without a hold check, and cut the scan input where ``scan_en`` is low.
 
 The table gives every exception and every case analysis by its line in the
 shared file, which is how sign-off names them. For a path exception, the count
@@ -299,7 +306,7 @@ tied low.
      - func
      - shift
      - capture
-   * - 187
+   * - 181
      - ``set_false_path``, func and capture
      - ``scan_in`` to the SI pin of each chain's first flop, inside the
        chain's clock
@@ -313,7 +320,7 @@ tied low.
      - 16
      - –
      - 16
-   * - 195
+   * - 189
      - ``set_max_delay $fast_bound`` (1000 ps), every mode
      - the three reset ports to the eight set pins of the reset
        synchronizers and the three bypass gates that ``scan_mode`` closes
@@ -326,7 +333,7 @@ tied low.
      - 11
      - 1,292
      - 1,292
-   * - 196
+   * - 190
      - ``set_false_path -hold``, every mode
      - from the three reset ports, the same endpoints
      - no hold check on an asynchronous input
@@ -334,7 +341,7 @@ tied low.
      - 11
      - 1,292
      - 1,292
-   * - 197
+   * - 191
      - ``set_max_delay $fast_bound`` (1000 ps), every mode
      - ``occ_trigger`` to the first stage of each controller's trigger
        synchronizer, whose clock is stopped in shift
@@ -343,7 +350,7 @@ tied low.
      - 2
      - 0
      - 2
-   * - 199
+   * - 193
      - ``set_false_path -hold``, every mode
      - from ``occ_trigger``, the same endpoints
      - no hold check on an asynchronous input
@@ -351,7 +358,7 @@ tied low.
      - 2
      - 0
      - 2
-   * - 209
+   * - 203
      - ``set_max_delay $fast_bound -ignore_clock_latency`` (1000 ps), func and capture
      - ``dac_clk`` to the first stage of the feedback side's request
        synchronizer and, in func, of the DAC reset level synchronizer
@@ -362,7 +369,7 @@ tied low.
      - 2
      - –
      - 1
-   * - 210
+   * - 204
      - ``set_false_path -hold``, func and capture
      - the same
      - no hold check between asynchronous clocks
@@ -370,16 +377,16 @@ tied low.
      - 2
      - –
      - 1
-   * - 211
+   * - 205
      - ``set_max_delay $fast_bound -ignore_clock_latency`` (1000 ps), func and capture
      - ``fb_clk`` to the first stage of the acknowledge and done
        synchronizers and, in func, of the feedback reset level synchronizer
-     - as line 209
-     - between two clocks, as line 209
+     - as line 203
+     - between two clocks, as line 203
      - 3
      - –
      - 2
-   * - 212
+   * - 206
      - ``set_false_path -hold``, func and capture
      - the same
      - no hold check between asynchronous clocks
@@ -387,7 +394,7 @@ tied low.
      - 3
      - –
      - 2
-   * - 220
+   * - 214
      - ``set_max_delay $fast_bound -ignore_clock_latency`` (1000 ps), capture
      - ``scan_clk`` to the first stage of each controller's scan leg
        synchronizer
@@ -396,7 +403,7 @@ tied low.
      - –
      - –
      - 2
-   * - 221
+   * - 215
      - ``set_false_path -hold``, capture
      - the same
      - no hold check between asynchronous clocks
@@ -404,6 +411,43 @@ tied low.
      - –
      - –
      - 2
+   * - 226
+     - ``set_max_delay $fast_bound -ignore_clock_latency`` (1000 ps), capture
+     - ``scan_clk`` to ``dac_clk``: the control registers to the DAC domain
+       (configuration, request fields and toggle)
+     - no phase between the two clocks in capture; the tester keeps
+       ``scan_clk`` low from 5 ns before each trigger until 25 ns after it
+       (section Clocks, resets and modes)
+     - between two clocks; ``make crossings`` fails when an endpoint between
+       the two clocks is not under the bound or keeps a hold check
+     - –
+     - –
+     - not counted
+   * - 227
+     - ``set_false_path -hold``, capture
+     - the same
+     - the launching clock is still while the DAC pulses capture
+     - between two clocks
+     - –
+     - –
+     - not counted
+   * - 228
+     - ``set_max_delay $fast_bound -ignore_clock_latency`` (1000 ps), capture
+     - ``dac_clk`` to ``scan_clk``: acknowledge toggle, status and read data
+       into ``u_regs``
+     - as line 226
+     - as line 226
+     - –
+     - –
+     - not counted
+   * - 229
+     - ``set_false_path -hold``, capture
+     - the same
+     - the capturing clock is still while the DAC pulses launch
+     - between two clocks
+     - –
+     - –
+     - not counted
    * -
      - path exceptions, sum
      -
@@ -412,7 +456,7 @@ tied low.
      - 52
      - 2,584
      - 2,614
-   * - 65
+   * - 59
      - ``set_case_analysis 0``, func
      - ``scan_mode``
      - tied low on the chip
@@ -420,7 +464,7 @@ tied low.
      - 10
      - –
      - –
-   * - 66
+   * - 60
      - ``set_case_analysis 0``, func
      - ``scan_en``
      - tied low on the chip
@@ -428,7 +472,7 @@ tied low.
      - 4,678
      - –
      - –
-   * - 70
+   * - 64
      - ``set_case_analysis 0``, func
      - ``scan_clk``, which then stops 5 register clock pins
      - held low, and it reaches only the controllers' scan legs and the
@@ -437,7 +481,7 @@ tied low.
      - 4
      - –
      - –
-   * - 73
+   * - 67
      - ``set_case_analysis 1``, shift
      - ``scan_mode``
      - selects the test modes
@@ -445,7 +489,7 @@ tied low.
      - –
      - 10
      - –
-   * - 74
+   * - 68
      - ``set_case_analysis 1``, shift
      - ``scan_en``
      - selects shift, in which every scan flop takes SI
@@ -453,7 +497,7 @@ tied low.
      - –
      - 4,662
      - –
-   * - 79
+   * - 73
      - ``set_case_analysis 0``, shift
      - ``dac_clk``, ``fb_clk`` and ``ctl_clk``, which then stop 41 register
        clock pins
@@ -463,7 +507,7 @@ tied low.
      - –
      - 4
      - –
-   * - 82
+   * - 76
      - ``set_case_analysis 1``, capture
      - ``scan_mode``
      - selects the test modes
@@ -471,7 +515,7 @@ tied low.
      - –
      - –
      - 10
-   * - 83
+   * - 77
      - ``set_case_analysis 0``, capture
      - ``scan_en``
      - low while the controllers issue the fast pulses
@@ -479,7 +523,7 @@ tied low.
      - –
      - –
      - 4,678
-   * - 87
+   * - 81
      - ``set_case_analysis 0``, capture
      - ``ctl_clk``, which then stops 3 register clock pins
      - held low, and it reaches only the control mux's ``ctl_clk`` leg,
@@ -488,7 +532,7 @@ tied low.
      - –
      - –
      - 2
-   * - 93
+   * - 87
      - ``set_case_analysis 0``, capture
      - input B of the merge cell of both clock controllers
        (``u_occ_dac/u_merge/u_or``, ``u_occ_fb/u_merge/u_or``), which then
@@ -502,21 +546,21 @@ tied low.
      - –
      - –
      - 0
-   * - 230
+   * - 238
      - ``set_case_analysis 1``, func
      - QN of ``u_ctl_mux/leg1_on``
      - the control mux's scan leg enable stays at its reset value
      - The flop is cleared asynchronously while ``scan_mode`` is low, and
-       its clock is stopped by line 70. No testbench assertion
+       its clock is stopped by line 64. No testbench assertion
      - 2
      - –
      - –
-   * - 232
+   * - 240
      - ``set_case_analysis 1``, shift and capture
      - QN of ``u_ctl_mux/leg0_on``
      - the control mux's ``ctl_clk`` leg enable stays at its reset value
      - The flop is cleared asynchronously while ``scan_mode`` is high, and
-       its clock is stopped by lines 79 and 87. No testbench assertion
+       its clock is stopped by lines 73 and 81. No testbench assertion
      - –
      - 2
      - 2
@@ -526,8 +570,9 @@ are the SE pins of the 4,642 scan flops and of 16 clock gates, the 16
 ``scan_out`` ports, which ``scan_en`` gates, and four inputs of the clock
 controllers. In shift the ``scan_out`` ports stay timed, which leaves 4,662.
 
-The path exception rows add up to route-3's sign-off figure of 5,250 excepted
-endpoints exactly: 52 in func, 2,584 in shift and 2,614 in capture. Route-6's
+Lines 226 to 229 came with ECO 2 and have not been counted on a layout, so
+the sum row leaves them out. The other path exception rows add up to route-3's
+sign-off figure of 5,250 excepted endpoints exactly: 52 in func, 2,584 in shift and 2,614 in capture. Route-6's
 5,278 has not been split by line or by mode. Sign-off counts an endpoint once
 for each exception and each mode that match it, just as its 30,361 timed
 endpoints are 10,121 in func, 10,118 in shift and 10,122 in capture. Every hold
@@ -537,7 +582,7 @@ two reset rows alone give 5,190 of the 5,250, because the bypass takes the
 reset ports to 1,292 endpoints in shift and again in capture.
 
 No exception touches a path between two registers of the same clock, and the
-only false path inside one clock is line 187, from the scan inputs to the SI
+only false path inside one clock is line 181, from the scan inputs to the SI
 pins at the heads of the 16 chains, which SE deselects in func and capture.
 Every other path exception is a bound with its hold check removed, from an
 input that no clock launches (the resets and ``occ_trigger``) or between
@@ -546,16 +591,20 @@ The register crossing between ``ctl_clk`` and ``dac_clk`` carries no exception
 and is timed as a 2:1 synchronous crossing in func (134 endpoints from
 ``ctl_clk`` to ``dac_clk`` and 43 back, in sign-off's census of route-3). The
 resync pair added after route-3 (``req_resync`` to ``ack_resync`` and back) is
-timed in the same way, also with no exception. In capture the same paths are
-timed between ``scan_clk`` and ``dac_clk``, again with no exception, and sign-off's crossing check lists them with a written
-reason, which it does not verify. Case analysis takes out only logic that a
+timed in the same way, also with no exception. In capture the same paths
+run between ``scan_clk`` and ``dac_clk``, which have no phase relation there.
+The tester keeps ``scan_clk`` low from 5 ns before each rise of
+``occ_trigger`` until 25 ns after it, so each path is held to one fast period
+without clock latency and has no hold check (section Clocks, resets and modes, design
+review row W2). Sign-off's crossing check lists them with a written reason, which it
+does not verify. Case analysis takes out only logic that a
 mode does not use. The mode pins hold the SE pins, the reset bypass and the
 clock legs, and the stopped clocks reach only legs that are off in that mode,
 each of which is timed in the modes that use it.
 
 Some of this rests on less than a proof:
 
-- Line 162 is proven in both modes on the final netlists of route-3 and
+- Line 181 is proven in both modes on the final netlists of route-3 and
   route-6, and ``make signoff`` runs the proof on the final netlist of every
   build. It also takes
   ``scan_mode`` and ``scan_en`` at their case values, which the chip must
@@ -1193,27 +1242,22 @@ Clocks of the grade
      - same root as ``dac_clk``, rising edges aligned with every other
        ``dac_clk`` edge
    * - ``scan_clk``
-     - 10 ns in shift, timed at 9.6 ns in capture
+     - 10 ns
      - the tester, at 100 MHz
 
 In capture each clock controller issues its launch and capture pulses at
 1.25 GHz. A full-width pulse then has no phase shorter than 360 ps, which is
 90% of the 400 ps half period, as 450 ps was at 1.0 GHz.
 
-The capture period of ``scan_clk`` needs a word. In capture the control
-domain runs on ``scan_clk``, and its paths to and from the DAC domain are
-timed with no exception. Against a 10 ns ``scan_clk`` the 800 ps DAC edges
-line up only every 20 ns, so the timer pairs the DAC edge at 9.6 ns with the
-``scan_clk`` edge at 10 ns and gives these paths 400 ps, where release 1.0
-gave them a whole 1000 ps period. The tighter of these crossings read
-+325.0 ps on route-3's final wires (``ctl_clk`` to ``dac_clk`` in func), so
-it would fail by about 275 ps. The grade's capture mode therefore times ``scan_clk`` at 9.6 ns, twelve
-DAC periods, so that every ``scan_clk`` edge meets a DAC edge and these paths
-get a whole DAC period again (design review, row G1). The constraints take
-this period from ``SCAN_CAPTURE_PERIOD_PS``, which defaults to the shift
-period. It is tighter than the tester's 10 ns, so the paths inside the control
-domain are timed with room to spare. Shift times no fast clock and keeps
-10 ns.
+In capture the control domain runs on ``scan_clk``, and its paths to and
+from the DAC domain have no phase relation to the pulses. Against a 10 ns
+``scan_clk`` the 800 ps DAC edges line up only every 20 ns, and the timer
+would pair the DAC edge at 9.6 ns with the ``scan_clk`` edge at 10 ns and give
+these paths 400 ps (design review, row G1). Neither that nor any other
+pairing is what silicon gives, so these paths are held to one fast period
+without clock latency, with the tester keeping ``scan_clk`` low around each
+trigger (section Clocks, resets and modes, and design review rows G1
+and W2). The bound is 0.8 ns at the grade.
 
 Budgets at 800 ps
 ~~~~~~~~~~~~~~~~~

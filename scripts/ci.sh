@@ -12,17 +12,17 @@ mkdir -p "$out"
 source scripts/steps.sh
 
 function_checks() {
-  step sign_off_function signoff run signoff/txeq.toml --only lock,design,bench,coverage,mutants --out "$out/signoff-function"
-  step sign_off_eco1_bench bash -c "make eco1-sources && signoff run signoff/txeq_eco1.toml --only lock,design,bench --out $out/signoff-eco1"
+  step sign_off_function bash -c "signoff run signoff/txeq_std.toml --only lock,design,bench,coverage,mutants --out $out/signoff-function"
+  step withdrawn_transfer_test make eco2-bench-release11
   step model_self_test python3 model/test_model.py
   step clock_controller make occ-test
-  step four_state make xcheck-rtl
+  step four_state make std-xcheck-rtl
 }
 
 flow_checks() {
-  step flow_to_placement make place
-  step early_sign_off signoff run signoff/txeq.toml --early build/pnr/3_place.odb --out "$out/signoff-early"
-  step floorplan_check make check-floorplan
+  step flow_to_placement make std-place
+  step early_sign_off signoff run signoff/txeq_std.toml --early build/std/pnr/3_place.odb --out "$out/signoff-early"
+  step floorplan_check make std-check-floorplan
 }
 
 grade_checks() {
@@ -30,10 +30,13 @@ grade_checks() {
   step sign_off_lp_bench bash -c "make lp-grade-design && signoff run signoff/txeq_lp.toml --only lock,design,bench --out $out/signoff-lp"
 }
 
+# The 1.0 GHz block's sources come first, since two of the groups read them
+step std_sources make std-grade-design
+
 function_checks &
 flow_checks &
 grade_checks &
 wait
 
 count_results
-[ "$failed" -eq 0 ] && [ "$passed" -eq 10 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 11 ]

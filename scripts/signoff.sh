@@ -1,15 +1,13 @@
 #!/usr/bin/env bash
-# Sign-off of txeq, run by "make signoff": release 1.0 rebuilt to GDS with
-# ECO 1 on its final database, the 1.25 GHz grade and the low-power build,
-# then the four sign-off configurations in two pairs, then the project's own
-# scripts on the four final databases. Each step keeps its log under
-# build/signoff-steps.
+# Sign-off of txeq, run by "make signoff": the 1.0 GHz block, the 1.25 GHz
+# grade and the low-power build rebuilt to GDS from ECO 2's sources, then
+# their three sign-off configurations, then the project's own scripts on the
+# three final databases. Each step keeps its log under build/signoff-steps.
 set -uo pipefail
 
 export TMPDIR=/tmp
 out=build/signoff-steps
-pnr=build/pnr
-eco=build/eco1
+std=build/std
 grade=build/g1250
 lp=build/lp
 rm -rf "$out"
@@ -52,13 +50,13 @@ end_phase() {
 # Each stage keeps the thread count that the flow pins for it, so builds that
 # share the machine give the results they give alone. No more than two run
 # at once: the low-power build starts when the first of the other two ends.
-step build make gds eco1-sources eco1-synth eco1 eco1-gds &
+step std_build make std-gds &
 step g1250_build make g1250-gds &
 wait -n
 step lp_build make lp-gds &
 wait
 end_phase builds
-for build in build g1250_build lp_build; do
+for build in std_build g1250_build lp_build; do
   if ! grep -q '^pass' "$out/$build.result"; then
     count_results
     exit 1
@@ -66,7 +64,7 @@ for build in build g1250_build lp_build; do
 done
 
 # SIGNOFF OPEN also exits 0, so the step reads the verdict line, which goes
-# on after the verdict ("SIGNOFF PASS txeq: 29 passed; ...")
+# on after the verdict ("SIGNOFF PASS txeq-std: 29 passed; ...")
 sign_off() {
   local config=$1
   local name=$2
@@ -75,54 +73,49 @@ sign_off() {
   tail -n 1 "$out/$name.txt" | grep -q '^SIGNOFF PASS '
 }
 
-# --record renews the low-power build's rows of runs/signoff.csv only.
-# Releases 1.0, 1.1 and 1.2 keep their released rows, which their record
-# checks read.
-read -ra record_args <<< "${SIGNOFF_ARGS:-}"
-release_args=()
-for arg in "${record_args[@]}"; do
-  [ "$arg" != "--record" ] && release_args+=("$arg")
-done
-
 # Memory, not cores, bounds this phase. Three sign-off runs on four cores
-# each peaked at 30.1 GB (release 1.2's release run), and a fourth beside them
-# would come near 40, so the runs go in two pairs. Runs that write the record
-# file do not run side by side.
+# each peaked at 30.1 GB (release 1.2's release run), so the 1.0 GHz block
+# and the grade go as a pair and the low-power build after them. Runs that
+# write the record file (--record) go one at a time.
 SIGNOFF_CORES=${SIGNOFF_CORES:-4}
-step sign_off sign_off signoff/txeq.toml sign_off -j "$SIGNOFF_CORES" "${release_args[@]}" &
-step sign_off_eco1 sign_off signoff/txeq_eco1.toml sign_off_eco1 -j "$SIGNOFF_CORES" "${release_args[@]}" &
-wait
-end_phase "sign-off, txeq and txeq-eco1"
-step sign_off_g1250 sign_off signoff/txeq1250.toml sign_off_g1250 -j "$SIGNOFF_CORES" "${release_args[@]}" &
-step sign_off_lp sign_off signoff/txeq_lp.toml sign_off_lp -j "$SIGNOFF_CORES" "${record_args[@]}" &
-wait
-end_phase "sign-off, txeq1250 and txeq-lp"
+read -ra signoff_args <<< "${SIGNOFF_ARGS:-}"
+sign_off_std() {
+  step sign_off_std sign_off signoff/txeq_std.toml sign_off_std -j "$SIGNOFF_CORES" "${signoff_args[@]}"
+}
+sign_off_g1250() {
+  step sign_off_g1250 sign_off signoff/txeq1250.toml sign_off_g1250 -j "$SIGNOFF_CORES" "${signoff_args[@]}"
+}
+if [[ " ${signoff_args[*]} " == *" --record "* ]]; then
+  sign_off_std
+  sign_off_g1250
+else
+  sign_off_std &
+  sign_off_g1250 &
+  wait
+fi
+end_phase "sign-off, txeq-std and txeq1250"
+step sign_off_lp sign_off signoff/txeq_lp.toml sign_off_lp -j "$SIGNOFF_CORES" "${signoff_args[@]}"
+end_phase "sign-off, txeq-lp"
 
-# The own scripts run in eight lanes, after the sign-off runs.
-# Release 1.0's and ECO 1's tree and floorplan checks write the same logs
-# under build/pnr, so they share a lane. ECO 1's views compare its abstract
-# with release 1.0's, so they follow release 1.0's views.
+# The own scripts run in seven lanes, after the sign-off runs.
 views_lane() {
-  step views make -k views
-  step eco1_views make eco1-views
-  step outline make check-outline
-  step four_state make xcheck XCHECK_NETLIST=$pnr/6_final.v XCHECK_BUILD=build/xcheck-final
-  step eco1_four_state make eco1-xcheck XCHECK_NETLIST=$eco/pnr/6_final.v XCHECK_BUILD=$eco/xcheck-final
-  step g1250_four_state make g1250-eco1-xcheck XCHECK_NETLIST=$grade/pnr/6_final.v XCHECK_BUILD=$grade/xcheck-final
+  step std_views make -k std-views
+  step g1250_views make -k g1250-views
+  step lp_views make -k lp-views
+  step std_four_state make std-xcheck XCHECK_NETLIST=$std/pnr/6_final.v XCHECK_BUILD=$std/xcheck-final
+  step g1250_four_state make g1250-xcheck XCHECK_NETLIST=$grade/pnr/6_final.v XCHECK_BUILD=$grade/xcheck-final
   step lp_four_state make lp-xcheck XCHECK_NETLIST=$lp/pnr/6_final.v XCHECK_BUILD=$lp/xcheck-final
 }
 
 layout_lane() {
-  step clock_trees make check-clocks CLOCK_DB=$pnr/6_final.odb CLOCK_SPEF=$pnr/6_final.spef
-  step floorplan_targets make check-floorplan CHECK_DB=$pnr/6_final.odb
-  step eco1_clock_trees make check-clocks CLOCK_DB=$eco/pnr/6_final.odb CLOCK_SPEF=$eco/pnr/6_final.spef
-  step eco1_floorplan_targets make check-floorplan CHECK_DB=$eco/pnr/6_final.odb
-  step g1250_views make -k g1250-views
+  step std_clock_trees make std-check-clocks CLOCK_DB=$std/pnr/6_final.odb CLOCK_SPEF=$std/pnr/6_final.spef
+  step std_floorplan_targets make std-check-floorplan CHECK_DB=$std/pnr/6_final.odb
+  step std_crossings make std-crossings
+  step std_integration_timing make std-crossings-integration CROSSINGS_BUILD=$std/crossings-final
   step g1250_clock_trees make g1250-check-clocks CLOCK_DB=$grade/pnr/6_final.odb CLOCK_SPEF=$grade/pnr/6_final.spef
   step g1250_floorplan_targets make g1250-check-floorplan CHECK_DB=$grade/pnr/6_final.odb
   step g1250_crossings make g1250-crossings
   step g1250_integration_timing make g1250-crossings-integration
-  step integration_timing make crossings-integration CROSSINGS_BUILD=build/crossings-final
 }
 
 # The power reports simulate the workload on each netlist, about 15 minutes
@@ -134,58 +127,40 @@ lp_power_lane() {
 
 lp_layout_lane() {
   step lp_power_proof make lp-power-proof
-  step lp_views make -k lp-views
   step lp_clock_trees make lp-check-clocks CLOCK_DB=$lp/pnr/6_final.odb CLOCK_SPEF=$lp/pnr/6_final.spef
   step lp_floorplan_targets make lp-check-floorplan CHECK_DB=$lp/pnr/6_final.odb
   step lp_crossings make lp-crossings
   step lp_integration_timing make lp-crossings-integration CROSSINGS_BUILD=$lp/crossings-final
 }
 
+# netlist_lane PREFIX FOLDER: the checks that read a build's final netlist
 netlist_lane() {
-  step scan_shift make scan-shift SCAN_ODB=$pnr/6_final.odb SHIFT_BUILD=build/shift-final
-  step capture_entry make capture-entry-timing CAPTURE_ENTRY_NETLIST=$pnr/6_final.v CAPTURE_ENTRY_SPEF=$pnr/6_final.spef CAPTURE_ENTRY_BUILD=build/capture-entry-final
-  step clock_controllers make occ-final OCC_FINAL_NETLIST=$pnr/6_final.v OCC_FINAL_SPEF=$pnr/6_final.spef OCC_FINAL_BUILD=build/occ-final
-  step scan_in_proof make scan-in-proof SCAN_IN_NETLIST=$pnr/6_final.v SCAN_IN_BUILD=build/scan-in-final
-}
-
-eco1_netlist_lane() {
-  step eco1_scan_shift make scan-shift SCAN_ODB=$eco/pnr/6_final.odb SHIFT_BUILD=$eco/shift-final
-  step eco1_capture_entry make capture-entry-timing CAPTURE_ENTRY_NETLIST=$eco/pnr/6_final.v CAPTURE_ENTRY_SPEF=$eco/pnr/6_final.spef CAPTURE_ENTRY_BUILD=$eco/capture-entry-final
-  step eco1_clock_controllers make occ-final OCC_FINAL_NETLIST=$eco/pnr/6_final.v OCC_FINAL_SPEF=$eco/pnr/6_final.spef OCC_FINAL_BUILD=$eco/occ-final
-  step eco1_scan_in_proof make scan-in-proof SCAN_IN_NETLIST=$eco/pnr/6_final.v SCAN_IN_BUILD=$eco/scan-in-final
-}
-
-g1250_netlist_lane() {
-  step g1250_scan_shift make g1250-scan-shift SCAN_ODB=$grade/pnr/6_final.odb SHIFT_BUILD=$grade/shift-final
-  step g1250_capture_entry make g1250-capture-entry-timing CAPTURE_ENTRY_NETLIST=$grade/pnr/6_final.v CAPTURE_ENTRY_SPEF=$grade/pnr/6_final.spef CAPTURE_ENTRY_BUILD=$grade/capture-entry-final
-  step g1250_clock_controllers make g1250-occ-final OCC_FINAL_NETLIST=$grade/pnr/6_final.v OCC_FINAL_SPEF=$grade/pnr/6_final.spef OCC_FINAL_BUILD=$grade/occ-final
-  step g1250_scan_in_proof make g1250-scan-in-proof SCAN_IN_NETLIST=$grade/pnr/6_final.v SCAN_IN_BUILD=$grade/scan-in-final
-}
-
-lp_netlist_lane() {
-  step lp_scan_shift make lp-scan-shift SCAN_ODB=$lp/pnr/6_final.odb SHIFT_BUILD=$lp/shift-final
-  step lp_capture_entry make lp-capture-entry-timing CAPTURE_ENTRY_NETLIST=$lp/pnr/6_final.v CAPTURE_ENTRY_SPEF=$lp/pnr/6_final.spef CAPTURE_ENTRY_BUILD=$lp/capture-entry-final
-  step lp_clock_controllers make lp-occ-final OCC_FINAL_NETLIST=$lp/pnr/6_final.v OCC_FINAL_SPEF=$lp/pnr/6_final.spef OCC_FINAL_BUILD=$lp/occ-final
-  step lp_scan_in_proof make lp-scan-in-proof SCAN_IN_NETLIST=$lp/pnr/6_final.v SCAN_IN_BUILD=$lp/scan-in-final
+  local prefix=$1
+  local folder=$2
+  step ${prefix}_scan_shift make ${prefix}-scan-shift SCAN_ODB=$folder/pnr/6_final.odb SHIFT_BUILD=$folder/shift-final
+  step ${prefix}_capture_entry make ${prefix}-capture-entry-timing CAPTURE_ENTRY_NETLIST=$folder/pnr/6_final.v \
+    CAPTURE_ENTRY_SPEF=$folder/pnr/6_final.spef CAPTURE_ENTRY_BUILD=$folder/capture-entry-final
+  step ${prefix}_clock_controllers make ${prefix}-occ-final OCC_FINAL_NETLIST=$folder/pnr/6_final.v \
+    OCC_FINAL_SPEF=$folder/pnr/6_final.spef OCC_FINAL_BUILD=$folder/occ-final
+  step ${prefix}_scan_in_proof make ${prefix}-scan-in-proof SCAN_IN_NETLIST=$folder/pnr/6_final.v SCAN_IN_BUILD=$folder/scan-in-final
 }
 
 views_lane &
 layout_lane &
-netlist_lane &
-eco1_netlist_lane &
-g1250_netlist_lane &
+netlist_lane std $std &
+netlist_lane g1250 $grade &
+netlist_lane lp $lp &
 lp_power_lane &
 lp_layout_lane &
-lp_netlist_lane &
 wait
 end_phase "own checks"
 
-# The grade and the low-power build keep release 1.0's pins, so their
-# abstracts' pins must equal release 1.0's, which the views lane has just made
-step g1250_abstract_pins python3 eco/lef_pins.py build/views/txeq.lef $grade/views/txeq.lef
-step lp_abstract_pins python3 eco/lef_pins.py build/views/txeq.lef $lp/views/txeq.lef
+# The three builds keep release 1.0's pins, so the abstracts of the grade and
+# the low-power build must have the 1.0 GHz block's pins
+step g1250_abstract_pins python3 eco/lef_pins.py $std/views/txeq.lef $grade/views/txeq.lef
+step lp_abstract_pins python3 eco/lef_pins.py $std/views/txeq.lef $lp/views/txeq.lef
 
 count_results
 cat "$memory_log"
-tail -n 1 "$out/sign_off.txt" "$out/sign_off_eco1.txt" "$out/sign_off_g1250.txt" "$out/sign_off_lp.txt"
+tail -n 1 "$out/sign_off_std.txt" "$out/sign_off_g1250.txt" "$out/sign_off_lp.txt"
 [ "$failed" -eq 0 ]

@@ -1,5 +1,5 @@
-# 1.25 GHz grade: release 1.1's function from its patched sources, built on
-# release 1.0's outline and pins
+# 1.25 GHz grade: ECO 2's sources (release 1.1's function with the
+# withdrawn-transfer mend), built on release 1.0's outline and pins
 include = ["signoff/txeq1250.limits.toml", "signoff/power_sources.toml", "signoff/txeq_shared.toml"]
 name = "txeq1250"
 design = "build/g1250/design.json"
@@ -19,17 +19,14 @@ gds = "build/g1250/pnr/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
-vars = { DAC_PERIOD_PS = "800", FB_PERIOD_PS = "800", CTL_PERIOD_PS = "1600", SCAN_PERIOD_PS = "10000", SCAN_CAPTURE_PERIOD_PS = "9600" }
+vars = { DAC_PERIOD_PS = "800", FB_PERIOD_PS = "800", CTL_PERIOD_PS = "1600", SCAN_PERIOD_PS = "10000" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
-vars = { DAC_PERIOD_PS = "800", FB_PERIOD_PS = "800", CTL_PERIOD_PS = "1600", SCAN_PERIOD_PS = "10000", SCAN_CAPTURE_PERIOD_PS = "9600" }
+vars = { DAC_PERIOD_PS = "800", FB_PERIOD_PS = "800", CTL_PERIOD_PS = "1600", SCAN_PERIOD_PS = "10000" }
 
-# In capture, scan_clk is timed at 9.6 ns, twelve DAC periods, so that its
-# paths to and from the DAC domain get a whole DAC period. Shift keeps the
-# tester's 10 ns.
 [[mode]]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
-vars = { DAC_PERIOD_PS = "800", FB_PERIOD_PS = "800", CTL_PERIOD_PS = "1600", SCAN_PERIOD_PS = "10000", SCAN_CAPTURE_PERIOD_PS = "9600" }
+vars = { DAC_PERIOD_PS = "800", FB_PERIOD_PS = "800", CTL_PERIOD_PS = "1600", SCAN_PERIOD_PS = "10000" }

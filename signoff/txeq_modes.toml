@@ -1,4 +1,4 @@
-# Modes of releases 1.0 and 1.1, at the constraint files' default periods
+# Modes at the constraint files' default periods, the 1.0 GHz clocks
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

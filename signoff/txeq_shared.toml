@@ -87,14 +87,14 @@ reason = "scan leg enable of each clock controller, seen off on the fast clock b
 scheme = "other"
 from = ["u_regs.*"]
 modes = ["capture"]
-reason = "in capture the control domain runs on scan_clk, whose last edge comes at least eight quiet fast cycles and a synchronizer before the first fast pulse; these register paths are not captured at speed and the SDC times them against scan_clk anyway"
+reason = "in capture the control domain runs on scan_clk, which the tester keeps low from 5 ns before each rise of occ_trigger until 25 ns after it, while the DAC pulses come three fast periods to 20 ns after the rise; each path settles with the scan_clk end still, and the SDC holds it to one fast period without clock latency"
 
 [[crossing]]
 scheme = "other"
 from = ["u_mem_access.*", "u_taps.*", "u_capture.*", "u_corr.*", "u_sync_fb_rst.*"]
 to = ["u_regs.*"]
 modes = ["capture"]
-reason = "status read by the control domain, which runs on scan_clk in capture and is clocked again only after the fast pulses have ended; not captured at speed"
+reason = "status read by the control domain, which runs on scan_clk in capture; the tester gives no scan_clk edge until 25 ns after each rise of occ_trigger, and the DAC pulses end by 20 ns, so each path settles before the control domain's next edge; the SDC holds it to one fast period without clock latency"
 
 # mode pins
 [[crossing]]

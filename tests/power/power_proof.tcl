@@ -1,5 +1,6 @@
 # Sequential equivalence of one module of the low-power sources (POWER_GATE)
-# against release 1.1's (POWER_GOLD), at the module's ports
+# against the sources that the power patch applies to (POWER_GOLD), at the
+# module's ports
 yosys -import
 
 set top $::env(POWER_TOP)
@@ -10,8 +11,8 @@ foreach assignment $::env(POWER_PARAMS) {
 
 # Both sides read the kit's clock gate as a latch and an AND, as the clock
 # mux proof does. Nothing maps a gate to an enable by hand: the proof shows
-# that each gated register and the gated memory act as release 1.1's enabled
-# ones.
+# that each gated register and the gated memory act as the gold side's
+# enabled ones.
 foreach {side root} [list gold $::env(POWER_GOLD) gate $::env(POWER_GATE)] {
   read_slang {*}[lmap file $::env(POWER_FILES) {file join $root $file}] \
     tests/mutants/proof_cells.v --top $top {*}$params
@@ -22,7 +23,7 @@ foreach {side root} [list gold $::env(POWER_GOLD) gate $::env(POWER_GATE)] {
   opt_clean
 
   # scan_en held low on the sides named in POWER_TIED: func and capture.
-  # Release 1.1's lower modules have no scan_en, and in shift the new gates
+  # The gold side's lower modules have no scan_en, and in shift the new gates
   # are open, which the scan shift run covers instead.
   if {$side in $::env(POWER_TIED)} {
     delete -port $top/scan_en

@@ -1,7 +1,6 @@
 # Clock crossings on a final database and its extracted wires: the paths
-# between scan_clk and dac_clk in capture (design review G1), and the
-# integration notes' window for the dac_clk and ctl_clk skew and their rule
-# for the scan_en fall
+# between scan_clk and dac_clk in capture, and the integration notes' window
+# for the dac_clk and ctl_clk skew and their rule for the scan_en fall
 CROSSINGS_DB ?= $(PNR_DIR)/6_final.odb
 CROSSINGS_SPEF ?= $(PNR_DIR)/6_final.spef
 CROSSINGS_BUILD ?= $(BUILD)/crossings
@@ -58,23 +57,34 @@ crossings-integration: tests/scan/crossings.tcl tests/scan/crossings.py
 	  --window-ff $(CROSSINGS_WINDOW_FF) --window-ss $(CROSSINGS_WINDOW_SS) --lead $(CROSSINGS_LEAD) \
 	  | tee $(CROSSINGS_BUILD)/integration.txt
 
-# Broken inputs, each of which must fail: scan_clk timed in capture half a
-# DAC period longer (at the 1.25 GHz grade the tester's 10 ns, which leaves
-# these paths 400 ps), wires without the scan_clk port's net, and no wires
-# at all
+# Broken inputs, each of which must fail: constraints without the hold cuts
+# between scan_clk and dac_clk in capture, constraints without their bounds,
+# wires without the scan_clk port's net, and no wires at all
 CROSSINGS_BROKEN := $(CROSSINGS_BUILD)/broken
-CROSSINGS_LONG_SCAN_PS := $(shell echo $$(( $(SCAN_CAPTURE_PERIOD_PS) + $(DAC_PERIOD_PS) / 2 )))
+comma := ,
+CROSSINGS_CUT = -e '$(1).* -from \[get_clocks scan_clk\] -to \[get_clocks dac_clk\]' \
+  -e '$(1).* -from \[get_clocks dac_clk\] -to \[get_clocks scan_clk\]'
+
+# $(call crossings_cut,NAME,LINE START,CORNER,MESSAGE): the constraints
+# without the two lines that start so, read at CORNER, must fail with MESSAGE
+define crossings_cut
+mkdir -p $(CROSSINGS_BROKEN)/$(1)/constraints
+cp constraints/capture.sdc $(CROSSINGS_BROKEN)/$(1)/constraints
+grep -v $(call CROSSINGS_CUT,$(2)) constraints/common.tcl > $(CROSSINGS_BROKEN)/$(1)/constraints/common.tcl
+test $$(diff constraints/common.tcl $(CROSSINGS_BROKEN)/$(1)/constraints/common.tcl | grep -c '^<') -eq 2
+! { $(call crossings_session,$(CROSSINGS_BROKEN)/$(1),capture,$(3),$(CROSSINGS_SPEF),$(CROSSINGS_BROKEN)/$(1)/constraints); \
+    python3 tests/scan/crossings.py crossings $(CROSSINGS_BROKEN)/$(1) --corners $(3) \
+      > $(CROSSINGS_BROKEN)/$(1)/check.txt; }
+cat $(CROSSINGS_BROKEN)/$(1)/check.txt
+grep -q '$(4)' $(CROSSINGS_BROKEN)/$(1)/check.txt
+@echo "crossings-broken $(1): failed as it must"
+endef
 
 crossings-broken: tests/scan/crossings.tcl tests/scan/crossings.py
 	rm -rf $(CROSSINGS_BROKEN)
-	mkdir -p $(CROSSINGS_BROKEN)/scan_period $(CROSSINGS_BROKEN)/missing_net $(CROSSINGS_BROKEN)/no_wires
-	! { $(call crossings_session,$(CROSSINGS_BROKEN)/scan_period,capture,ss,$(CROSSINGS_SPEF),constraints,\
-	      SCAN_CAPTURE_PERIOD_PS=$(CROSSINGS_LONG_SCAN_PS)); \
-	    python3 tests/scan/crossings.py crossings $(CROSSINGS_BROKEN)/scan_period --corners ss \
-	      > $(CROSSINGS_BROKEN)/scan_period/check.txt; }
-	cat $(CROSSINGS_BROKEN)/scan_period/check.txt
-	grep -q '^crossings setup at SS, scan_clk to dac_clk: FAIL, [1-9][0-9]* negative' $(CROSSINGS_BROKEN)/scan_period/check.txt
-	@echo "crossings-broken scan_period: failed as it must"
+	mkdir -p $(CROSSINGS_BROKEN)/missing_net $(CROSSINGS_BROKEN)/no_wires
+	$(call crossings_cut,no_hold_cut,set_false_path -hold,ff,^crossings hold at FF$(comma) scan_clk to dac_clk: FAIL$(comma) [1-9][0-9]* endpoints timed for hold)
+	$(call crossings_cut,no_bound,set_max_delay,ss,^crossings setup at SS$(comma) scan_clk to dac_clk: FAIL$(comma) [1-9][0-9]* endpoints timed without the fast bound)
 	awk '$$2 == "scan_clk" && !id {id = $$1} $$1 == "*D_NET" && $$2 == id {skip = 1} !skip {print} \
 	  skip && $$1 == "*END" {skip = 0; cut++} END {exit cut != 1}' \
 	  $(CROSSINGS_SPEF) > $(CROSSINGS_BROKEN)/missing_net/final.spef

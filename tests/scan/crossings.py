@@ -6,7 +6,8 @@ import re
 import sys
 
 CORNERS = {"ss": "SS", "ff": "FF"}
-SLACK = re.compile(r"slack (setup|hold) (\S+) (\S+) (?:none|(-?[\d.]+) endpoints (\d+) negative (\d+) from (\S+) to (\S+))")
+SLACK = re.compile(r"slack (setup|hold) (\S+) (\S+) (?:none|(-?[\d.]+) endpoints (\d+) negative (\d+) unbounded (\d+) "
+                   r"from (\S+) to (\S+))")
 LEAD = re.compile(r"lead (\S+) (?:none|(-?[\d.]+)(?: endpoints (\d+))? to (\S+))")
 
 
@@ -34,10 +35,10 @@ def read_figures(folder, mode, corner):
             match = SLACK.fullmatch(line)
             if not match:
                 raise ReadError(f"unreadable line in {path}: {line}")
-            check, start, end, slack, endpoints, negative, source, sink = match.groups()
+            check, start, end, slack, endpoints, negative, unbounded, source, sink = match.groups()
             figures["slack"][(check, start, end)] = None if slack is None else {
                 "slack": float(slack), "endpoints": int(endpoints), "negative": int(negative),
-                "from": source, "to": sink}
+                "unbounded": int(unbounded), "from": source, "to": sink}
         elif key == "worst":
             match = re.fullmatch(r"worst (setup|hold) (-?[\d.]+)", line)
             if not match:
@@ -73,7 +74,11 @@ def show(row):
 
 
 def crossings(folder, corners):
-    """Paths between scan_clk and dac_clk in capture, each way"""
+    """Paths between scan_clk and dac_clk in capture, each way. Their setup is
+    held to the fast bound at SS, so an endpoint timed against a clock edge
+    instead means that the constraints lost the bound. They have no hold check,
+    because scan_clk is still around the trigger, so a hold path at FF means
+    that the constraints lost that exception."""
     failed = False
     for corner in corners:
         check = {"ss": "setup", "ff": "hold"}[corner]
@@ -85,10 +90,27 @@ def crossings(folder, corners):
             raise ReadError(f"no worst {check} figure of capture at {CORNERS[corner]}")
         print(f"crossings {check} at {CORNERS[corner]}, every path of capture: {figures['worst'][check]:+.1f} ps")
         for start, end in (("scan_clk", "dac_clk"), ("dac_clk", "scan_clk")):
-            row = slack(figures, check, start, end, corner)
-            print(f"crossings {check} at {CORNERS[corner]}, {start} to {end}: {show(row)}")
+            key = (check, start, end)
+            if key not in figures["slack"]:
+                raise ReadError(f"no {check} figure from {start} to {end} at {CORNERS[corner]}")
+            row = figures["slack"][key]
+            if check == "hold":
+                if row is None:
+                    print(f"crossings hold at FF, {start} to {end}: no path, as the constraints give")
+                else:
+                    print(f"crossings hold at FF, {start} to {end}: FAIL, {row['endpoints']} endpoints timed "
+                          f"for hold ({show(row)})")
+                    failed = True
+                continue
+            if row is None:
+                raise ReadError(f"no setup path from {start} to {end} at {CORNERS[corner]}")
+            print(f"crossings setup at {CORNERS[corner]}, {start} to {end}: {show(row)}")
+            if row["unbounded"]:
+                print(f"crossings setup at {CORNERS[corner]}, {start} to {end}: FAIL, "
+                      f"{row['unbounded']} endpoints timed without the fast bound")
+                failed = True
             if row["negative"] or row["slack"] < 0:
-                print(f"crossings {check} at {CORNERS[corner]}, {start} to {end}: FAIL, "
+                print(f"crossings setup at {CORNERS[corner]}, {start} to {end}: FAIL, "
                       f"{row['negative']} negative endpoints")
                 failed = True
     return failed

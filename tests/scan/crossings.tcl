@@ -17,7 +17,7 @@ foreach {name file} [list database $database parasitics $spef constraints $const
 if {[lsearch -exact {capture func shift} $mode] < 0 || [lsearch -exact {ss ff} $corner] < 0} {
   error "crossings: no reading for $mode at $corner"
 }
-foreach name {DAC_PERIOD_PS CTL_PERIOD_PS SCAN_PERIOD_PS SCAN_CAPTURE_PERIOD_PS} {
+foreach name {DAC_PERIOD_PS CTL_PERIOD_PS SCAN_PERIOD_PS} {
   if {![info exists ::env($name)]} {
     error "crossings: $name is not set, so the grade's clocks are unknown"
   }
@@ -66,13 +66,13 @@ puts $figures "crossings $mode $corner"
 puts $figures "database $database"
 puts $figures "parasitics $spef"
 puts $figures "constraints $constraints/$mode.sdc"
-puts $figures "periods dac $::env(DAC_PERIOD_PS) ctl $::env(CTL_PERIOD_PS) scan $::env(SCAN_PERIOD_PS) capture $::env(SCAN_CAPTURE_PERIOD_PS)"
+puts $figures "periods dac $::env(DAC_PERIOD_PS) ctl $::env(CTL_PERIOD_PS) scan $::env(SCAN_PERIOD_PS)"
 
 # Crossing slack, each way: scan_clk and dac_clk in capture, ctl_clk and
 # dac_clk in func
 # Every endpoint keeps its worst path, so the count is of endpoints. The
-# crossing bounds of the constraints (the scan leg synchronizers in capture)
-# are timed as written and counted with the rest.
+# crossing bounds of the constraints are timed as written, and an endpoint
+# that no bound covers counts as unbounded.
 proc crossing {delay from to} {
   global figures out mode corner
   set check [dict get {max setup min hold} $delay]
@@ -83,14 +83,18 @@ proc crossing {delay from to} {
     return
   }
   set negative 0
+  set unbounded 0
   foreach path_end $path_ends {
     if {[$path_end slack] < 0} {
       incr negative
     }
+    if {![$path_end is_path_delay]} {
+      incr unbounded
+    }
   }
   set worst [lindex $path_ends 0]
   puts $figures "slack $check $from $to [ps [$worst slack]] endpoints [llength $path_ends] negative $negative\
-    from [start_name $worst] to [get_full_name [$worst pin]]"
+    unbounded $unbounded from [start_name $worst] to [get_full_name [$worst pin]]"
   report_checks -path_delay $delay -from [get_clocks $from] -to [get_clocks $to] -group_path_count 1 \
     -format full_clock_expanded -fields {slew cap input_pin fanout} -digits 1 \
     >> $out/paths_${mode}_$corner.rpt

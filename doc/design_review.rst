@@ -130,7 +130,7 @@ end.
      - In ``capture`` the control domain runs on ``scan_clk`` from the tester and the DAC pulses come from ``dac_clk``, with no phase between them, but the constraints timed their paths as synchronous with a common edge at 0, and the grade's 9.6 ns capture period rested on the same pairing. With ``scan_clk`` running at 10 ns, one or two of its edges fall inside the 20 ns in which a trigger's pulses come, so a control flop can change just before a pulse or sample a DAC flop as it changes, and at-speed patterns pass or fail with the trigger's phase
      - high
      - The tester keeps ``scan_clk`` low from 5 ns before each rise of ``occ_trigger`` until 25 ns after it (interface specification, Test modes; integration notes, At-speed capture). The constraints hold the paths between ``scan_clk`` and ``dac_clk`` in ``capture`` to one fast period without clock latency and give them no hold check, and ``scan_clk`` is timed at the tester's 10 ns in every grade
-     - sign-off's capture setup at SS and ``make crossings`` (setup of both directions against the bound, no hold path) on each build's final database; ``make crossings-broken`` fails on constraints without the bound. The layouts with the new constraints have not been built yet
+     - sign-off's capture setup at SS and ``make crossings`` (both directions under the bound, no hold path) on each build's final database, which have not been built yet. With ECO 2's constraints on release 1.0's final database from release 1.3's third release run, ``make crossings`` reads setup +340.5 ps (137 endpoints) and +517.2 ps (44) at SS and no hold path, and ``make crossings-broken`` fails on constraints without the hold cuts and on constraints without the bounds (runs/release-1.3)
    * - W3
      - The valids fall asynchronously with ``ctl_rst_n``, and several flops of the slave sample them at each edge (55 to 229 ps from ``axi_awvalid`` to them at SS, in a synthesis of ``txeq_regs`` alone without wires). A fall within about 0.1 to 0.2 ns of the edge where the readies are high can flip the request toggle while the state returns to idle, and one just before the edge that raises the readies can enter the write state without them, so that the next edge carries the write out with no handshake. Each split, forced in a simulation of the RTL, wrote the tap word. The second case was also in release 1.1
      - medium
@@ -195,12 +195,12 @@ end.
      - The flow reruns a stage when its scripts change, and ``make signoff`` rebuilds release 1.0 and the grade with the same scripts. A tree or recovery lever there moves release 1.0's power and slack past its record check and reaches the grade's +8.7 ps
      - high
      - Every lever is switched on by ``LOW_POWER``, which only the low-power build's grade sets, and without it each script does what it does in release 1.2
-     - Release 1.0's synthesis with the build's scripts gives the released netlist byte for byte (run lp-3), and release 1.0's tree stage with the build's tree script gives its released ``4_1_cts.odb`` byte for byte (run lp-5). The record checks of ``txeq``, ``txeq-eco1`` and ``txeq1250`` in release 1.3's clean ``make signoff``, which has not run yet
+     - Release 1.0's synthesis with the build's scripts gives the released netlist byte for byte (run lp-3), and release 1.0's tree stage with the build's tree script gives its released ``4_1_cts.odb`` byte for byte (run lp-5). In the first release run of release 1.3, a clean ``make signoff`` at commit d8ef0dc, the record checks of ``txeq``, ``txeq-eco1`` and ``txeq1250`` passed 18 of 18 each, release 1.0 gave its released figures exactly and the grade's final database was byte for byte release 1.2's (runs/release-1.3)
    * - L3
      - Three sign-off runs on four cores each peaked at 30.1 GB, and release 1.2's first release run lost all its verdicts between 30 and 41 GB of 47 GB. A fourth adds about a third, and a ``--record`` run beside the grade's would overwrite its rows
      - high
-     - ``make signoff`` runs no more than two builds at once, then the four sign-off runs in two pairs (``txeq`` with ``txeq-eco1``, then ``txeq1250`` with ``txeq-lp``), and only ``txeq-lp`` records. It stops at the start when less memory is available than two routing builds took (41 GB), and it writes the peak memory of each phase to ``build/signoff-steps/memory.txt``
-     - Release 1.3's clean ``make signoff`` and its record, which has not run yet
+     - ``make signoff`` runs no more than two builds at once and no more than two sign-off runs at once (at release 1.3, ``txeq`` with ``txeq-eco1``, then ``txeq1250`` with ``txeq-lp``; since ECO 2, ``txeq-std`` with ``txeq1250``, then ``txeq-lp``), and runs that write the record file go one at a time. It stops at the start when less memory is available than two routing builds took (41 GB), and it writes the peak memory of each phase to ``build/signoff-steps/memory.txt``
+     - The first release run of release 1.3 (commit d8ef0dc): 41.7 GB at most in the builds, about 1.1 GB of it in use before the run, 24.6 and 25.1 GB in the two sign-off pairs and 16.6 GB in the own checks, with every verdict read (runs/release-1.3). The layout of ECO 2's ``make signoff`` has not run
    * - L4
      - Sign-off's ``equiv`` and ``rtl`` checks compare the final netlist with the patched RTL, so a patch that gates the active tap digits wrongly, or drops an SRAM edge in a cycle wrongly judged unused, passes both, and the bench catches only part of the mutants
      - high
@@ -231,8 +231,9 @@ from the clock controller's RTL. The first pulse comes 3.0 to 4.0 ns after
 the trigger's rise at 1.0 GHz and 2.4 to 3.2 ns at 800 ps, the second one
 period later, which leaves at least 3.65 ns of margin in each direction at
 both grades. Row W3 is its finding on the mend. Its other findings were a
-missing test and documents that the change had left untrue, which were put
-right before ECO 2 landed.
+test not yet written, documents that the change had left untrue and a
+crossing check that could not tell a missing bound, each put right before
+ECO 2 landed.
 
 ECO 1 changes the format of an output port and edits release 1.0's final
 layout, so its plan got the same review. A reviewer with no part in the change

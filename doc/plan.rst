@@ -1578,6 +1578,32 @@ The tap memory's gate gave 2.67 mW, the leaf buffers 0.83 mW, the RVT flops
 0.46 mW and the recovery with the build's fewer hold buffers 0.08 mW (power
 report by group against release 1.1's final database). The far leaf's
 buffer raised the DAC skew to 51.2 ps on the final wires, just inside
-route-7's 52 ps. The build's figures come from the build folder of a
-session. Release 1.3's clean ``make signoff``, which builds and signs off
-all four builds together, has not run yet.
+route-7's 52 ps. Release 1.3's first release run, a clean ``make signoff`` of all four
+builds at commit d8ef0dc, gave the build's final database byte for byte
+again, with SIGNOFF PASS and its record check passing (runs/release-1.3).
+Since ECO 2 the build is made from ECO 2's sources, and it has not been
+built from them yet.
+
+ECO 2
+-----
+
+ECO 2 mends two faults found after release 1.3's layouts were built (design
+review, rows W1 and W2). In ``txeq_regs`` a transfer is carried out only
+where its valids are still high at the edge where the readies are high, so
+a master in reset that drops its valids after the readies rose gets no
+effect and no response (interface specification, Transfers). In
+``capture`` the paths between ``scan_clk`` and ``dac_clk`` are held to the
+tester's quiet window around each trigger instead of a shared edge (section
+Clocks, resets and modes, and the exceptions table under Constraints).
+
+The RTL change and the bench run ``withdrawn`` sit in ``eco/eco2.patch``,
+which make applies to a copy of release 1.1's sources, as it does for ECO 1.
+The change reaches the next-state logic of the slave's state, its request
+toggle and the enable of every configuration register, more than the spare
+cells near ``u_regs`` could rebuild by hand, so it is built as new layouts
+rather than as a metal change. Every build since is made from ECO 2's
+sources on release 1.0's outline, macro positions and pins, as the grade
+is: the 1.0 GHz block (``GRADE=std``, sign-off name ``txeq-std``, limits of
+release 1.0), the 1.25 GHz grade and the low-power build with its power
+patch on top. Release 1.0's build and ECO 1's metal change stay buildable,
+outside ``make signoff``.

@@ -412,5 +412,5 @@ nine macros (4,253 um²).
      - `lp-5 <lp-5.rst>`_
 
 Records of other kinds: the release runs (`release-1.0 <release-1.0.rst>`_,
-`release-1.1 <release-1.1.rst>`_, `release-1.2 <release-1.2.rst>`_) and the bench's feedback clock period
+`release-1.1 <release-1.1.rst>`_, `release-1.2 <release-1.2.rst>`_, `release-1.3 <release-1.3.rst>`_) and the bench's feedback clock period
 (`bench-fb-period <bench-fb-period.rst>`_).

@@ -174,7 +174,8 @@ Weaknesses
   adding one would keep the stage count; it was not tried.
 - The 50 um threshold comes from this build's leaves alone (the next
   furthest leaf lies 46.8 um from its registers at 16 ps of slew).
-- This run's figures come from the build folder of a session, not from a
-  clean ``make signoff``; release 1.3's release run has not run. ``.ci/run``
+- This run's figures come from the build folder of a session. Release
+  1.3's first release run, a clean ``make signoff`` at commit d8ef0dc, gave
+  the same final database byte for byte (runs/release-1.3). ``.ci/run``
   passed 10 of 10 steps on a clean clone of commit f85f879 with an empty
   HOME (17 minutes).

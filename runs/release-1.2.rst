@@ -97,10 +97,17 @@ Second release run, commit 974d853
 ``make signoff SIGNOFF_ARGS=--release`` was started at 16:20 UTC in a fresh
 clone of commit 974d853, with ``build/`` linked to a new, empty folder, and
 ended at 18:44 UTC with every step passing. For its first 16 minutes the
-machine also carried the end of the first run's lanes and a CI run. Both
-builds gave the figures of the first run and of runs route-7, eco1 and
-g1250-2, the grade's post-route route again in two attempts (596 s, stopped
-by DRT-1231 on the same pin, then 0 markers). The three sign-off runs went
+machine also carried the end of the first run's lanes and a CI run. The
+grade's build gave the figures of the first run and of run g1250-2, its
+post-route route again in two attempts (596 s, stopped by DRT-1231 on the
+same pin, then 0 markers). Release 1.0's build did not give route-7's
+layout: from the same synthesized netlist and the same placement, tree and
+global route (the DEFs up to ``5_1_grt`` compare equal), its first detailed
+route laid different wires, and it signed off at setup +132.0 ps with
+51,745 cells and 289,737.7 um of wire, against route-7's +130.5 ps, 51,753
+cells and 289,770 um. This record said until release 1.3 that both builds
+gave route-7's figures; the difference was found in release 1.3's first
+release run, which gave route-7's layout again (runs/release-1.3). The three sign-off runs went
 side by side on four cores each and took 20.5 minutes, with at most 30.1 GB
 of memory in use (read every 5 s); the lanes followed in 13 minutes.
 

@@ -22,18 +22,61 @@ Release 1.1 changes eight nets of this layout and no cell.
 
 ## Status
 
+Work since release 1.3 is ECO 2, which is not released and not laid out. It
+mends two faults that were found after release 1.3's layouts were built
+(doc/design_review.rst, rows W1 and W2):
+
+- A write, read or `COMMAND` that a master in reset withdraws between the
+  slave's ready and the next `ctl_clk` edge was carried out with no
+  handshake (release 1.1: 8 of 16 withdrawn tap writes, 4 of 8 withdrawn
+  starts). `eco/eco2.patch` on release 1.1's sources makes the slave act
+  only where the valids are still high with its readies, and adds the bench
+  run `withdrawn`. On ECO 2's RTL all eight bench runs pass (`make
+  eco2-bench`), and the four-state check passes on the RTL (`make
+  std-xcheck-rtl`); `make eco2-bench-release11` sees `withdrawn` fail on
+  release 1.1's RTL with 54 errors. Every build is now made from ECO 2's
+  sources.
+- In `capture` the paths between `scan_clk` and `dac_clk` were timed as if
+  the two clocks shared an edge, and the grade's 9.6 ns capture period
+  rested on that. The tester now keeps `scan_clk` low from 5 ns before each
+  rise of `occ_trigger` until 25 ns after it (interface specification, Test
+  modes), the constraints hold these paths to one fast period without clock
+  latency and with no hold check, and every grade times `scan_clk` at the
+  tester's 10 ns. `make crossings` fails when one of these endpoints is
+  timed without the bound or keeps a hold check (`make crossings-broken`).
+
+`make signoff` now builds the 1.0 GHz block (`txeq-std`, `make std-TARGET`
+in `build/std`), the 1.25 GHz grade and the low-power build from ECO 2's
+sources, with release 1.0's outline, and signs off all three. None of the
+three has been built yet, so the mend is in no layout, `txeq-std` has no
+rows in `runs/signoff.csv`, and the grade and the low-power build keep their
+release 1.2 and 1.3 rows. Release 1.0's build (`make gds`) and ECO 1's metal
+change (`make eco1`) stay in the tree, outside `make signoff` and CI; they
+give the released layouts at commit 3f925bd, whose constraints they need.
+`.ci/run` passed 11 of 11 steps on a clean clone of commit a90e63b with an
+empty HOME: sign-off's bench, coverage (99.27% of lines, 97.48% of
+branches) and mutants (29 of 30 and 19 of 20, the survivors of earlier
+runs) on ECO 2's RTL, the 1.0 GHz block placed from ECO 2's sources with
+its early sign-off and floorplan check, and `withdrawn` failing on release
+1.1's RTL.
+
 Release 1.3, the low-power build (`txeq-lp`), is not released yet:
 release 1.1's function at the 1.0 GHz clocks in release 1.0's slot, with at
 most 43.0 mW on the `workload` run and at least +50 ps of setup slack at SS
 (doc/plan.rst, section Low-power build). The build closed in run lp-5 at
-the flow of commit 6d30690: `signoff run signoff/txeq_lp.toml --record`
-gave `SIGNOFF PASS txeq-lp: 29 passed` and wrote its rows of
-`runs/signoff.csv`, a second run at commit f85f879 gave `SIGNOFF PASS
-txeq-lp: 30 passed` with its record check 18 of 18, and every one of the
-project's own checks for the build passed on its final database. `.ci/run`
-passed 10 of 10 steps on a clean clone of f85f879 with an empty HOME. Those figures come from the build folder of a
-session; release 1.3's clean `make signoff`, with the four builds and the
-record checks of releases 1.0 to 1.2, has not run yet.
+the flow of commit 6d30690, with `SIGNOFF PASS txeq-lp: 29 passed` and its
+record rows written. Its first release run, `make signoff
+SIGNOFF_ARGS=--release` from an empty build folder at commit d8ef0dc, gave
+SIGNOFF PASS for all four configurations, each with its record check 18 of
+18, and failed one of its 50 steps, an own check: release 1.0's `ctl_clk`
+window in the integration notes had been read on a release 1.0 build whose
+first detailed route differed from the released one (runs/release-1.3).
+Commit 3f925bd gives the notes the narrower side of both layouts. A second
+run at 3f925bd was lost with its machine, and a third, from an empty folder
+on the new machine, runs about 2.4 times slower and had not reached
+sign-off at this README's commit; release 1.3 is to be commit 3f925bd once
+a release run there passes. The figures below are run lp-5's,
+which the first release run gave again to the last digit.
 
 | Item | Result | Run |
 |---|---|---|
@@ -48,8 +91,7 @@ record checks of releases 1.0 to 1.2, has not run yet.
 | Levers tried | tap memory's gate, RVT flops and recovery: 43.018 mW, goal missed by 0.018 mW (lp-3); BUFx6f leaf buffers: 42.229 mW, but one capture leaf 74.5 um from its registers gave 71 ps of clock slew (lp-4); that leaf buffered: SIGNOFF PASS (lp-5). Digit gating, one gate per slice or per tap: dropped, no balanced DAC tree (lp-1, lp-2) | lp-1 to lp-5 |
 | Integration notes | the build's own window for `ctl_clk` (17.7 ps late at FF, 4.2 ps narrower than release 1.1's; the check failed on release 1.1's row first) and `scan_en` lead; power and views of the build | lp-5 |
 | DRT-1231 | cause found: a wire cut on its own pin at a router box edge; the build's post-route route removes such wires first and converged on its first attempt in lp-3, lp-4 and lp-5. The grade keeps its released retry, since its route would change | lp-3 to lp-5 |
-| Crossings | `make g1250-crossings` reads row G1's crossings on the grade's final database and runs in `make signoff` | release 1.2's database |
-| `make signoff` | four builds, no more than two at once; sign-off in two pairs on four cores; a memory check at the start (seen refusing at 36 GB available) and the peak memory per phase in `build/signoff-steps/memory.txt`; never run end to end | |
+| `make signoff` | stops at once when less than 41 GB of memory is available; rebuilds the 1.0 GHz block, the 1.25 GHz grade and the low-power build to GDS from ECO 2's sources, no more than two at once, then runs `signoff run` for `txeq-std` with `txeq1250` and then `txeq-lp`, on four cores a run (`SIGNOFF_CORES`), and after them the project's own checks on the three final databases in seven lanes, with the peak memory of each phase in `build/signoff-steps/memory.txt` (hours from an empty build folder; `SIGNOFF_ARGS=--record` renews the three builds' rows of `runs/signoff.csv`, one run at a time, `--release` applies the release bars). Release 1.0's build and ECO 1 are made by `make gds` and `make eco1`, outside it |
 | CI | `.ci/run` adds `lock,design,bench` of `txeq-lp` (10 steps) | |
 
 Release 1.2 is commit 974d853 (runs/release-1.2). It adds the 1.25 GHz
@@ -170,20 +212,27 @@ Release 1.0 is commit 51bc8b2 (runs/release-1.0). Its release run was made at
 commit d80df60, and the commits after it up to 51bc8b2 change only this
 README, `doc/` and `runs/`. Its layout is route-6, and route-7 rebuilt it
 from an empty build folder with every figure equal (runs/route-7). Its
-sources, bench, model and flow are unchanged in release 1.1, so `make`
-still rebuilds it and `make signoff` still signs it off beside the ECO.
+sources, bench, model and flow are unchanged in release 1.1, and `make gds`
+and `make eco1` still build it and its ECO. Since ECO 2 their constraints
+differ in capture, so the released layouts and their sign-off come from
+commit 3f925bd, at which `make signoff` builds and signs off both.
 
 What is closed:
 
+- the interface specification's open points: thirteen places where the
+  behaviour at the ports was left open, each settled by the RTL and checked
+  by reading it and by a probe bench at NTAPS 6 to 10 (commit 5e2e9c1);
 - the low-power build's goals and sign-off in a session's build folder:
   42.23 mW and +69.6 ps, `SIGNOFF PASS txeq-lp: 29 passed` with its record
   rows written, and every own check for the build passing on its final
   database (run lp-5); the measurement agreeing with sign-off within 0.03%
   on release 1.1's and the build's final databases; review rows L1 and L4
   covered (doc/design_review.rst); the cause of DRT-1231 and the build's
-  route converging on its first attempt; row G1's crossings and the
-  integration notes' window and lead read by make targets on the final
-  layouts, with the build's own row;
+  route converging on its first attempt; the integration notes' window and
+  lead read by make targets on the final layouts, with the build's own row;
+  one clean `make signoff` with the four builds from an empty folder (the
+  first release run at d8ef0dc), in which all four configurations passed
+  sign-off and their record checks, which covers review rows L2 and L3;
 - ECO 1 and its review findings E1 to E5 (doc/design_review.rst): the
   four-state check and three bench readers converted to the new format, the
   QN move with no spare edited, the MSB port slack read before and after,
@@ -225,11 +274,25 @@ What is closed:
 
 What is open:
 
-- release 1.3's release run: `make signoff SIGNOFF_ARGS=--release` from an
-  empty build folder with the four builds has never run end to end, so the
-  low-power build's sign-off, its record check and the memory per phase
-  have not been seen in one clean run, and review rows L2 and L3 are not yet
-  covered;
+- ECO 2 is not laid out: the 1.0 GHz block, the grade and the low-power
+  build have not been built from its sources, so no layout carries the
+  withdrawn-transfer mend or has been timed with the capture constraints of
+  row W2 (only `make crossings` has read them, on release 1.0's final
+  database), `txeq-std` has no record rows, and the exceptions of lines 226
+  to 229 are not counted in the plan's table; CI places the 1.0 GHz block
+  from ECO 2's sources;
+- the mend leaves a window (design review row W3): the valids fall
+  asynchronously and several flops sample them, so a fall within about
+  0.2 ns of a `ctl_clk` edge can still carry a transfer out; the integration
+  notes ask for `ctl_rst_n` asserted clear of `ctl_clk`'s rising edges, and
+  no bench run drops the valids near an edge;
+- release 1.3's release run at 3f925bd: the first run, at d8ef0dc, failed
+  only the integration window step, the second was lost with its machine,
+  and the third had not reached sign-off when the session ended; release
+  1.0's first detailed route gave two different layouts from equal inputs
+  in two release runs, and the cause was not found; the first run's builds
+  peaked at 41.7 GB, of which about 1.1 GB was in use before it started,
+  against the 41 GB start check;
 - the low-power build's far-leaf buffer is a tree stage of its own: its
   seven registers arrive 13 ps after every other DAC register and set the
   DAC skew at 51.2 ps, just inside route-7's 52 ps; moving the far buffer to
@@ -301,16 +364,18 @@ Verilog, Python 3, and the ASAP7 platform of OpenROAD-flow-scripts under
 | `make scan-in-proof` | the formal proof that no `scan_in` bit reaches a register, SRAM or output in func and capture, on the final netlist |
 | `make capture-entry-timing` | setup and hold of the scan pulse that enters capture, at SS and FF on the final netlist and wires |
 | `make eco1-sources`, `make eco1-synth` | release 1.1's sources: `eco/eco1.patch` applied to a copy under `build/eco1/src`, and their synthesis |
+| `make eco2-sources`, `make eco2-bench`, `make eco2-bench-release11` | ECO 2's sources: `eco/eco2.patch` applied to a copy of release 1.1's under `build/eco2/src`, their bench's eight runs, and the run `withdrawn` seen failing on release 1.1's RTL |
 | `make eco1-bench`, `make eco1-bench-release-rtl`, `make eco1-xcheck`, `make eco1-model-test` | the patched bench's seven runs, its port word check seen failing on release 1.0's RTL, the patched four-state check, the patched model's self-test |
 | `make eco1-link-windows` | which windows of a sign-off DRC run (`ECO1_LINK_DRC`, by default the last `txeq-eco1` run) draw each new link of ECO 1 whole; fails when a link is in none |
 | `make eco1`, `make eco1-gds`, `make eco1-views`, `make eco1-image` | ECO 1 on release 1.0's final database (edit, route of the edits alone, refill, port slack before and after), its GDS, its views with the abstract's pins compared with release 1.0's, and the picture of its nets |
-| `make g1250-TARGET` | any target above for the 1.25 GHz grade (`txeq1250`): it writes the grade's design file (release 1.1's patched sources at 0.8, 0.8, 1.6 and 10 ns) and runs `make GRADE=1250 TARGET` in `build/g1250` with the grade's clock periods; `make g1250-gds` builds the grade to GDS |
+| `make std-TARGET` | any target above for the 1.0 GHz block from ECO 2's sources (`txeq-std`), at the 1.0 GHz clocks on release 1.0's outline, in `build/std` |
+| `make g1250-TARGET` | any target above for the 1.25 GHz grade (`txeq1250`): it writes the grade's design file (ECO 2's sources at 0.8, 0.8, 1.6 and 10 ns) and runs `make GRADE=1250 TARGET` in `build/g1250` with the grade's clock periods; `make g1250-gds` builds the grade to GDS |
 | `make outline`, `make check-outline` | release 1.0's die, core, macro origins and pin shapes written from its final database into `flow/outline_release10.tcl`, which the grade's floorplan takes as fixed; the check fails when the committed file differs |
-| `make lp-TARGET` | any target above for the low-power build (`txeq-lp`): release 1.1's sources with `eco/lp_power.patch` on them, at the 1.0 GHz clocks, in `build/lp` with `LOW_POWER` set; `make lp-cts` adds the power report at the tree stage |
+| `make lp-TARGET` | any target above for the low-power build (`txeq-lp`): ECO 2's sources with `eco/lp_power.patch` on them, at the 1.0 GHz clocks, in `build/lp` with `LOW_POWER` set; `make lp-cts` adds the power report at the tree stage |
 | `make power-report`, `make power-agree` | power at TT on the workload run by group, unit, cell class and SRAM clock pin, for `POWER_DB` (a tree-stage or final database) with the bench of `POWER_DESIGN`; the agreement check against `POWER_EXPECT_MW` within 1% (`make power-agree-bad` shows it failing) |
 | `make lp-power-proof` | the power patch proved against release 1.1's RTL at `txeq_taps`'s ports, and its broken variants rejected |
-| `make crossings`, `make crossings-integration` | on a final database: the `scan_clk` and `dac_clk` crossings in capture (row G1), and the integration notes' `ctl_clk` window and `scan_en` lead for the build (`make crossings-broken` shows the first failing) |
-| `make signoff` | stops at once when less than 41 GB of memory is available; rebuilds release 1.0 to GDS with ECO 1 on it, the 1.25 GHz grade and the low-power build, no more than two at once, then runs `signoff run` for `txeq` with `txeq-eco1` and then `txeq1250` with `txeq-lp`, each pair on four cores a run (`SIGNOFF_CORES`), and after them the project's own checks on the four final databases in eight lanes, with the peak memory of each phase in `build/signoff-steps/memory.txt` (hours from an empty build folder; `SIGNOFF_ARGS=--record` renews the low-power build's rows of `runs/signoff.csv` only, `--release` applies the release bars) |
+| `make crossings`, `make crossings-integration` | on a final database: the `scan_clk` and `dac_clk` crossings in capture, each held to the fast bound with no hold check (design review W2), and the integration notes' `ctl_clk` window and `scan_en` lead for the build (`make crossings-broken` shows the first failing on constraints without the bounds or without the hold cuts) |
+| `make signoff` | stops at once when less than 41 GB of memory is available; rebuilds the 1.0 GHz block, the 1.25 GHz grade and the low-power build to GDS from ECO 2's sources, no more than two at once, then runs `signoff run` for `txeq-std` with `txeq1250` and then `txeq-lp`, on four cores a run (`SIGNOFF_CORES`), and after them the project's own checks on the three final databases in seven lanes, with the peak memory of each phase in `build/signoff-steps/memory.txt` (hours from an empty build folder; `SIGNOFF_ARGS=--record` renews the three builds' rows of `runs/signoff.csv`, one run at a time, `--release` applies the release bars). Release 1.0's build and ECO 1 are made by `make gds` and `make eco1`, outside it |
 
 A stage reruns when the content of its inputs changes, not their dates.
 
@@ -324,7 +389,7 @@ A stage reruns when the content of its inputs changes, not their dates.
 | `tests/` | vectors, clock controller, four-state and scan shift tests, mutant proofs |
 | `constraints/` | SDC for `func`, `shift` and `capture` |
 | `flow/` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, ECO, finish and view scripts, the ECO 1 stage, the grades' settings (`grade.mk`) and release 1.0's outline for the grade with its generator |
-| `eco/` | ECO 1: the patch of release 1.1's RTL, bench, model and four-state check, its make rules, the abstract pin comparison, the DRC window check of its links |
-| `signoff/` | sign-off configurations of release 1.0 (`txeq.toml`), 1.1 (`txeq_eco1.toml`) and the 1.25 GHz grade (`txeq1250.toml`), with the 1.0 GHz modes and the parts that all three share, the specification's locked limits of both grades, the generated bump feed points |
+| `eco/` | ECO 1 and ECO 2: the patches of release 1.1's and ECO 2's RTL, bench, model and four-state check, their make rules, the low-power build's power patch, the abstract pin comparison, the DRC window check of ECO 1's links |
+| `signoff/` | sign-off configurations of release 1.0 (`txeq.toml`), 1.1 (`txeq_eco1.toml`), the 1.0 GHz block from ECO 2's sources (`txeq_std.toml`), the 1.25 GHz grade (`txeq1250.toml`) and the low-power build (`txeq_lp.toml`), with the 1.0 GHz modes and the parts that all of them share, the specification's locked limits of each grade and of the low-power build, the generated bump feed points |
 | `doc/` | plan, interface, design review, integration notes, test plan |
 | `runs/` | run table, run records and layout pictures |

@@ -410,6 +410,16 @@ nine macros (4,253 um²).
      - 49,306 (fill, taps and macros left out)
      - 7,148
      - `lp-5 <lp-5.rst>`_
+   * - std-1, the 1.0 GHz block from ECO 2's sources
+     - global route; detailed route stopped by the session's end
+     - +163.4
+     - 0
+     - +10.0 (FF)
+     - 0
+     - n/a
+     - 48,065 (global route log)
+     - not read
+     - `std-1 <std-1.rst>`_
 
 Records of other kinds: the release runs (`release-1.0 <release-1.0.rst>`_,
 `release-1.1 <release-1.1.rst>`_, `release-1.2 <release-1.2.rst>`_, `release-1.3 <release-1.3.rst>`_) and the bench's feedback clock period

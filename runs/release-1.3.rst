@@ -63,9 +63,8 @@ run: release 1.0 with ECO 1 took 12,009 s (4,985 s in the first run), its
 first detailed route alone 45 minutes. Release 1.0's final database has the
 released figures again (setup +130.5 ps at SS, hold +14.6 ps at FF).
 
-At this record's commit the grade's build was in its post-route ECO route
-and the low-power build had started, so the run had reached no sign-off
-step. It cannot end before the session does, so release 1.3 is not
+The grade followed in 14,088 s. At this record's commit the low-power build
+was running alone, so the run had reached no sign-off step. It cannot end before the session does, so release 1.3 is not
 released. The builds that it finishes stay in its folder, where a later run
 at the same commit takes them by content.
 

@@ -48,9 +48,11 @@ mends two faults that were found after release 1.3's layouts were built
 `make signoff` now builds the 1.0 GHz block (`txeq-std`, `make std-TARGET`
 in `build/std`), the 1.25 GHz grade and the low-power build from ECO 2's
 sources, with release 1.0's outline, and signs off all three. None of the
-three has been built yet, so the mend is in no layout, `txeq-std` has no
-rows in `runs/signoff.csv`, and the grade and the low-power build keep their
-release 1.2 and 1.3 rows. Release 1.0's build (`make gds`) and ECO 1's metal
+three has a final database yet, so the mend is in no layout, `txeq-std` has
+no rows in `runs/signoff.csv`, and the grade and the low-power build keep
+their release 1.2 and 1.3 rows. The 1.0 GHz block's first build reached its
+global route with no overflow, setup +163.4 ps at SS and hold +10.0 ps at
+FF, and its detailed route was stopped by the session's end (runs/std-1). Release 1.0's build (`make gds`) and ECO 1's metal
 change (`make eco1`) stay in the tree, outside `make signoff` and CI; they
 give the released layouts at commit 3f925bd, whose constraints they need.
 `.ci/run` passed 11 of 11 steps on a clean clone of commit a90e63b with an
@@ -275,7 +277,8 @@ What is closed:
 What is open:
 
 - ECO 2 is not laid out: the 1.0 GHz block, the grade and the low-power
-  build have not been built from its sources, so no layout carries the
+  build have no final database from its sources (the 1.0 GHz block reached
+  its global route in run std-1), so no layout carries the
   withdrawn-transfer mend or has been timed with the capture constraints of
   row W2 (only `make crossings` has read them, on release 1.0's final
   database), `txeq-std` has no record rows, and the exceptions of lines 226

@@ -411,7 +411,7 @@ nine macros (4,253 um²).
      - 7,148
      - `lp-5 <lp-5.rst>`_
    * - std-1, the 1.0 GHz block from ECO 2's sources
-     - global route; detailed route stopped by the session's end
+     - first detailed route (0 violations, 286,238 um); stopped in the ECO rounds
      - +163.4
      - 0
      - +10.0 (FF)

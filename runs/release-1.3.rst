@@ -63,8 +63,10 @@ run: release 1.0 with ECO 1 took 12,009 s (4,985 s in the first run), its
 first detailed route alone 45 minutes. Release 1.0's final database has the
 released figures again (setup +130.5 ps at SS, hold +14.6 ps at FF).
 
-The grade followed in 14,088 s. At this record's commit the low-power build
-was running alone, so the run had reached no sign-off step. It cannot end before the session does, so release 1.3 is not
+The grade followed in 14,088 s. The low-power build, started when release
+1.0's ended, was in its second detailed route when the session ended, so
+the run reached no sign-off step. Its folder keeps the two finished builds
+and the low-power build's stages up to its ECO rounds. It cannot end before the session does, so release 1.3 is not
 released. The builds that it finishes stay in its folder, where a later run
 at the same commit takes them by content.
 

@@ -52,7 +52,8 @@ three has a final database yet, so the mend is in no layout, `txeq-std` has
 no rows in `runs/signoff.csv`, and the grade and the low-power build keep
 their release 1.2 and 1.3 rows. The 1.0 GHz block's first build reached its
 global route with no overflow, setup +163.4 ps at SS and hold +10.0 ps at
-FF, and its detailed route was stopped by the session's end (runs/std-1). Release 1.0's build (`make gds`) and ECO 1's metal
+FF, and its first detailed route with 0 violations, and was stopped in its
+ECO rounds by the session's end (runs/std-1). Release 1.0's build (`make gds`) and ECO 1's metal
 change (`make eco1`) stay in the tree, outside `make signoff` and CI; they
 give the released layouts at commit 3f925bd, whose constraints they need.
 `.ci/run` passed 11 of 11 steps on a clean clone of commit a90e63b with an
@@ -278,7 +279,7 @@ What is open:
 
 - ECO 2 is not laid out: the 1.0 GHz block, the grade and the low-power
   build have no final database from its sources (the 1.0 GHz block reached
-  its global route in run std-1), so no layout carries the
+  its first detailed route in run std-1), so no layout carries the
   withdrawn-transfer mend or has been timed with the capture constraints of
   row W2 (only `make crossings` has read them, on release 1.0's final
   database), `txeq-std` has no record rows, and the exceptions of lines 226

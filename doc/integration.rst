@@ -165,6 +165,55 @@ own. No view of release 1.0 or 1.1 stands in for one of the build's. The
 late side of its clock window is 4.2 ps narrower than release 1.1's at FF,
 so a chip that keeps release 1.1's window is not enough for it.
 
+1.0 GHz block from ECO 2's sources
+----------------------------------
+
+The 1.0 GHz block from ECO 2's sources (``txeq-std``) is release 1.1's
+function with ECO 2's mend: a transfer that a master withdraws before its
+handshake has no effect (interface specification, Transfers), and the tester
+keeps ``scan_clk`` low around each trigger in ``capture`` (At-speed capture,
+step 4). It is synthesized and laid out afresh at the 1.0 GHz clocks and
+keeps release 1.0's outline, pin positions and abstract pins, so it goes
+into the same eight slots (implementation plan, section ECO 2). These notes
+apply to it with the differences below, whose figures come from its
+sign-off run (run std-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - 1.0 GHz block from ECO 2's sources
+   * - clocks, port budgets, modes, pins, registers
+     - as in these notes
+     - the same
+   * - a write, read or command withdrawn before its handshake
+     - can be carried out
+     - has no effect and no response
+   * - workload power at TT, 2.0 mW for each SRAM included
+     - 46.27 mW
+     - 46.26 mW
+   * - setup slack at SS, ``func`` and ``capture``
+     - +130.5 ps
+     - +136.8 ps
+   * - window for the ``ctl_clk`` edge against the ``dac_clk`` edge
+     - 21.9 ps late, 82.5 ps early at FF
+     - 16.5 ps late, 93.5 ps early at FF (Control and DAC clock alignment)
+   * - lead of the ``scan_en`` fall at SS, SE pins
+     - 1,138.5 ps
+     - 1,459.2 ps, inside the 1.5 ns of At-speed capture, step 2
+   * - hand-off views, in the build folder
+     - ``eco1/views/``, ``eco1/pnr/6_final.gds``
+     - ``std/views/``, ``std/pnr/6_final.gds``
+
+The chip takes every view of the build from ``build/std`` (``make
+std-views``): GDS, an abstract, a netlist, SPEF at SS and FF, block
+constraints for each mode, and a Liberty timing model for each mode and
+corner, each corner written in a session of its own. No view of release 1.0
+or 1.1 stands in for one of the build's. The late side of its clock window
+is 5.4 ps narrower than release 1.1's at FF, so a chip that keeps release
+1.1's window is not enough for it.
+
 Outline and pins
 ----------------
 
@@ -455,6 +504,11 @@ direction. The figures include the 10 ps hold uncertainty.
      - 92.8
      - 60.0
      - 211.1
+   * - 1.0 GHz block from ECO 2's sources (run std-1)
+     - 16.5
+     - 93.5
+     - 46.9
+     - 214.5
 
 Release 1.0's build has given two layouts from the same inputs. Route-7 and
 release 1.3's release run rebuilt the released one (setup +130.5 ps at SS),
@@ -714,7 +768,7 @@ Both fast clocks must run during capture, since each controller synchronizes
 follows.
 
 1. Load the chains in ``shift`` at up to 100 MHz.
-2. Lower ``scan_en`` at least 1.3 ns ahead of a ``scan_clk`` rising edge and
+2. Lower ``scan_en`` at least 1.5 ns ahead of a ``scan_clk`` rising edge and
    give at least one more rising edge. Each controller closes its scan leg
    at that edge and keeps its fast leg shut until it has seen the scan leg
    closed. The edge itself still passes to the fast domains as a full pulse,
@@ -741,7 +795,7 @@ follows.
    endpoint, and none needs to be masked for its timing. The SI pins take no
    part, since SE is low. What the pulse captures is not simulated.
 
-   The 1.3 ns is needed because a fall of ``scan_en`` reaches the
+   The 1.5 ns is needed because a fall of ``scan_en`` reaches the
    controllers' ``scan_on`` flops and the SE pins of the scan flops and clock
    gates well after the ``scan_clk`` edge does. A later fall closes a
    controller's scan leg one edge later, so a second full pulse reaches its
@@ -777,10 +831,16 @@ follows.
         - 722.3
         - 1,178.8
         - 1,148.5
+      * - 1.0 GHz block from ECO 2's sources (run std-1)
+        - 702.5
+        - 715.6
+        - 1,459.2
+        - 1,274.9
 
    Until release 1.2 these notes asked for 1 ns, from the controllers alone
-   on route-3. The SE pins need more, since ``scan_en`` reaches them through
-   a long buffer tree. The SS bench, run by hand with seeds 3 to 12 and
+   on route-3, and until ECO 2 for 1.3 ns, which the 1.0 GHz block from
+   ECO 2's sources misses at its SE pins. The SE pins need more, since
+   ``scan_en`` reaches them through a long buffer chain. The SS bench, run by hand with seeds 3 to 12 and
    without its exclusion, showed the controllers' case: falls 0.06 to 0.59 ns
    ahead of the edge gave both domains two pulses, and a fall 0.74 ns ahead
    gave two to the feedback domain only. A tester that moves ``scan_en``

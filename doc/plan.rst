@@ -422,7 +422,7 @@ tied low.
        the two clocks is not under the bound or keeps a hold check
      - –
      - –
-     - not counted
+     - 137
    * - 227
      - ``set_false_path -hold``, capture
      - the same
@@ -430,7 +430,7 @@ tied low.
      - between two clocks
      - –
      - –
-     - not counted
+     - 137
    * - 228
      - ``set_max_delay $fast_bound -ignore_clock_latency`` (1000 ps), capture
      - ``dac_clk`` to ``scan_clk``: acknowledge toggle, status and read data
@@ -439,7 +439,7 @@ tied low.
      - as line 226
      - –
      - –
-     - not counted
+     - 44
    * - 229
      - ``set_false_path -hold``, capture
      - the same
@@ -447,7 +447,7 @@ tied low.
      - between two clocks
      - –
      - –
-     - not counted
+     - 44
    * -
      - path exceptions, sum
      -
@@ -570,8 +570,14 @@ are the SE pins of the 4,642 scan flops and of 16 clock gates, the 16
 ``scan_out`` ports, which ``scan_en`` gates, and four inputs of the clock
 controllers. In shift the ``scan_out`` ports stay timed, which leaves 4,662.
 
-Lines 226 to 229 came with ECO 2 and have not been counted on a layout, so
-the sum row leaves them out. The other path exception rows add up to route-3's
+Lines 226 to 229 came with ECO 2, and their counts are run std-1's, from
+``make std-crossings`` on its final database: 137 endpoints from
+``scan_clk`` to ``dac_clk`` (136 control registers' loads and the first
+stage of the DAC controller's scan leg synchronizer, which line 214 also
+names) and 44 back. Run std-1's sign-off counts 27 exceptions over 5,640
+endpoints, 362 more than route-6's 5,278, which is what the four lines add
+up to; that total has not been split by line. The sum row leaves them out. The
+other path exception rows add up to route-3's
 sign-off figure of 5,250 excepted endpoints exactly: 52 in func, 2,584 in shift and 2,614 in capture. Route-6's
 5,278 has not been split by line or by mode. Sign-off counts an endpoint once
 for each exception and each mode that match it, just as its 30,361 timed
@@ -1607,3 +1613,13 @@ is: the 1.0 GHz block (``GRADE=std``, sign-off name ``txeq-std``, limits of
 release 1.0), the 1.25 GHz grade and the low-power build with its power
 patch on top. Release 1.0's build and ECO 1's metal change stay buildable,
 outside ``make signoff``.
+
+The 1.0 GHz block closed in its first build, run std-1, with release 1.0's
+flow unchanged: setup +136.8 ps at SS, hold +12.9 ps at FF, 46.26 mW on the
+``workload`` run, and SIGNOFF PASS with its record rows written. Its post-route
+ECO stage found nothing to repair. Its own checks pass with the build's own
+row of the ``ctl_clk`` window, which is 5.4 ps narrower than release 1.1's on
+the late side at FF, and with a ``scan_en`` lead of 1.5 ns, which the build's
+SE pins need (1,459.2 ps) and the integration notes now ask of every build
+(runs/std-1). The grade and the low-power build have not yet been built
+from ECO 2's sources.

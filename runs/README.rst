@@ -411,14 +411,14 @@ nine macros (4,253 um²).
      - 7,148
      - `lp-5 <lp-5.rst>`_
    * - std-1, the 1.0 GHz block from ECO 2's sources
-     - first detailed route (0 violations, 286,238 um); stopped in the ECO rounds
-     - +163.4
+     - final database; SIGNOFF PASS txeq-std, 29 passed, power 46.26 mW
+     - +136.8
      - 0
-     - +10.0 (FF)
+     - +12.9 (FF)
      - 0
-     - n/a
-     - 48,065 (global route log)
-     - not read
+     - 0
+     - 51,768 (fill, taps and macros left out)
+     - 7,380
      - `std-1 <std-1.rst>`_
 
 Records of other kinds: the release runs (`release-1.0 <release-1.0.rst>`_,

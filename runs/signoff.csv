@@ -47,6 +47,22 @@ txeq-lp,setup_slack_ns,0.069618
 txeq-lp,synth_cells,46091
 txeq-lp,timed_endpoints,30376
 txeq-lp,wire_length_um,285303
+txeq-std,bench_cycles,10394
+txeq-std,bench_latency_cycles,6
+txeq-std,bench_samples_per_cycle,4
+txeq-std,cell_area_um2,7380.32
+txeq-std,core_area_um2,19924.9
+txeq-std,die_area_um2,21163.2
+txeq-std,excepted_endpoints,5640
+txeq-std,exceptions,27
+txeq-std,hold_slack_ns,0.012859
+txeq-std,max_delays_ns,1
+txeq-std,period_ns,1
+txeq-std,power_mw,46.2603
+txeq-std,setup_slack_ns,0.136767
+txeq-std,synth_cells,46173
+txeq-std,timed_endpoints,30373
+txeq-std,wire_length_um,291086
 txeq1250,bench_cycles,10394
 txeq1250,bench_latency_cycles,6
 txeq1250,bench_samples_per_cycle,4

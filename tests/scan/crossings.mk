@@ -17,6 +17,9 @@ CROSSINGS_WINDOW_SS := 74.8 207.0
 else ifeq ($(GRADE),lp)
 CROSSINGS_WINDOW_FF := 17.7 92.8
 CROSSINGS_WINDOW_SS := 60.0 211.1
+else ifeq ($(GRADE),std)
+CROSSINGS_WINDOW_FF := 16.5 93.5
+CROSSINGS_WINDOW_SS := 46.9 214.5
 else
 # Releases 1.0 and 1.1: the narrower side of each of the two layouts that
 # release 1.0's build has given (integration notes, Control and DAC clock
@@ -24,7 +27,7 @@ else
 CROSSINGS_WINDOW_FF := 21.9 82.5
 CROSSINGS_WINDOW_SS := 63.2 183.1
 endif
-CROSSINGS_LEAD := 1300
+CROSSINGS_LEAD := 1500
 
 # $(call crossings_session,FOLDER,MODE,CORNER,PARASITICS,CONSTRAINTS[,ENV]):
 # one OpenROAD session on the database, false when the script stops

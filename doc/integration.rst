@@ -207,7 +207,8 @@ sign-off run (run std-1).
      - ``std/views/``, ``std/pnr/6_final.gds``
 
 The chip takes every view of the build from ``build/std`` (``make
-std-views``): GDS, an abstract, a netlist, SPEF at SS and FF, block
+std-views``): GDS, an abstract whose 328 pins equal release 1.0's, a
+netlist, SPEF at SS and FF, block
 constraints for each mode, and a Liberty timing model for each mode and
 corner, each corner written in a session of its own. No view of release 1.0
 or 1.1 stands in for one of the build's. The late side of its clock window

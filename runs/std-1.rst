@@ -118,7 +118,12 @@ at commit e83fbc8, took 3,093 s:
    SIGNOFF PASS txeq-std: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 The run wrote the build's 16 rows of ``runs/signoff.csv``; the other
-builds' rows were left as they were. No run has yet compared them.
+builds' rows were left as they were. A second run on the same database
+without ``--record``, at commit f3f5cb9 where the rows are committed,
+compared them::
+
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS txeq-std: 30 passed; not applicable: frozen, antenna, levels, faults
 
 .. list-table:: Against release 1.1 (ECO 1 on release 1.0)
    :header-rows: 1
@@ -171,6 +176,8 @@ signoff``'s lanes run them for the build, at commit e83fbc8:
      - every item passed, 16 chains, 4,644 scan flops
    * - views (``make std-views``)
      - GDS, LEF, netlist, SPEF, SDC and six Liberty models, one corner a session, read back, 0 figures outside in all six context checks
+   * - abstract pins (``eco/lef_pins.py`` against release 1.0's views from release 1.3's fourth release run)
+     - 328 pins, the same in both abstracts
    * - crossings (``make std-crossings``)
      - capture, ``scan_clk`` to ``dac_clk`` +364.7 ps at SS over 137 endpoints, back +496.0 ps over 44, no hold path either way: pass
    * - integration window and ``scan_en`` lead (``make std-crossings-integration``)

@@ -66,9 +66,42 @@ released figures again (setup +130.5 ps at SS, hold +14.6 ps at FF).
 The grade followed in 14,088 s. The low-power build, started when release
 1.0's ended, was in its second detailed route when the session ended, so
 the run reached no sign-off step. Its folder keeps the two finished builds
-and the low-power build's stages up to its ECO rounds. It cannot end before the session does, so release 1.3 is not
-released. The builds that it finishes stay in its folder, where a later run
-at the same commit takes them by content.
+and the low-power build's stages up to its ECO rounds. The run could not end before the session did, so it
+reached no sign-off step.
+
+Fourth release run, commit 3f925bd
+----------------------------------
+
+Started at 04:09 UTC in a fresh clone of commit 3f925bd, with ``build/``
+linked to the third run's folder, so that each build stage was taken from
+it by content. Release 1.0 with ECO 1 and the grade were up to date (4 s
+each). The low-power build went on from its ECO rounds' global route
+through its second detailed route, post-route ECO stage, fill and GDS in
+6,590 s, beside another build routing on the same machine, and its final
+database reads run lp-5's figures (setup +69.6 ps at SS, hold +15.9 ps at
+FF). The run ended at 09:11 UTC with all 50 of its steps passing:
+
+.. code-block:: text
+
+   SIGNOFF PASS txeq: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS txeq-eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS txeq1250: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS txeq-lp: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+Each sign-off run passed its record check, 18 of 18 figures, against the
+released rows. The integration step that failed the first run passed on
+this run's release 1.0 final database, which is the released layout: its
+``ctl_clk`` window is 27.0 ps late and 82.5 ps early at FF, 68.3 and
+183.1 ps at SS, against the notes' 21.9, 82.5, 63.2 and 183.1 ps, and its
+``scan_en`` lead 1,138.5 ps at the SE pins against 1.3 ns. The own checks
+on the four final databases, the power reports, the power proof and the two
+abstract pin comparisons passed.
+
+Memory in use, read every 5 s, includes other work on the machine during
+the run (a second build routing, its sign-off run and checks): 40.9 GB at
+most in the builds, 31.1 GB over 50 minutes for ``txeq`` with
+``txeq-eco1``, 25.9 GB over 41 minutes for ``txeq1250`` with ``txeq-lp``,
+and 37.6 GB over 99 minutes for the project's own checks. Release 1.3 is commit 3f925bd.
 
 With ECO 2's constraints, ``make crossings`` read this run's release 1.0
 final database and wires: from ``scan_clk`` to ``dac_clk`` 137 endpoints

@@ -22,8 +22,8 @@ Release 1.1 changes eight nets of this layout and no cell.
 
 ## Status
 
-Work since release 1.3 is ECO 2, which is not released and not laid out. It
-mends two faults that were found after release 1.3's layouts were built
+Work since release 1.3 (commit 3f925bd) is ECO 2, which is not released and
+is laid out in the 1.0 GHz block only. It mends two faults that were found after release 1.3's layouts were built
 (doc/design_review.rst, rows W1 and W2):
 
 - A write, read or `COMMAND` that a master in reset withdraws between the
@@ -51,14 +51,15 @@ sources, with release 1.0's outline, and signs off all three. The 1.0 GHz
 block is built and signed off (run std-1, with release 1.0's flow
 unchanged): `signoff run signoff/txeq_std.toml --record` at commit e83fbc8
 gave `SIGNOFF PASS txeq-std: 29 passed` and wrote its rows of
-`runs/signoff.csv`, and every own check passes on its final database, the
+`runs/signoff.csv`, a second run without `--record` at commit f3f5cb9
+compared them (record 18 of 18, `SIGNOFF PASS txeq-std: 30 passed`), and every own check passes on its final database, the
 integration window and `scan_en` lead with the build's own figures (table
 below). The grade and the low-power build have no final database from
 ECO 2's sources yet, so they keep their release 1.2 and 1.3 rows, and the
 mend is in one layout. Release 1.0's build (`make gds`) and ECO 1's metal
 change (`make eco1`) stay in the tree, outside `make signoff` and CI; they
 give the released layouts at commit 3f925bd, whose constraints they need.
-`.ci/run` passed 11 of 11 steps on a clean clone of commit a90e63b with an
+`.ci/run` passed 11 of 11 steps on a clean clone of commit f3f5cb9 with an
 empty HOME: sign-off's bench, coverage (99.27% of lines, 97.48% of
 branches) and mutants (29 of 30 and 19 of 20, the survivors of earlier
 runs) on ECO 2's RTL, the 1.0 GHz block placed from ECO 2's sources with
@@ -74,30 +75,30 @@ its early sign-off and floorplan check, and `withdrawn` failing on release
 | Capture crossings, `scan_clk` and `dac_clk` | under the 1.0 ns bound, no hold check | +364.7 ps over 137 endpoints and +496.0 ps over 44 at SS, no hold path (`make std-crossings`) |
 | Exceptions | every one with a reason | 27 over 5,640 of 30,373 endpoints; the four capture lines of ECO 2 match 137, 137, 44 and 44 |
 | Cells, area | about 50,000 placed | 46,173 synthesized; 51,768 without fill, taps and macros; 7,380.3 um² |
-| Die, macros, pins | release 1.0's | die, core, nine macros and 326 pins equal to release 1.0's (`make std-check-floorplan`) |
+| Die, macros, pins | release 1.0's | die, core, nine macros and 326 pins equal to release 1.0's (`make std-check-floorplan`); abstract's 328 pins equal to release 1.0's |
 | Trees | 350 ps, 80 ps; DAC margin at least 20 ps | DAC 259.0 to 298.8 ps, skew 39.8 ps, margin 51.2 ps; feedback 199.3 and 20.4 ps; control 299.3 and 5.1 ps on final wires |
 | Power, `workload` at TT; static drop | figure only; 2% | 46.26 mW; 1.20% VDD, 1.18% VSS |
 | Routing, DRC, LVS | clean | 0 markers, 291,086 um; DRC 3 of 3 (45 of 225 windows), LVS 7 of 7 |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.27% lines, 97.48% branches; 29 of 30, 19 of 20 |
 | Own checks | pass | scan shift (16 chains), four-state check, capture entry, clock controllers (shortest phase 474.6 ps), scan input proof, views (0 figures outside): pass; integration window 16.5 ps late and 93.5 ps early at FF and `scan_en` lead 1,459.2 ps at the SE pins, pass with the build's own row and the 1.5 ns lead after failing on release 1.0's row and 1.3 ns |
 
-Release 1.3, the low-power build (`txeq-lp`), is not released yet:
-release 1.1's function at the 1.0 GHz clocks in release 1.0's slot, with at
-most 43.0 mW on the `workload` run and at least +50 ps of setup slack at SS
-(doc/plan.rst, section Low-power build). The build closed in run lp-5 at
-the flow of commit 6d30690, with `SIGNOFF PASS txeq-lp: 29 passed` and its
-record rows written. Its first release run, `make signoff
-SIGNOFF_ARGS=--release` from an empty build folder at commit d8ef0dc, gave
-SIGNOFF PASS for all four configurations, each with its record check 18 of
-18, and failed one of its 50 steps, an own check: release 1.0's `ctl_clk`
-window in the integration notes had been read on a release 1.0 build whose
-first detailed route differed from the released one (runs/release-1.3).
-Commit 3f925bd gives the notes the narrower side of both layouts. A second
-run at 3f925bd was lost with its machine, and a third, from an empty folder
-on the new machine, runs about 2.4 times slower and had not reached
-sign-off at this README's commit; release 1.3 is to be commit 3f925bd once
-a release run there passes. The figures below are run lp-5's,
-which the first release run gave again to the last digit.
+Release 1.3 is commit 3f925bd (runs/release-1.3). It adds the low-power
+build (`txeq-lp`): release 1.1's function at the 1.0 GHz clocks in release
+1.0's slot, with at most 43.0 mW on the `workload` run and at least +50 ps
+of setup slack at SS (doc/plan.rst, section Low-power build). The build
+closed in run lp-5 at the flow of commit 6d30690, with `SIGNOFF PASS
+txeq-lp: 29 passed` and its record rows written. Its first release run,
+`make signoff SIGNOFF_ARGS=--release` from an empty build folder at commit
+d8ef0dc, failed one of its 50 steps, the integration window of release
+1.0, which commit 3f925bd mends in the notes. The fourth release run, in a
+fresh clone of 3f925bd whose build folder the third run (from an empty
+folder, stopped by a session's end) had filled, took release 1.0 with ECO 1
+and the grade by content, finished the low-power build and passed all 50
+steps: SIGNOFF PASS for `txeq`, `txeq-eco1`, `txeq1250` and `txeq-lp`,
+each with its record check 18 of 18, and every own check on the four final
+databases. The commits after 3f925bd change this README, `doc/`, `runs/`
+and the ECO 2 work, which is not part of release 1.3. The figures below
+are run lp-5's, which the first and fourth release runs gave again.
 
 | Item | Result | Run |
 |---|---|---|
@@ -240,6 +241,15 @@ commit 3f925bd, at which `make signoff` builds and signs off both.
 
 What is closed:
 
+- release 1.3 (commit 3f925bd): its fourth release run passed all 50
+  steps, SIGNOFF PASS for the four configurations with their record checks
+  and every own check, release 1.0's integration window among them
+  (runs/release-1.3);
+- ECO 2 in the 1.0 GHz block: the mend and the capture constraints laid out
+  in run std-1, `SIGNOFF PASS txeq-std` with its record rows written and
+  compared by a second run (18 of 18), every own check passing with the
+  build's own integration row, the exceptions of lines 226 to 229 counted;
+
 - the interface specification's open points: thirteen places where the
   behaviour at the ports was left open, each settled by the RTL and checked
   by reading it and by a probe bench at NTAPS 6 to 10 (commit 5e2e9c1);
@@ -298,10 +308,10 @@ What is open:
 - ECO 2 is laid out in the 1.0 GHz block only: the grade and the
   low-power build have no final database from its sources, so their
   layouts, sign-off runs with `--record`, own checks, integration rows and
-  views are still release 1.2's and 1.3's, without the mend; no release run
-  has built the three together (`make signoff` at this commit); the
-  1.0 GHz block's record rows have not yet been compared by a run without
-  `--record`;
+  views are still release 1.2's and 1.3's, without the mend (their ECO 2
+  builds reached global route with no overflow in a session's build folder:
+  the grade +0.5 ps of setup at SS, the low-power build +71.4 ps); no
+  release run has built the three together (`make signoff` at this commit);
 - the 1.0 GHz block's `scan_en` net is a chain of sixteen large buffers
   with hold buffers on its trunk, one a BUFx2 driving 17 loads: its SE pins
   need the fall 1,459.2 ps ahead of a `scan_clk` edge, and the integration
@@ -312,13 +322,12 @@ What is open:
   0.2 ns of a `ctl_clk` edge can still carry a transfer out; the integration
   notes ask for `ctl_rst_n` asserted clear of `ctl_clk`'s rising edges, and
   no bench run drops the valids near an edge;
-- release 1.3's release run at 3f925bd: the first run, at d8ef0dc, failed
-  only the integration window step, the second was lost with its machine,
-  and the third had not reached sign-off when the session ended; release
-  1.0's first detailed route gave two different layouts from equal inputs
-  in two release runs, and the cause was not found; the first run's builds
-  peaked at 41.7 GB, of which about 1.1 GB was in use before it started,
-  against the 41 GB start check;
+- release 1.0's first detailed route gave two different layouts from equal
+  inputs in two release runs, and the cause was not found; release 1.3's
+  first release run's builds peaked at 41.7 GB, of which about 1.1 GB was
+  in use before it started, against the 41 GB start check; its fourth run
+  was no run from an empty folder (the third run's builds were taken by
+  content);
 - the low-power build's far-leaf buffer is a tree stage of its own: its
   seven registers arrive 13 ps after every other DAC register and set the
   DAC skew at 51.2 ps, just inside route-7's 52 ps; moving the far buffer to

@@ -64,7 +64,8 @@ empty HOME: sign-off's bench, coverage (99.27% of lines, 97.48% of
 branches) and mutants (29 of 30 and 19 of 20, the survivors of earlier
 runs) on ECO 2's RTL, the 1.0 GHz block placed from ECO 2's sources with
 its early sign-off and floorplan check, and `withdrawn` failing on release
-1.1's RTL.
+1.1's RTL. The commits after f3f5cb9 change only this README, `doc/` and
+`runs/`.
 
 | Target | Limit | 1.0 GHz block from ECO 2's sources (run std-1) |
 |---|---|---|

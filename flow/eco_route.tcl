@@ -349,19 +349,37 @@ if {$step eq "route"} {
   set_global_routing_layer_adjustment M4-M7 0.15
 
   remove_fillers
-  global_route -start_incremental
 
   # The repairs ran in earlier sessions, so the incremental global route has
-  # not seen them. Disconnecting and reconnecting one pin of each net marks it
-  # for rerouting.
+  # not seen them. One pin of each net is disconnected before the incremental
+  # session starts and connected again inside it, so that the net's pins
+  # differ from the ones the router read and it routes the net. Disconnected
+  # and connected again inside the session, the pins were unchanged and the
+  # router rerouted 0 nets: the nets that the repairs had made got no guides
+  # and the detailed route left them without a wire (27 in the low-power
+  # build and 3 in the grade from ECO 2's sources, runs g1250-3 and lp-6).
+  set held {}
   foreach net $unrouted {
     set iterm [lindex [$net getITerms] 0]
     if {$iterm ne ""} {
       $iterm disconnect
-      $iterm connect $net
+      lappend held $iterm $net
     }
   }
+  global_route -start_incremental
+  foreach {iterm net} $held {
+    $iterm connect $net
+  }
   global_route -end_incremental -congestion_report_file $report_dir/5_6_eco_congestion.rpt
+  set unguided 0
+  foreach net $unrouted {
+    if {[llength [$net getGuides]] == 0} {
+      incr unguided
+    }
+  }
+  if {$unguided > 0} {
+    error "eco_route: $unguided of the [llength $unrouted] nets to reroute have no global route guides"
+  }
 
   # Every net keeps its guides. The router takes a net with a wire as routed,
   # but may rip it up to clear a marker beside a new wire. With the guides of

@@ -10,13 +10,14 @@ CROSSINGS_OPENROAD := timeout 1800 openroad -no_init -no_splash -threads $(CROSS
 # The window and the lead as the integration notes give them (sections
 # Control and DAC clock alignment, At-speed capture), in ps: how far the
 # ctl_clk edge may come after and before the dac_clk edge at FF and at SS in
-# the build's row, and how early scan_en must fall ahead of a scan_clk edge
+# the build's row, and how early scan_en must fall ahead of a scan_clk edge.
+# Each build from ECO 2's sources has its own row (runs g1250-3, lp-6, std-1).
 ifeq ($(GRADE),1250)
-CROSSINGS_WINDOW_FF := 30.2 87.7
-CROSSINGS_WINDOW_SS := 74.8 207.0
+CROSSINGS_WINDOW_FF := 17.8 80.6
+CROSSINGS_WINDOW_SS := 53.6 182.2
 else ifeq ($(GRADE),lp)
-CROSSINGS_WINDOW_FF := 17.7 92.8
-CROSSINGS_WINDOW_SS := 60.0 211.1
+CROSSINGS_WINDOW_FF := 20.1 81.0
+CROSSINGS_WINDOW_SS := 62.9 190.0
 else ifeq ($(GRADE),std)
 CROSSINGS_WINDOW_FF := 16.5 93.5
 CROSSINGS_WINDOW_SS := 46.9 214.5

@@ -420,6 +420,26 @@ nine macros (4,253 um²).
      - 51,768 (fill, taps and macros left out)
      - 7,380
      - `std-1 <std-1.rst>`_
+   * - g1250-3, the 1.25 GHz grade from ECO 2's sources
+     - final database; SIGNOFF PASS txeq1250, 29 passed, power 53.00 mW
+     - +6.3
+     - 0
+     - +14.3 (FF)
+     - 0
+     - 0
+     - 50,989 (fill, taps and macros left out)
+     - 7,326
+     - `g1250-3 <g1250-3.rst>`_
+   * - lp-6, the low-power build from ECO 2's sources
+     - final database; SIGNOFF PASS txeq-lp, 29 passed, power 42.26 mW
+     - +109.6
+     - 0
+     - +15.7 (FF)
+     - 0
+     - 0
+     - 49,262 (fill, taps and macros left out)
+     - 7,159
+     - `lp-6 <lp-6.rst>`_
 
 Records of other kinds: the release runs (`release-1.0 <release-1.0.rst>`_,
 `release-1.1 <release-1.1.rst>`_, `release-1.2 <release-1.2.rst>`_, `release-1.3 <release-1.3.rst>`_) and the bench's feedback clock period

@@ -125,12 +125,12 @@ end.
      - ``ctl_rst_n`` falls after the slave has raised ``axi_awready`` and ``axi_wready`` for a tap write, and the master, in the same reset, drops its valids before the next edge. The slave carries the write out at that edge with no handshake, and a read after the reset returns the new word. The same holds for ``COMMAND.CAPTURE_START`` (a capture starts that nothing asked for) and for a ``CTRL`` or ``SET_SEL`` write, which arms the selection for the cycles before the logic sees the reset. In release 1.1, 8 of 16 withdrawn tap writes and 4 of 8 withdrawn starts were carried out, the ones where the port fell after the ready rose
      - high
      - ECO 2 (``eco/eco2.patch``): the slave acts on a transfer only at the edge where its valids are still high with its readies, and otherwise drops the readies and returns to idle with no effect and no response. Every build since is made from ECO 2's sources
-     - bench ``withdrawn`` on ECO 2's RTL; the same run fails on release 1.1's RTL (``make eco2-bench-release11``). On the 1.0 GHz block's layout, sign-off's bench and gate-level runs on both netlists pass, ``withdrawn`` among them (run std-1); the grade and the low-power build have not been built from ECO 2's sources yet
+     - bench ``withdrawn`` on ECO 2's RTL; the same run fails on release 1.1's RTL (``make eco2-bench-release11``). On the layouts from ECO 2's sources, sign-off's bench and gate-level runs on both netlists pass, ``withdrawn`` among them: the 1.0 GHz block (run std-1), the 1.25 GHz grade (run g1250-3) and the low-power build (run lp-6)
    * - W2
      - In ``capture`` the control domain runs on ``scan_clk`` from the tester and the DAC pulses come from ``dac_clk``, with no phase between them, but the constraints timed their paths as synchronous with a common edge at 0, and the grade's 9.6 ns capture period rested on the same pairing. With ``scan_clk`` running at 10 ns, one or two of its edges fall inside the 20 ns in which a trigger's pulses come, so a control flop can change just before a pulse or sample a DAC flop as it changes, and at-speed patterns pass or fail with the trigger's phase
      - high
      - The tester keeps ``scan_clk`` low from 5 ns before each rise of ``occ_trigger`` until 25 ns after it (interface specification, Test modes; integration notes, At-speed capture). The constraints hold the paths between ``scan_clk`` and ``dac_clk`` in ``capture`` to one fast period without clock latency and give them no hold check, and ``scan_clk`` is timed at the tester's 10 ns in every grade
-     - sign-off's capture setup at SS and ``make crossings`` (both directions under the bound, no hold path) on each build's final database: on the 1.0 GHz block's (run std-1) capture setup +136.8 ps at SS in sign-off, and ``make std-crossings`` +364.7 ps (137 endpoints) and +496.0 ps (44) at SS with no hold path; the grade and the low-power build have not been built from ECO 2's sources yet. With ECO 2's constraints on release 1.0's final database from release 1.3's third release run, ``make crossings`` reads setup +340.5 ps (137 endpoints) and +517.2 ps (44) at SS and no hold path, and ``make crossings-broken`` fails on constraints without the hold cuts and on constraints without the bounds (runs/release-1.3)
+     - sign-off's capture setup at SS and ``make crossings`` (both directions under the bound, no hold path) on each build's final database: on the 1.0 GHz block's (run std-1) capture setup +136.8 ps at SS in sign-off, and ``make std-crossings`` +364.7 ps (137 endpoints) and +496.0 ps (44) at SS with no hold path; on the grade's (run g1250-3) capture setup +6.3 ps at SS and ``make g1250-crossings`` +194.8 and +292.5 ps at the 0.8 ns bound; on the low-power build's (run lp-6) +109.6 ps and +323.9 and +423.9 ps; no hold path in either. With ECO 2's constraints on release 1.0's final database from release 1.3's third release run, ``make crossings`` reads setup +340.5 ps (137 endpoints) and +517.2 ps (44) at SS and no hold path, and ``make crossings-broken`` fails on constraints without the hold cuts and on constraints without the bounds (runs/release-1.3)
    * - W3
      - The valids fall asynchronously with ``ctl_rst_n``, and several flops of the slave sample them at each edge (55 to 229 ps from ``axi_awvalid`` to them at SS, in a synthesis of ``txeq_regs`` alone without wires). A fall within about 0.1 to 0.2 ns of the edge where the readies are high can flip the request toggle while the state returns to idle, and one just before the edge that raises the readies can enter the write state without them, so that the next edge carries the write out with no handshake. Each split, forced in a simulation of the RTL, wrote the tap word. The second case was also in release 1.1
      - medium

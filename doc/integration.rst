@@ -56,8 +56,9 @@ are in the ECO 1 run record.
 
 The 1.25 GHz grade (``txeq1250``) is the block for the chip variant with
 5 GS/s DACs. It has release 1.1's function, offset binary on ``dac_data``
-included, synthesized and laid out afresh from release 1.1's sources at its
-own clocks. It keeps release 1.0's outline, pin positions and abstract pins,
+included, synthesized and laid out afresh at its own clocks: from release
+1.1's sources in releases 1.2 and 1.3, and since ECO 2 from ECO 2's sources,
+with the withdrawn-transfer mend (run g1250-3). It keeps release 1.0's outline, pin positions and abstract pins,
 so it goes into the same eight slots. These notes apply to it with the
 differences below. Their figures are release 1.0's, and the grade's own come
 from its sign-off run (implementation plan, section 1.25 GHz grade).
@@ -109,7 +110,8 @@ power from the faster clock, about 53 mW on route-6's workload figures before
 the leakage of the faster cells. The grade's sign-off run (run g1250-2) gives
 52.97 mW on the ``workload`` run at TT, against release 1.1's 46.27 mW, and a
 static drop of 1.38% on VDD and 1.34% on VSS, which leaves the chip about
-0.6% at the M9 straps instead of 0.80%. As for every release, the SRAM share
+0.6% at the M9 straps instead of 0.80%. The grade from ECO 2's sources (run
+g1250-3) gives 53.00 mW and the same drop. As for every release, the SRAM share
 rests on the kit's typical-only fakeram views, so the figure is an estimate.
 
 The chip takes every view of the grade from the grade's own build folder,
@@ -125,36 +127,48 @@ Low-power build
 The low-power build (``txeq-lp``) is the block for the chip's next
 tape-out, which asks each of the eight copies for at most 43.0 mW on the
 testbench's ``workload`` run. It has release 1.1's function, offset binary
-on ``dac_data`` included, at the 1.0 GHz clocks, built from release 1.1's
-sources with the power patch on them, and it keeps release 1.0's outline,
-pin positions and abstract pins, so it goes into the same eight slots
-(implementation plan, section Low-power build). These notes apply to it with
-the differences below, whose figures come from its sign-off run (run lp-5).
+on ``dac_data`` included, at the 1.0 GHz clocks, built with the power patch
+on release 1.1's sources in release 1.3 (run lp-5) and on ECO 2's sources
+since ECO 2 (run lp-6), and it keeps release 1.0's outline, pin positions
+and abstract pins, so it goes into the same eight slots (implementation
+plan, section Low-power build). These notes apply to it with the
+differences below, whose figures come from its sign-off runs.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Release 1.1
-     - Low-power build
+     - Low-power build, release 1.3 (run lp-5)
+     - Low-power build from ECO 2's sources (run lp-6)
    * - clocks, port budgets, modes, pins, registers
      - as in these notes
      - the same
+     - the same
+   * - a write, read or command withdrawn before its handshake
+     - can be carried out
+     - can be carried out
+     - has no effect and no response
    * - workload power at TT, 2.0 mW for each SRAM included
      - 46.27 mW
      - 42.23 mW; eight copies about 338 mW instead of 370 mW
+     - 42.26 mW
    * - setup slack at SS, ``func`` and ``capture``
      - +130.5 ps
      - +69.6 ps
+     - +109.6 ps
    * - tap memory's clock
      - the ungated DAC clock
      - behind a clock gate enabled by the memory's own enable; the memory's
        function at its ports is unchanged
+     - the same as release 1.3's
    * - window for the ``ctl_clk`` edge against the ``dac_clk`` edge
      - 21.9 ps late, 82.5 ps early at FF
      - 17.7 ps late, 92.8 ps early at FF (Control and DAC clock alignment)
+     - 20.1 ps late, 81.0 ps early at FF
    * - hand-off views, in the build folder
      - ``eco1/views/``, ``eco1/pnr/6_final.gds``
+     - ``lp/views/``, ``lp/pnr/6_final.gds`` at commit 3f925bd
      - ``lp/views/``, ``lp/pnr/6_final.gds``
 
 The chip takes every view of the build from ``build/lp`` (``make
@@ -162,8 +176,11 @@ lp-views``): GDS, an abstract whose 328 pins equal release 1.0's, a netlist,
 SPEF at SS and FF, block constraints for each mode, and a Liberty timing
 model for each mode and corner, each corner written in a session of its
 own. No view of release 1.0 or 1.1 stands in for one of the build's. The
-late side of its clock window is 4.2 ps narrower than release 1.1's at FF,
-so a chip that keeps release 1.1's window is not enough for it.
+late side of release 1.3's build's clock window is 4.2 ps narrower than
+release 1.1's at FF, and the early side of the build from ECO 2's sources
+1.5 ps narrower, so a chip that keeps release 1.1's window is not enough for
+either. The two layouts differ, so the chip takes the views and the window
+row of the one that it carries.
 
 1.0 GHz block from ECO 2's sources
 ----------------------------------
@@ -500,7 +517,7 @@ direction. The figures include the 10 ps hold uncertainty.
      - 87.7
      - 74.8
      - 207.0
-   * - low-power build (run lp-5)
+   * - low-power build, release 1.3 (run lp-5)
      - 17.7
      - 92.8
      - 60.0
@@ -510,6 +527,16 @@ direction. The figures include the 10 ps hold uncertainty.
      - 93.5
      - 46.9
      - 214.5
+   * - 1.25 GHz grade from ECO 2's sources (run g1250-3)
+     - 17.8
+     - 80.6
+     - 53.6
+     - 182.2
+   * - low-power build from ECO 2's sources (run lp-6)
+     - 20.1
+     - 81.0
+     - 62.9
+     - 190.0
 
 Release 1.0's build has given two layouts from the same inputs. Route-7 and
 release 1.3's release run rebuilt the released one (setup +130.5 ps at SS),
@@ -526,6 +553,14 @@ Until release 1.2 these notes gave route-3's window (32.4 ps late and
 62.9 ps early at FF), which is 10.5 ps too wide on the late side for the
 released layout. The chip must keep the skew between the two pins inside the
 row of the build that it carries.
+
+The grade and the low-power build from ECO 2's sources are new layouts, and
+their rows are narrower than the rows of their released layouts: the
+grade's late side at FF is 17.8 ps against 30.2 ps, and the low-power
+build's early side at FF 81.0 ps against 92.8 ps. The integration check
+failed on the released rows first on both final databases (runs g1250-3 and
+lp-6), and ``tests/scan/crossings.mk`` now gives each build from ECO 2's
+sources its own row.
 
 Port timing
 -----------
@@ -827,7 +862,7 @@ follows.
         - 848.5
         - 1,262.2
         - 1,147.8
-      * - low-power build (run lp-5)
+      * - low-power build, release 1.3 (run lp-5)
         - 603.5
         - 722.3
         - 1,178.8
@@ -837,6 +872,16 @@ follows.
         - 715.6
         - 1,459.2
         - 1,274.9
+      * - 1.25 GHz grade from ECO 2's sources (run g1250-3)
+        - 861.4
+        - 1,003.9
+        - 1,283.3
+        - 1,347.9
+      * - low-power build from ECO 2's sources (run lp-6)
+        - 692.9
+        - 712.9
+        - 1,402.5
+        - 1,170.3
 
    Until release 1.2 these notes asked for 1 ns, from the controllers alone
    on route-3, and until ECO 2 for 1.3 ns, which the 1.0 GHz block from

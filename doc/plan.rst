@@ -1587,8 +1587,9 @@ buffer raised the DAC skew to 51.2 ps on the final wires, just inside
 route-7's 52 ps. Release 1.3's first release run, a clean ``make signoff`` of all four
 builds at commit d8ef0dc, gave the build's final database byte for byte
 again, with SIGNOFF PASS and its record check passing (runs/release-1.3).
-Since ECO 2 the build is made from ECO 2's sources, and it has not been
-built from them yet.
+Since ECO 2 the build is made from ECO 2's sources. Its first build from
+them, run lp-6, met both goals: 42.26 mW and +109.6 ps, SIGNOFF PASS with its
+record rows written (runs/lp-6).
 
 ECO 2
 -----
@@ -1621,5 +1622,17 @@ ECO stage found nothing to repair. Its own checks pass with the build's own
 row of the ``ctl_clk`` window, which is 5.4 ps narrower than release 1.1's on
 the late side at FF, and with a ``scan_en`` lead of 1.5 ns, which the build's
 SE pins need (1,459.2 ps) and the integration notes now ask of every build
-(runs/std-1). The grade and the low-power build have not yet been built
-from ECO 2's sources.
+(runs/std-1).
+
+The grade and the low-power build from ECO 2's sources closed in their
+first builds, runs g1250-3 and lp-6, with their flows unchanged but for the
+route step of the post-route ECO stage. OpenROAD 26Q2's incremental global
+route no longer routed the nets that the stage's repairs had made, so the
+detailed route left them without a wire (3 and 27 nets); the step now
+disconnects one pin of each net to reroute before the incremental session
+starts, connects it inside, and stops when a net has no guide. The grade
+reads +6.3 ps of setup at SS and +14.3 ps of hold at FF at 53.00 mW, the
+low-power build +109.6 ps and +15.7 ps at 42.26 mW; both passed sign-off
+with their record rows written, and every own check with each build's own
+integration row, which is narrower than the released layout's (runs/g1250-3,
+runs/lp-6). No release run of ECO 2's ``make signoff`` has been made.

@@ -22,8 +22,10 @@ Release 1.1 changes eight nets of this layout and no cell.
 
 ## Status
 
-Work since release 1.3 (commit 3f925bd) is ECO 2, which is not released and
-is laid out in the 1.0 GHz block only. It mends two faults that were found after release 1.3's layouts were built
+Work since release 1.3 (commit 3f925bd) is ECO 2, which is not released.
+It is laid out and signed off in all three builds that `make signoff`
+makes: the 1.0 GHz block (run std-1), the 1.25 GHz grade (run g1250-3) and
+the low-power build (run lp-6). It mends two faults that were found after release 1.3's layouts were built
 (doc/design_review.rst, rows W1 and W2):
 
 - A write, read or `COMMAND` that a master in reset withdraws between the
@@ -54,9 +56,17 @@ gave `SIGNOFF PASS txeq-std: 29 passed` and wrote its rows of
 `runs/signoff.csv`, a second run without `--record` at commit f3f5cb9
 compared them (record 18 of 18, `SIGNOFF PASS txeq-std: 30 passed`), and every own check passes on its final database, the
 integration window and `scan_en` lead with the build's own figures (table
-below). The grade and the low-power build have no final database from
-ECO 2's sources yet, so they keep their release 1.2 and 1.3 rows, and the
-mend is in one layout. Release 1.0's build (`make gds`) and ECO 1's metal
+below). The grade and the low-power build from ECO 2's sources (runs
+g1250-3 and lp-6) went to GDS with `make g1250-gds` and `make lp-gds`, after
+a fix to the post-route ECO stage's route step (commit dd23725): OpenROAD
+26Q2's incremental global route had given no guides to the nets that the
+stage's repairs made, and the detailed route left 3 and 27 of them without
+a wire. `signoff run --record` on each final database at commit dd23725
+gave `SIGNOFF PASS txeq1250: 29 passed` and `SIGNOFF PASS txeq-lp: 29
+passed` and wrote their rows of `runs/signoff.csv` (commits adc124b and
+72606cf), and every own check of `make signoff`'s lanes passes on both,
+the integration window with each build's own row (commit 1431163) after
+failing on the released layouts' rows (second table below). Release 1.0's build (`make gds`) and ECO 1's metal
 change (`make eco1`) stay in the tree, outside `make signoff` and CI; they
 give the released layouts at commit 3f925bd, whose constraints they need.
 `.ci/run` passed 11 of 11 steps on a clean clone of commit f3f5cb9 with an
@@ -82,6 +92,22 @@ its early sign-off and floorplan check, and `withdrawn` failing on release
 | Routing, DRC, LVS | clean | 0 markers, 291,086 um; DRC 3 of 3 (45 of 225 windows), LVS 7 of 7 |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.27% lines, 97.48% branches; 29 of 30, 19 of 20 |
 | Own checks | pass | scan shift (16 chains), four-state check, capture entry, clock controllers (shortest phase 474.6 ps), scan input proof, views (0 figures outside): pass; integration window 16.5 ps late and 93.5 ps early at FF and `scan_en` lead 1,459.2 ps at the SE pins, pass with the build's own row and the 1.5 ns lead after failing on release 1.0's row and 1.3 ns |
+
+| Target | Limit | 1.25 GHz grade from ECO 2's sources (run g1250-3) | Low-power build from ECO 2's sources (run lp-6) |
+|---|---|---|---|
+| Withdrawn transfers | no effect without a handshake | bench `withdrawn` passes on the RTL and on both netlists in sign-off (16 of 16 gate-level runs) | the same |
+| Setup, func and capture, at SS | slack not negative (low-power goal at least +50 ps) | +6.3 ps at 800 ps (`obs_data[35]` to `u_capture/u_fb/write_word[43]`); +97.1 ps at TT | +109.6 ps; +246.8 ps at TT |
+| Hold, every mode, at FF | slack not negative | +14.3 ps | +15.7 ps |
+| Output ports, setup at SS; shift setup at SS | slack not negative | +37.8 ps; +444.1 ps | +216.9 ps; +560.6 ps |
+| Capture crossings | under the fast bound, no hold check | +194.8 ps (137 endpoints) and +292.5 ps (44) at the 0.8 ns bound, no hold path | +323.9 ps and +423.9 ps, no hold path |
+| Exceptions | every one with a reason | 27 over 5,640 of 30,373 endpoints | 27 over 5,644 of 30,376 endpoints |
+| Cells, area | about 50,000 placed | 46,173 synthesized; 50,989 without fill, taps and macros; 7,326.4 um² | 46,078 synthesized; 49,262; 7,159.3 um² |
+| Die, macros, pins | release 1.0's | equal to release 1.0's (`make g1250-check-floorplan`); abstract's 328 pins equal | the same (`make lp-check-floorplan`) |
+| Trees | 350 ps, 80 ps; DAC margin at least 20 ps | DAC 267.6 to 316.1 ps, skew 48.5 ps, margin 33.9 ps | DAC 264.9 to 306.0 ps, skew 41.1 ps, margin 44.0 ps |
+| Port register skew | 40 ps in the grade, 50 ps | `dac_clk` 28.3 ps, `fb_clk` 32.7 ps | 21.7 ps, 31.5 ps |
+| Power, `workload` at TT; static drop | figure only (low-power goal at most 43.0 mW); 2% | 53.00 mW; 1.38% VDD, 1.34% VSS | 42.26 mW; 0.98% VDD, 0.81% VSS |
+| Routing, DRC, LVS | clean | 0 markers, 290,340 um; DRC 3 of 3, LVS 7 of 7 | 0 markers, 288,865 um; DRC 3 of 3, LVS 7 of 7 |
+| Own checks | pass | scan shift, four-state check, capture entry, clock controllers (shortest phase 374.2 ps against 360 ps), scan input proof, views (0 figures outside): pass; integration window 17.8 ps late and 80.6 ps early at FF, `scan_en` lead 1,283.3 ps, pass with the build's own row after failing on release 1.2's | the same checks and the power patch proof pass; window 20.1 and 81.0 ps at FF, lead 1,402.5 ps, pass with the build's own row after failing on run lp-5's; the power report (`make lp-power-report`) on this build was not finished |
 
 Release 1.3 is commit 3f925bd (runs/release-1.3). It adds the low-power
 build (`txeq-lp`): release 1.1's function at the 1.0 GHz clocks in release
@@ -250,6 +276,13 @@ What is closed:
   in run std-1, `SIGNOFF PASS txeq-std` with its record rows written and
   compared by a second run (18 of 18), every own check passing with the
   build's own integration row, the exceptions of lines 226 to 229 counted;
+- ECO 2 in the 1.25 GHz grade and the low-power build: laid out in runs
+  g1250-3 and lp-6, `SIGNOFF PASS txeq1250` and `SIGNOFF PASS txeq-lp`
+  with their record rows written, every own check of `make signoff`'s lanes
+  passing on both final databases with each build's own integration row,
+  the low-power goals met (42.26 mW, +109.6 ps); the post-route ECO
+  stage's route step mended for OpenROAD 26Q2's incremental global route,
+  with a stop when a net to reroute has no guide;
 
 - the interface specification's open points: thirteen places where the
   behaviour at the ports was left open, each settled by the RTL and checked
@@ -306,13 +339,22 @@ What is closed:
 
 What is open:
 
-- ECO 2 is laid out in the 1.0 GHz block only: the grade and the
-  low-power build have no final database from its sources, so their
-  layouts, sign-off runs with `--record`, own checks, integration rows and
-  views are still release 1.2's and 1.3's, without the mend (their ECO 2
-  builds reached global route with no overflow in a session's build folder:
-  the grade +0.5 ps of setup at SS, the low-power build +71.4 ps); no
-  release run has built the three together (`make signoff` at this commit);
+- ECO 2 is not released: no release run of its `make signoff` (all three
+  builds and their sign-off with `--release`) has been made; the grade's
+  and the low-power build's record rows were written by runs in a second
+  working tree of the checkout that shares the build folder, and the
+  second runs that compare them are listed in runs/g1250-3 and runs/lp-6;
+  the low-power build's power report (`make lp-power-report`) was not
+  finished on its ECO 2 databases, so its split of the 42.26 mW is not
+  read; the stop of the post-route route step on a net without guides has
+  not been seen failing on a bad input (a session on the low-power build's
+  repaired database showed the old order leaving 27 of 47 nets without
+  guides, which is the case it stops on);
+- the grade's setup margin from ECO 2's sources is +6.3 ps at SS, on an
+  `obs_data` capture behind the hold buffers for the port's 0 ps minimum at
+  FF (run g1250-3), 2.4 ps under release 1.2's +8.7 ps: it meets the
+  limit, with little room for a change on the chip's side of that port's
+  budget;
 - the 1.0 GHz block's `scan_en` net is a chain of sixteen large buffers
   with hold buffers on its trunk, one a BUFx2 driving 17 loads: its SE pins
   need the fall 1,459.2 ps ahead of a `scan_clk` edge, and the integration
@@ -343,10 +385,6 @@ What is open:
 - the grade's post-route ECO stage still stops once with DRT-1231 and
   retries; the fix at its cause runs in the low-power build only, since the
   grade's released route would change (289,263 um against 289,264 um);
-- the grade's setup margin is +8.7 ps at SS, on an `obs_data` capture
-  behind the hold buffers for the port's 0 ps minimum at FF: it meets the
-  limit, with little room for a change on the chip's side of that port's
-  budget;
 - the netlist written from a placed database names a spare tie net after its
   tie cell (`flow/spares.tcl`), which Icarus rejects, so the scan shift
   cannot run on a placement database; final databases name the net apart

@@ -25,7 +25,13 @@ beside the grade's routes.
    global route after repair, func hold at ff: worst slack 10.1 ps, total negative slack 0.0 ps
 
 No tree buffer lay more than 50 um from its registers in this placement, so
-the far-leaf step added nothing (run lp-5 added one). The global route had
+the far-leaf step added nothing (run lp-5 added one). ``make
+lp-power-report`` at the tree stage, run after the build in ``make
+signoff``'s power lane, read 42.272 mW on placement wires (clock network
+4.190 mW, sequential 7.128 mW, combinational 9.840 mW, SRAM views
+3.115 mW, 18.000 mW for the nine SRAMs); run lp-5's read 42.245 mW. The same
+report on the final database was started and had not finished when this
+record was written. The global route had
 no overflow. The first detailed route took 3,126 s and the second 2,252 s,
 each with 0 router violations. The ECO rounds on the first route's wires:
 

@@ -107,7 +107,7 @@ its early sign-off and floorplan check, and `withdrawn` failing on release
 | Port register skew | 40 ps in the grade, 50 ps | `dac_clk` 28.3 ps, `fb_clk` 32.7 ps | 21.7 ps, 31.5 ps |
 | Power, `workload` at TT; static drop | figure only (low-power goal at most 43.0 mW); 2% | 53.00 mW; 1.38% VDD, 1.34% VSS | 42.26 mW; 0.98% VDD, 0.81% VSS |
 | Routing, DRC, LVS | clean | 0 markers, 290,340 um; DRC 3 of 3, LVS 7 of 7 | 0 markers, 288,865 um; DRC 3 of 3, LVS 7 of 7 |
-| Own checks | pass | scan shift, four-state check, capture entry, clock controllers (shortest phase 374.2 ps against 360 ps), scan input proof, views (0 figures outside): pass; integration window 17.8 ps late and 80.6 ps early at FF, `scan_en` lead 1,283.3 ps, pass with the build's own row after failing on release 1.2's | the same checks and the power patch proof pass; window 20.1 and 81.0 ps at FF, lead 1,402.5 ps, pass with the build's own row after failing on run lp-5's; the power report (`make lp-power-report`) on this build was not finished |
+| Own checks | pass | scan shift, four-state check, capture entry, clock controllers (shortest phase 374.2 ps against 360 ps), scan input proof, views (0 figures outside): pass; integration window 17.8 ps late and 80.6 ps early at FF, `scan_en` lead 1,283.3 ps, pass with the build's own row after failing on release 1.2's | the same checks and the power patch proof pass; window 20.1 and 81.0 ps at FF, lead 1,402.5 ps, pass with the build's own row after failing on run lp-5's; the power report (`make lp-power-report`) read 42.272 mW at the tree stage and was not finished on the final database |
 
 Release 1.3 is commit 3f925bd (runs/release-1.3). It adds the low-power
 build (`txeq-lp`): release 1.1's function at the 1.0 GHz clocks in release
@@ -344,9 +344,9 @@ What is open:
   and the low-power build's record rows were written by runs in a second
   working tree of the checkout that shares the build folder, and the
   second runs that compare them are listed in runs/g1250-3 and runs/lp-6;
-  the low-power build's power report (`make lp-power-report`) was not
-  finished on its ECO 2 databases, so its split of the 42.26 mW is not
-  read; the stop of the post-route route step on a net without guides has
+  the low-power build's power report (`make lp-power-report`) reads
+  42.272 mW at the tree stage of run lp-6 and was not finished on its final
+  database, so the split of sign-off's 42.26 mW is not read; the stop of the post-route route step on a net without guides has
   not been seen failing on a bad input (a session on the low-power build's
   repaired database showed the old order leaving 27 of 47 nets without
   guides, which is the case it stops on);

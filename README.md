@@ -69,13 +69,14 @@ the integration window with each build's own row (commit 1431163) after
 failing on the released layouts' rows (second table below). Release 1.0's build (`make gds`) and ECO 1's metal
 change (`make eco1`) stay in the tree, outside `make signoff` and CI; they
 give the released layouts at commit 3f925bd, whose constraints they need.
-`.ci/run` passed 11 of 11 steps on a clean clone of commit f3f5cb9 with an
-empty HOME: sign-off's bench, coverage (99.27% of lines, 97.48% of
+`.ci/run` passed 11 of 11 steps on a clean clone of commit 1431163 with an
+empty HOME, in 44 minutes beside two sign-off runs: sign-off's bench, coverage (99.27% of lines, 97.48% of
 branches) and mutants (29 of 30 and 19 of 20, the survivors of earlier
 runs) on ECO 2's RTL, the 1.0 GHz block placed from ECO 2's sources with
 its early sign-off and floorplan check, and `withdrawn` failing on release
-1.1's RTL. The commits after f3f5cb9 change only this README, `doc/` and
-`runs/`.
+1.1's RTL. The commits after 1431163 change only this README, `doc/` and
+`runs/` (the record rows of `runs/signoff.csv` among them), which CI does
+not read.
 
 | Target | Limit | 1.0 GHz block from ECO 2's sources (run std-1) |
 |---|---|---|

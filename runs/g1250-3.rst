@@ -195,7 +195,11 @@ the grade from ECO 2's sources its own row in ``tests/scan/crossings.mk``,
 and the integration notes list it beside the released layout's (section
 Control and DAC clock alignment); the check then passed.
 
-Not done for this run: a second sign-off run without ``--record`` that
-compares the committed rows was started at commit adc124b, and its result
-is in the closing lines below when it finished; the release run of ECO 2's
-``make signoff`` has not been made.
+A second run on the same database without ``--record``, at commit adc124b
+where the rows are committed, in the same second working tree, compared
+them::
+
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS txeq1250: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Not done for this run: the release run of ECO 2's ``make signoff``.

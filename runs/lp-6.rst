@@ -103,7 +103,12 @@ build folder (beside the grade's run), took about 56 minutes:
    SIGNOFF PASS txeq-lp: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 The run wrote the build's 16 rows of ``runs/signoff.csv`` (commit 72606cf);
-the other builds' rows were left as they were.
+the other builds' rows were left as they were. A second run on the same
+database without ``--record``, at commit 72606cf where the rows are
+committed, in the same second working tree, compared them::
+
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS txeq-lp: 30 passed; not applicable: frozen, antenna, levels, faults
 
 .. list-table:: Against the goals and run lp-5, the build from release 1.1's sources
    :header-rows: 1
@@ -190,3 +195,6 @@ The integration check failed on its first run: the window's early side at
 FF is 81.0 ps, 11.8 ps narrower than run lp-5's 92.8 ps (its late side,
 20.1 ps, is wider than lp-5's 17.7 ps). Commit 1431163 gives the build its
 own row, and the check then passed.
+
+Not done for this run: the power report on the final database (above) and
+the release run of ECO 2's ``make signoff``.

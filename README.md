@@ -64,7 +64,9 @@ stage's repairs made, and the detailed route left 3 and 27 of them without
 a wire. `signoff run --record` on each final database at commit dd23725
 gave `SIGNOFF PASS txeq1250: 29 passed` and `SIGNOFF PASS txeq-lp: 29
 passed` and wrote their rows of `runs/signoff.csv` (commits adc124b and
-72606cf), and every own check of `make signoff`'s lanes passes on both,
+72606cf), second runs without `--record` at those commits compared them
+(record 18 of 18, `SIGNOFF PASS txeq1250: 30 passed` and `SIGNOFF PASS
+txeq-lp: 30 passed`), and every own check of `make signoff`'s lanes passes on both,
 the integration window with each build's own row (commit 1431163) after
 failing on the released layouts' rows (second table below). Release 1.0's build (`make gds`) and ECO 1's metal
 change (`make eco1`) stay in the tree, outside `make signoff` and CI; they
@@ -279,7 +281,8 @@ What is closed:
   build's own integration row, the exceptions of lines 226 to 229 counted;
 - ECO 2 in the 1.25 GHz grade and the low-power build: laid out in runs
   g1250-3 and lp-6, `SIGNOFF PASS txeq1250` and `SIGNOFF PASS txeq-lp`
-  with their record rows written, every own check of `make signoff`'s lanes
+  with their record rows written and compared by second runs (18 of 18),
+  every own check of `make signoff`'s lanes
   passing on both final databases with each build's own integration row,
   the low-power goals met (42.26 mW, +109.6 ps); the post-route ECO
   stage's route step mended for OpenROAD 26Q2's incremental global route,
@@ -342,9 +345,8 @@ What is open:
 
 - ECO 2 is not released: no release run of its `make signoff` (all three
   builds and their sign-off with `--release`) has been made; the grade's
-  and the low-power build's record rows were written by runs in a second
-  working tree of the checkout that shares the build folder, and the
-  second runs that compare them are listed in runs/g1250-3 and runs/lp-6;
+  and the low-power build's sign-off runs ran in second working trees of
+  the checkout that share the build folder, not in `make signoff`;
   the low-power build's power report (`make lp-power-report`) reads
   42.272 mW at the tree stage of run lp-6 and was not finished on its final
   database, so the split of sign-off's 42.26 mW is not read; the stop of the post-route route step on a net without guides has

@@ -23,15 +23,16 @@ include flow/synth.mk
 include flow/pnr.mk
 include eco/eco1.mk
 include eco/eco2.mk
+include eco/eco3.mk
 include eco/lp.mk
 include flow/power.mk
 include tests/power/power_proof.mk
 include tests/scan/crossings.mk
 include flow/eco1.mk
 
-# The grade's design file: ECO 2's patched copy, with the power patch on it
+# The grade's design file: ECO 3's patched copy, with the power patch on it
 # in the low-power build
-GRADE_SOURCE := $(if $(filter lp,$(GRADE)),$(LP_DESIGN),$(ECO2_DESIGN))
+GRADE_SOURCE := $(if $(filter lp,$(GRADE)),$(LP_DESIGN),$(ECO3_DESIGN))
 
 $(BUILD)/stamps/grade-design: FORCE $(GRADE_SOURCE)
 	@$(STAMP) $@ $(GRADE_SOURCE) eco/design_copy.py
@@ -74,3 +75,4 @@ ci:
 .PHONY: signoff
 signoff:
 	SIGNOFF_ARGS="$(SIGNOFF_ARGS)" scripts/signoff.sh
+include tests/race/race.mk

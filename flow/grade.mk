@@ -1,6 +1,6 @@
 # Grades. GRADE=1000 (the default) is release 1.0 at 1.0 GHz in build/.
-# GRADE=std is the 1.0 GHz block from ECO 2's sources (release 1.1's function
-# with the withdrawn-transfer mend), GRADE=1250 the 1.25 GHz grade from the
+# GRADE=std is the 1.0 GHz block from ECO 3's sources (release 1.1's function
+# with the withdrawn-transfer mends of ECO 2 and ECO 3), GRADE=1250 the 1.25 GHz grade from the
 # same sources at its own clocks and GRADE=lp the low-power build. Each of
 # these three builds in its own folder with release 1.0's outline, macro
 # positions and pins as fixed inputs (doc/plan.rst, 1.25 GHz grade).
@@ -21,7 +21,7 @@ SCAN_PERIOD_PS := 10000
 # bench of its own patched sources
 FLOORPLAN_OUTLINE := flow/outline_release10.tcl
 DESIGN = $(BUILD)/design.json
-XCHECK_TB = $(BUILD)/eco2/src/tests/xcheck/xcheck_tb.sv
+XCHECK_TB = $(BUILD)/eco3/src/tests/xcheck/xcheck_tb.sv
 
 ifeq ($(GRADE),1000)
 BUILD := build
@@ -36,7 +36,7 @@ DAC_PERIOD_PS := 800
 FB_PERIOD_PS := 800
 CTL_PERIOD_PS := 1600
 else ifeq ($(GRADE),lp)
-# The low-power build: ECO 2's patched sources with the power patch on them
+# The low-power build: ECO 3's patched sources with the power patch on them
 # (doc/plan.rst, Low-power build)
 BUILD := build/lp
 # The build's flow levers. Each script reads LOW_POWER and, without it, does

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Sign-off of txeq, run by "make signoff": the 1.0 GHz block, the 1.25 GHz
-# grade and the low-power build rebuilt to GDS from ECO 2's sources, then
+# grade and the low-power build rebuilt to GDS from ECO 3's sources, then
 # their three sign-off configurations, then the project's own scripts on the
 # three final databases. Each step keeps its log under build/signoff-steps.
 set -uo pipefail

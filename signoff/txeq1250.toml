@@ -1,5 +1,5 @@
-# 1.25 GHz grade: ECO 2's sources (release 1.1's function with the
-# withdrawn-transfer mend), built on release 1.0's outline and pins
+# 1.25 GHz grade: ECO 3's sources (release 1.1's function with the
+# withdrawn-transfer mends), built on release 1.0's outline and pins
 include = ["signoff/txeq1250.limits.toml", "signoff/power_sources.toml", "signoff/txeq_shared.toml"]
 name = "txeq1250"
 design = "build/g1250/design.json"

@@ -1,4 +1,4 @@
-# Low-power build: ECO 2's sources with the power patch on them, built at
+# Low-power build: ECO 3's sources with the power patch on them, built at
 # the 1.0 GHz clocks on release 1.0's outline and pins
 include = ["signoff/txeq_lp.limits.toml", "signoff/power_sources.toml", "signoff/txeq_modes.toml", "signoff/txeq_shared.toml"]
 name = "txeq-lp"

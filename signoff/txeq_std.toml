@@ -1,5 +1,5 @@
-# 1.0 GHz block: ECO 2's sources (release 1.1's function with the
-# withdrawn-transfer mend), built at the 1.0 GHz clocks on release 1.0's
+# 1.0 GHz block: ECO 3's sources (release 1.1's function with the
+# withdrawn-transfer mends), built at the 1.0 GHz clocks on release 1.0's
 # outline and pins
 include = ["signoff/txeq.limits.toml", "signoff/power_sources.toml", "signoff/txeq_modes.toml", "signoff/txeq_shared.toml"]
 name = "txeq-std"

@@ -1,10 +1,10 @@
-# Proofs that the low-power sources keep the function of ECO 2's sources at
+# Proofs that the low-power sources keep the function of ECO 3's sources at
 # the ports of each module that the power patch changes, and broken variants of the
 # patch that they must reject. Run as "make lp-power-proof".
 POWER_PROOF_BUILD := $(BUILD)/power-proof
 POWER_PROOF_SCRIPT := tests/power/power_proof.tcl
 POWER_PROOF_INPUTS := $(POWER_PROOF_SCRIPT) tests/power/taps.blacklist tests/power/txeq.blacklist \
-  tests/mutants/proof_cells.v $(ECO2_DESIGN) $(LP_DESIGN)
+  tests/mutants/proof_cells.v $(ECO3_DESIGN) $(LP_DESIGN)
 
 # Each yosys run takes one thread
 POWER_PROOF_JOBS ?= 4
@@ -73,7 +73,7 @@ $(POWER_VARIANTS:%=$(POWER_PROOF_BUILD)/%/src/design.json): $(POWER_PROOF_BUILD)
 
 POWER_PROOF_RUN = POWER_TOP=$($*_TOP) POWER_PARAMS="$($*_PARAMS)" POWER_TIED="$(or $($*_TIED),gate)" \
   POWER_BLACKLIST=$(or $($*_BLACKLIST),/dev/null) POWER_FILES="$(POWER_PROOF_FILES)" \
-  POWER_GOLD=$(ECO2_SRC) POWER_GATE=$(or $($*_GATE),$(LP_SRC)) \
+  POWER_GOLD=$(ECO3_SRC) POWER_GATE=$(or $($*_GATE),$(LP_SRC)) \
   yosys -q -l $(POWER_PROOF_BUILD)/$*.log -c $(POWER_PROOF_SCRIPT) > /dev/null 2>&1
 
 $(POWER_PROOF_BUILD)/%.proven: $(POWER_PROOF_INPUTS)

@@ -14,6 +14,8 @@ source scripts/steps.sh
 function_checks() {
   step sign_off_function bash -c "signoff run signoff/txeq_std.toml --only lock,design,bench,coverage,mutants --out $out/signoff-function"
   step withdrawn_transfer_test make eco2-bench-release11
+  step reset_race_test make std-race
+  step reset_race_eco2 make std-race-eco2
   step model_self_test python3 model/test_model.py
   step clock_controller make occ-test
   step four_state make std-xcheck-rtl
@@ -39,4 +41,4 @@ grade_checks &
 wait
 
 count_results
-[ "$failed" -eq 0 ] && [ "$passed" -eq 11 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 13 ]

@@ -132,10 +132,10 @@ end.
      - The tester keeps ``scan_clk`` low from 5 ns before each rise of ``occ_trigger`` until 25 ns after it (interface specification, Test modes; integration notes, At-speed capture). The constraints hold the paths between ``scan_clk`` and ``dac_clk`` in ``capture`` to one fast period without clock latency and give them no hold check, and ``scan_clk`` is timed at the tester's 10 ns in every grade
      - sign-off's capture setup at SS and ``make crossings`` (both directions under the bound, no hold path) on each build's final database: on the 1.0 GHz block's (run std-1) capture setup +136.8 ps at SS in sign-off, and ``make std-crossings`` +364.7 ps (137 endpoints) and +496.0 ps (44) at SS with no hold path; on the grade's (run g1250-3) capture setup +6.3 ps at SS and ``make g1250-crossings`` +194.8 and +292.5 ps at the 0.8 ns bound; on the low-power build's (run lp-6) +109.6 ps and +323.9 and +423.9 ps; no hold path in either. With ECO 2's constraints on release 1.0's final database from release 1.3's third release run, ``make crossings`` reads setup +340.5 ps (137 endpoints) and +517.2 ps (44) at SS and no hold path, and ``make crossings-broken`` fails on constraints without the hold cuts and on constraints without the bounds (runs/release-1.3)
    * - W3
-     - The valids fall asynchronously with ``ctl_rst_n``, and several flops of the slave sample them at each edge (55 to 229 ps from ``axi_awvalid`` to them at SS, in a synthesis of ``txeq_regs`` alone without wires). A fall within about 0.1 to 0.2 ns of the edge where the readies are high can flip the request toggle while the state returns to idle, and one just before the edge that raises the readies can enter the write state without them, so that the next edge carries the write out with no handshake. Each split, forced in a simulation of the RTL, wrote the tap word. The second case was also in release 1.1
+     - In ECO 2's slave the valids fall asynchronously with ``ctl_rst_n``, and several flops sample them at each edge (55 to 229 ps from ``axi_awvalid`` to them at SS, in a synthesis of ``txeq_regs`` alone without wires). A fall within about 0.1 to 0.2 ns of the edge where the readies are high can flip the request toggle while the state returns to idle, and one just before the edge that raises the readies can enter the write state without them, so that the next edge carries the write out with no handshake. Each split, forced in a simulation of the RTL, wrote the tap word. The second case was also in release 1.1
      - medium
-     - None in the RTL: a single flop for each decision would add a ``ctl_clk`` cycle to every response. The integration notes ask for ``ctl_rst_n`` to be asserted clear of the rising edges of ``ctl_clk`` (section Resets)
-     - not covered: no bench run drops the valids near an edge, and the rule is for the chip
+     - ECO 3 (``eco/eco3.patch``): the flop ``taken`` alone samples the valids at the edge where the readies are high, and every other flop loads there what the transfer leaves if taken. The registers keep their old values in flops, and in the next cycle the registers, the request toggle and the response valids are shown as ``taken`` selects, so no cycle is added to any response. The readies are flops of their own and the state stays idle while they are high, so the state no longer reads the valids at the edge that raises them. Every build is made from ECO 3's sources
+     - ``make std-race``: ``txeq_regs`` as a netlist with its cells' delays at SS and TT, the fall swept across the ready edge in 5 ps steps for ``SET_MAP``, ``SET_SEL``, ``CTRL`` and tap writes, 0 partial writes in 728 cases; ``make std-race-eco2`` sees ECO 2's partial ``SET_MAP`` write (test plan, ECO 3). The laid-out netlists are not simulated this way
    * - E1
      - The four-state check expects ``dac_data`` to be 0 from the third ``dac_clk`` edge after the DAC reset port falls until the ninth after it rises, at power-up and around its mid-stream DAC reset pulse, and takes a zero word for the blanking. Release 1.1 drives the mid-scale word 56'h80020008002000 there, so the check fails at its first sample
      - high
@@ -233,7 +233,12 @@ period later, which leaves at least 3.65 ns of margin in each direction at
 both grades. Row W3 is its finding on the mend. Its other findings were a
 test not yet written, documents that the change had left untrue and a
 crossing check that could not tell a missing bound, each put right before
-ECO 2 landed.
+ECO 2 landed. Row W3 stayed open in ECO 2, on the belief that a single
+deciding flop would cost a ``ctl_clk`` cycle in every response. A timing
+simulation of ECO 2's synthesized slave later showed a ``SET_MAP`` write
+carried out in part, and ECO 3 mends the row with one deciding flop whose
+output selects what the other flops show in the cycle after the edge, so
+the responses keep their cycle counts.
 
 ECO 1 changes the format of an output port and edits release 1.0's final
 layout, so its plan got the same review. A reviewer with no part in the change

@@ -695,13 +695,10 @@ table gives what each port does during the reset and right after it.
 
 An AXI master that shares ``ctl_rst_n`` drops its valids as the pin falls,
 which can be after the slave has raised its readies. In the builds from ECO
-2's sources such a transfer has no effect and no response, as the interface
-specification states under Transfers. The slave samples the valids in
-several flops at each edge, so a fall within about 0.2 ns of a ``ctl_clk``
-rising edge can still be seen as a handshake by some of them and carry the
-transfer out (design review, row W3). Assert ``ctl_rst_n`` from a flop on
-the falling edge of ``ctl_clk``, or otherwise at least 0.3 ns clear of its
-rising edges at the block's pins, so that every flop sees the valids alike.
+3's sources such a transfer has no effect and no response, as the interface
+specification states under Transfers, and ``ctl_rst_n`` may fall at any
+moment: a single flop samples the valids at the edge where the readies are
+high, and every effect of the transfer follows it.
 
 A domain may be reset alone, with the effects listed in the interface
 specification. A DAC reset leaves the registers alone, and a control reset

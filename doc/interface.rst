@@ -513,10 +513,12 @@ When a write and a read are both pending while it is idle, the write is served
 first. A transfer is carried out only when its valids are still high at the
 edge where its readies are high. A master in reset drops its valids as
 ``ctl_rst_n`` falls, which can come after the readies rose. Such a transfer
-had no handshake, so the slave drops its readies at that edge and returns to
-idle, and the transfer has no effect and no response. This holds for register
-and memory writes, reads and ``COMMAND`` writes alike, in every build from ECO
-2's sources. The layouts of releases 1.0 to 1.3 carry such a write or command
+had no handshake, so the slave drops its readies at that edge and is idle
+again from the next one, and the transfer has no effect and no response.
+Valids that fall at any moment, also as that edge samples them, give a
+transfer its whole effect or none. This holds for register and memory
+writes, reads and ``COMMAND`` writes alike, in every build from ECO 3's
+sources. The layouts of releases 1.0 to 1.3 carry such a write or command
 out when the port falls after the readies rose.
 
 A response comes at the first ``ctl_clk`` edge at which ``axi_bvalid`` or

@@ -1636,3 +1636,42 @@ low-power build +109.6 ps and +15.7 ps at 42.26 mW; both passed sign-off
 with their record rows written, and every own check with each build's own
 integration row, which is narrower than the released layout's (runs/g1250-3,
 runs/lp-6). No release run of ECO 2's ``make signoff`` has been made.
+
+ECO 3
+-----
+
+ECO 3 mends design review row W3, which ECO 2 left open. In ECO 2's slave
+every flop that a transfer changes sampled ``axi_awvalid`` and
+``axi_wvalid`` for itself at the edge where the readies are high, through
+paths of 80 to 240 ps at SS. A master in reset drops its valids at any
+moment, so a fall inside that spread was taken as high by some flops and as
+low by others. A timing simulation of ECO 2's synthesized slave held
+``SET_MAP`` at a value that no master wrote for the two ``ctl_clk`` cycles
+before the reset, and the DAC domain loaded the set it selected.
+
+In ECO 3's slave the flop ``taken`` alone samples the valids at that edge.
+Every other flop loads there what the transfer leaves if it is taken: the
+next state, the response valid, and one flag for each register and byte lane
+that a write hits. The registers keep their old values in flops of their
+own. In the cycle after the edge the registers, the request toggle,
+``axi_bvalid`` and ``axi_rvalid`` are shown as ``taken`` selects, and the
+flops take what is shown at the next edge. A taken write therefore acts in
+the DAC domain from the first ``dac_clk`` edge after its handshake, a
+register access answers one ``ctl_clk`` cycle after it and a memory access
+is sent at its handshake edge, as the interface specification states, and a
+dropped transfer has no effect and leaves the slave idle from the next edge.
+The readies are flops of their own and the state stays idle while they are
+high, so the state no longer reads the valids at the edge that raises them.
+A fall there can raise the readies for a transfer that ``taken`` then finds
+withdrawn. The events sampled at an edge are held apart from the status
+before it, so that a write-one-to-clear taken at that edge still loses to
+an event of the same cycle.
+
+The change costs 19 flops in ``txeq_regs`` (180 against 161, 43 cells and
+6% of its area in a synthesis of the module alone) and puts a multiplexer
+between each register flop and the DAC domain, on paths that start at the
+control clock and end a ``dac_clk`` period later. It is again too large for
+the spare cells, so all three builds that ``make signoff`` makes are laid
+out anew from ECO 3's sources (``eco/eco3.patch`` on a copy of ECO 2's),
+with the flows of ECO 2. ECO 2's sources remain the base of the patch, and
+``make std-race-eco2`` shows the fault on them.

@@ -1587,10 +1587,74 @@ A carried-out tap read has no effect at the pins, so that case passes on
 release 1.1 too and only checks that no response comes and that the slave
 serves the next read. The run drives the valids down in the middle of a
 cycle, never within a few picoseconds of an edge, so the split decision of
-design review row W3 is not reached. It runs in ``func`` with ``dac_clk``
+design review row W3 is not reached there (see ECO 3 below). It runs in ``func`` with ``dac_clk``
 running. A held register write is not judged, because the specification
 leaves open whether a load starts before the reset, and the response watch
 ends with the reset.
+
+ECO 3
+-----
+
+The bench runs at RTL, where every flop sees a port change at the same
+instant, so it cannot show a transfer that some flops take and others do
+not. ``make std-race`` simulates ``txeq_regs`` as a netlist with its cells'
+delays inside the rest of the block at RTL. The netlist is mapped as
+``flow/synth.tcl`` maps it (SS libraries, LVT flops), OpenSTA writes its
+SDF at SS and at TT without wires, and Icarus runs the block with ideal
+clocks at NTAPS 10, ``dac_clk`` at 1 ns and ``ctl_clk`` at 2 ns.
+
+Each case offers one write, lets the slave raise its readies at edge E0,
+and drops ``ctl_rst_n`` together with ``axi_awvalid`` and ``axi_wvalid`` at
+a time d before the next edge E1, from d = 0.40 ns down to -0.05 ns in
+5 ps steps (91 cases a write). The port rises 16 ns later, and 60 ns after
+that the bench reads ``TAP_STATUS``, gives one ``frame_strobe`` and reads it
+again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write
+     - Before it
+     - Whole effect
+   * - ``SET_MAP`` 0x00FFFFFF
+     - ``AUTO`` 1, map 0, ``temp_code`` 4, set 0 held
+     - set 3 (entry 4 is 7, aliased at 10 taps)
+   * - ``SET_SEL``
+     - ``AUTO`` 0, set 0 selected and held
+     - the written set
+   * - ``CTRL``, clearing ``HOLD`` and ``AUTO``
+     - ``HOLD`` 1, ``SET_SEL`` 1, map entry 4 set 2
+     - set 1; a write that clears ``HOLD`` alone shows set 2
+   * - tap word 37
+     - word 26 written just before
+     - word 37 new, every other word as before
+
+Any other held set or memory image is a partial write and fails the case.
+Both corners must give 0 partial cases. ``make std-race-eco2`` runs the same
+bench on ECO 2's sources and passes only when it fails there with a partial
+``SET_MAP`` write at SS, which shows that the bench sees the fault:
+
+.. code-block:: text
+
+   race: SET_MAP  ss d  0.230 ns  PARTIAL held set 2, TAP_STATUS 2a then 0a
+   race: SET_MAP  ss none 34 (down to d 0.235 ns), whole 52 (up to d 0.205 ns), PARTIAL 5
+   race: summary ss: 364 cases, 1 writes with a PARTIAL case, 0 errors
+   race: FAIL ss
+
+On ECO 2's sources the ``SET_MAP`` write is partial for d from 0.210 to
+0.230 ns at SS and from 0.150 to 0.160 ns at TT; the other three writes
+switch from none to whole without a partial case in this netlist. On ECO 3's
+sources all four writes switch at one point, none for d of 0.100 ns and more
+and whole from 0.095 ns at SS (0.065 and 0.060 ns at TT), with no partial
+case. Both targets run in CI, in about three minutes together.
+
+The simulation has no wire delay, no clock tree and no timing checks, and a
+flop takes the value on its D pin at the edge, so metastability is not
+modelled. Each arc takes the largest of its delays. The laid-out netlists
+are not simulated this way, and the bench does not see bit 2 of a set number
+(sets alias at 10 taps), map entries other than entry 4, a write that loses
+only its arming (the selection is armed before each write) or a repeat of
+the tap access before the racing one.
 
 What is not checked
 -------------------

@@ -396,9 +396,9 @@ diff -ruN a/rtl/txeq_regs.sv b/rtl/txeq_regs.sv
 +    cfg_hold    = write.ctrl_b0 ? req_wdata[1] : hold_q;
 +    cfg_armed   = armed_q || write.ctrl || write.set_sel;
 +    cfg_set_sel = write.set_sel_b0 ? req_wdata[2:0] : set_sel_q;
-+    for (int b = 0; b < 3; b++) begin
-+      cfg_map[8*b +: 8] = write.map[b] ? req_wdata[8*b +: 8] : map_q[8*b +: 8];
-+    end
++    cfg_map[7:0]   = write.map[0] ? req_wdata[7:0]   : map_q[7:0];
++    cfg_map[15:8]  = write.map[1] ? req_wdata[15:8]  : map_q[15:8];
++    cfg_map[23:16] = write.map[2] ? req_wdata[23:16] : map_q[23:16];
 +    cfg_first[7:0] = write.corr[0] ? req_wdata[7:0]   : first_q[7:0];
 +    cfg_first[9:8] = write.corr[1] ? req_wdata[9:8]   : first_q[9:8];
 +    cfg_step[5:0]  = write.corr[1] ? req_wdata[15:10] : step_q[5:0];
@@ -407,10 +407,9 @@ diff -ruN a/rtl/txeq_regs.sv b/rtl/txeq_regs.sv
 +    cfg_tones[7:4] = write.corr[3] ? req_wdata[27:24] : tones_q[7:4];
 +    irq_enable     = write.irq_enable ? req_wdata[3:0] : irq_enable_q;
 +  end
- 
-   always_ff @(posedge clk) begin
-     if (rst) begin
--      irq_status <= 4'd0;
++
++  always_ff @(posedge clk) begin
++    if (rst) begin
 +      auto_q       <= 1'b0;
 +      hold_q       <= 1'b0;
 +      armed_q      <= 1'b0;
@@ -420,8 +419,7 @@ diff -ruN a/rtl/txeq_regs.sv b/rtl/txeq_regs.sv
 +      step_q       <= 10'd0;
 +      tones_q      <= 8'd0;
 +      irq_enable_q <= 4'd0;
-     end else begin
--      irq_status <= (irq_status & ~irq_clear) | events;
++    end else begin
 +      auto_q       <= cfg_auto;
 +      hold_q       <= cfg_hold;
 +      armed_q      <= cfg_armed;
@@ -431,22 +429,24 @@ diff -ruN a/rtl/txeq_regs.sv b/rtl/txeq_regs.sv
 +      step_q       <= cfg_step;
 +      tones_q      <= cfg_tones;
 +      irq_enable_q <= irq_enable;
-     end
-   end
++    end
++  end
  
 +  // An event sets its bit even in the cycle that a write clears it: the events
 +  // sampled at an edge are kept apart from the status before it, which is all
 +  // that a write taken at that edge clears.
-+  always_ff @(posedge clk) begin
-+    if (rst) begin
+   always_ff @(posedge clk) begin
+     if (rst) begin
+-      irq_status <= 4'd0;
 +      irq_status_q <= 4'd0;
 +      events_q     <= 4'd0;
-+    end else begin
+     end else begin
+-      irq_status <= (irq_status & ~irq_clear) | events;
 +      irq_status_q <= irq_status;
 +      events_q     <= events;
-+    end
-+  end
-+
+     end
+   end
+ 
 +  assign irq_status = (irq_status_q & ~(write.irq_clear ? req_wdata[3:0] : 4'd0)) | events_q;
 +
    assign irq = |(irq_status & irq_enable);

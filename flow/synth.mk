@@ -18,11 +18,21 @@ synth: $(SYNTH_NETLIST)
 $(BUILD)/stamps/synth: FORCE
 	@$(STAMP) $@ $(DESIGN) $(RTL_FILES) flow/synth.tcl
 
-$(SYNTH_NETLIST): $(BUILD)/stamps/synth
+# A netlist equal to the last one keeps its file and date, so that an RTL
+# change that maps to the same gates (a rewritten loop, a comment) leaves the
+# layout stages as they are
+$(SYNTH_DIR)/synth.done: $(BUILD)/stamps/synth
 	mkdir -p $(SYNTH_DIR)
+	if [ -f $(SYNTH_NETLIST) ]; then mv $(SYNTH_NETLIST) $(SYNTH_NETLIST).previous; fi
 	RTL_FILES="$(RTL_FILES)" SYNTH_DIR=$(SYNTH_DIR) yosys -c flow/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
+	  || { tail -n 20 $(SYNTH_DIR)/synth.log; rm -f $(SYNTH_NETLIST).previous; exit 1; }
+	if cmp -s $(SYNTH_NETLIST) $(SYNTH_NETLIST).previous; then \
+	  mv $(SYNTH_NETLIST).previous $(SYNTH_NETLIST); echo "synth: netlist unchanged, its date kept"; \
+	else rm -f $(SYNTH_NETLIST).previous; fi
 	grep -m 1 "$(notdir $(basename $(SYNTH_NETLIST)))$$" $(SYNTH_DIR)/cells_per_unit.txt
+	touch $@
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.done ;
 
 # Slow-corner timing of the netlist with ideal clocks and no wires, each mode
 synth-timing: $(SYNTH_DIR)/timing/func.txt

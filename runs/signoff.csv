@@ -50,19 +50,19 @@ txeq-lp,wire_length_um,288865
 txeq-std,bench_cycles,10394
 txeq-std,bench_latency_cycles,6
 txeq-std,bench_samples_per_cycle,4
-txeq-std,cell_area_um2,7380.32
+txeq-std,cell_area_um2,7363.79
 txeq-std,core_area_um2,19924.9
 txeq-std,die_area_um2,21163.2
-txeq-std,excepted_endpoints,5640
+txeq-std,excepted_endpoints,5664
 txeq-std,exceptions,27
-txeq-std,hold_slack_ns,0.012859
+txeq-std,hold_slack_ns,0.011681
 txeq-std,max_delays_ns,1
 txeq-std,period_ns,1
-txeq-std,power_mw,46.2603
-txeq-std,setup_slack_ns,0.136767
-txeq-std,synth_cells,46173
-txeq-std,timed_endpoints,30373
-txeq-std,wire_length_um,291086
+txeq-std,power_mw,46.2412
+txeq-std,setup_slack_ns,0.133022
+txeq-std,synth_cells,46169
+txeq-std,timed_endpoints,30487
+txeq-std,wire_length_um,291201
 txeq1250,bench_cycles,10394
 txeq1250,bench_latency_cycles,6
 txeq1250,bench_samples_per_cycle,4

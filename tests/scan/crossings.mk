@@ -11,7 +11,7 @@ CROSSINGS_OPENROAD := timeout 1800 openroad -no_init -no_splash -threads $(CROSS
 # Control and DAC clock alignment, At-speed capture), in ps: how far the
 # ctl_clk edge may come after and before the dac_clk edge at FF and at SS in
 # the build's row, and how early scan_en must fall ahead of a scan_clk edge.
-# Each build from ECO 2's sources has its own row (runs g1250-3, lp-6, std-1).
+# Each build has its own row (runs g1250-3, lp-6, std-2).
 ifeq ($(GRADE),1250)
 CROSSINGS_WINDOW_FF := 17.8 80.6
 CROSSINGS_WINDOW_SS := 53.6 182.2
@@ -19,8 +19,8 @@ else ifeq ($(GRADE),lp)
 CROSSINGS_WINDOW_FF := 20.1 81.0
 CROSSINGS_WINDOW_SS := 62.9 190.0
 else ifeq ($(GRADE),std)
-CROSSINGS_WINDOW_FF := 16.5 93.5
-CROSSINGS_WINDOW_SS := 46.9 214.5
+CROSSINGS_WINDOW_FF := 11.7 93.5
+CROSSINGS_WINDOW_SS := 43.2 216.4
 else
 # Releases 1.0 and 1.1: the narrower side of each of the two layouts that
 # release 1.0's build has given (integration notes, Control and DAC clock

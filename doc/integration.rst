@@ -57,8 +57,9 @@ are in the ECO 1 run record.
 The 1.25 GHz grade (``txeq1250``) is the block for the chip variant with
 5 GS/s DACs. It has release 1.1's function, offset binary on ``dac_data``
 included, synthesized and laid out afresh at its own clocks: from release
-1.1's sources in releases 1.2 and 1.3, and since ECO 2 from ECO 2's sources,
-with the withdrawn-transfer mend (run g1250-3). It keeps release 1.0's outline, pin positions and abstract pins,
+1.1's sources in releases 1.2 and 1.3, and since ECO 3 from ECO 3's sources,
+with the withdrawn-transfer mends (run g1250-4, which fails sign-off on
+clock slew at seven correlator clock pins and is not signed off). It keeps release 1.0's outline, pin positions and abstract pins,
 so it goes into the same eight slots. These notes apply to it with the
 differences below. Their figures are release 1.0's, and the grade's own come
 from its sign-off run (implementation plan, section 1.25 GHz grade).
@@ -182,43 +183,44 @@ release 1.1's at FF, and the early side of the build from ECO 2's sources
 either. The two layouts differ, so the chip takes the views and the window
 row of the one that it carries.
 
-1.0 GHz block from ECO 2's sources
+1.0 GHz block from ECO 3's sources
 ----------------------------------
 
-The 1.0 GHz block from ECO 2's sources (``txeq-std``) is release 1.1's
-function with ECO 2's mend: a transfer that a master withdraws before its
-handshake has no effect (interface specification, Transfers), and the tester
-keeps ``scan_clk`` low around each trigger in ``capture`` (At-speed capture,
-step 4). It is synthesized and laid out afresh at the 1.0 GHz clocks and
-keeps release 1.0's outline, pin positions and abstract pins, so it goes
-into the same eight slots (implementation plan, section ECO 2). These notes
-apply to it with the differences below, whose figures come from its
-sign-off run (run std-1).
+The 1.0 GHz block from ECO 3's sources (``txeq-std``) is release 1.1's
+function with the mends of ECO 2 and ECO 3: a transfer that a master
+withdraws before its handshake has no effect, and one whose valids fall at
+any moment has its whole effect or none (interface specification,
+Transfers), and the tester keeps ``scan_clk`` low around each trigger in
+``capture`` (At-speed capture, step 4). It is synthesized and laid out
+afresh at the 1.0 GHz clocks and keeps release 1.0's outline, pin positions
+and abstract pins, so it goes into the same eight slots (implementation
+plan, sections ECO 2 and ECO 3). These notes apply to it with the
+differences below, whose figures come from its sign-off run (run std-2).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Release 1.1
-     - 1.0 GHz block from ECO 2's sources
+     - 1.0 GHz block from ECO 3's sources
    * - clocks, port budgets, modes, pins, registers
      - as in these notes
      - the same
    * - a write, read or command withdrawn before its handshake
      - can be carried out
-     - has no effect and no response
+     - has no effect and no response, whenever the valids fall
    * - workload power at TT, 2.0 mW for each SRAM included
      - 46.27 mW
-     - 46.26 mW
+     - 46.24 mW
    * - setup slack at SS, ``func`` and ``capture``
      - +130.5 ps
-     - +136.8 ps
+     - +133.0 ps
    * - window for the ``ctl_clk`` edge against the ``dac_clk`` edge
      - 21.9 ps late, 82.5 ps early at FF
-     - 16.5 ps late, 93.5 ps early at FF (Control and DAC clock alignment)
+     - 11.7 ps late, 93.5 ps early at FF (Control and DAC clock alignment)
    * - lead of the ``scan_en`` fall at SS, SE pins
      - 1,138.5 ps
-     - 1,459.2 ps, inside the 1.5 ns of At-speed capture, step 2
+     - 1,248.3 ps, inside the 1.5 ns of At-speed capture, step 2
    * - hand-off views, in the build folder
      - ``eco1/views/``, ``eco1/pnr/6_final.gds``
      - ``std/views/``, ``std/pnr/6_final.gds``
@@ -229,7 +231,7 @@ netlist, SPEF at SS and FF, block
 constraints for each mode, and a Liberty timing model for each mode and
 corner, each corner written in a session of its own. No view of release 1.0
 or 1.1 stands in for one of the build's. The late side of its clock window
-is 5.4 ps narrower than release 1.1's at FF, so a chip that keeps release
+is 10.2 ps narrower than release 1.1's at FF, so a chip that keeps release
 1.1's window is not enough for it.
 
 Outline and pins
@@ -522,16 +524,16 @@ direction. The figures include the 10 ps hold uncertainty.
      - 92.8
      - 60.0
      - 211.1
-   * - 1.0 GHz block from ECO 2's sources (run std-1)
-     - 16.5
+   * - 1.0 GHz block from ECO 3's sources (run std-2)
+     - 11.7
      - 93.5
-     - 46.9
-     - 214.5
-   * - 1.25 GHz grade from ECO 2's sources (run g1250-3)
-     - 17.8
-     - 80.6
-     - 53.6
-     - 182.2
+     - 43.2
+     - 216.4
+   * - 1.25 GHz grade from ECO 3's sources (run g1250-4)
+     - 16.0
+     - 96.5
+     - 16.0
+     - 218.3
    * - low-power build from ECO 2's sources (run lp-6)
      - 20.1
      - 81.0
@@ -554,13 +556,15 @@ Until release 1.2 these notes gave route-3's window (32.4 ps late and
 released layout. The chip must keep the skew between the two pins inside the
 row of the build that it carries.
 
-The grade and the low-power build from ECO 2's sources are new layouts, and
-their rows are narrower than the rows of their released layouts: the
-grade's late side at FF is 17.8 ps against 30.2 ps, and the low-power
-build's early side at FF 81.0 ps against 92.8 ps. The integration check
-failed on the released rows first on both final databases (runs g1250-3 and
-lp-6), and ``tests/scan/crossings.mk`` now gives each build from ECO 2's
-sources its own row.
+The builds since ECO 2 are new layouts, and their rows are narrower than
+the rows of their released layouts on at least one side, so
+``tests/scan/crossings.mk`` gives each build its own row. In the 1.0 GHz
+block the late side is held by the hold of ``u_mem_access/ack_resync`` to
+``u_regs/req_resync`` (11.7 ps at FF). In the grade it is held by setup at
+SS, from the slave's decision flop ``u_regs/taken`` through the register
+multiplexers to ``u_taps/mem_addr``, which leaves 16.0 ps at 800 ps, so a
+late ``ctl_clk`` edge costs the grade setup before it costs hold. The
+low-power build's row is still run lp-6's, from ECO 2's sources.
 
 Port timing
 -----------
@@ -864,16 +868,16 @@ follows.
         - 722.3
         - 1,178.8
         - 1,148.5
-      * - 1.0 GHz block from ECO 2's sources (run std-1)
-        - 702.5
-        - 715.6
-        - 1,459.2
-        - 1,274.9
-      * - 1.25 GHz grade from ECO 2's sources (run g1250-3)
-        - 861.4
-        - 1,003.9
-        - 1,283.3
-        - 1,347.9
+      * - 1.0 GHz block from ECO 3's sources (run std-2)
+        - 727.3
+        - 837.6
+        - 1,248.3
+        - 1,163.2
+      * - 1.25 GHz grade from ECO 3's sources (run g1250-4)
+        - 683.2
+        - 796.1
+        - 1,220.5
+        - 1,089.6
       * - low-power build from ECO 2's sources (run lp-6)
         - 692.9
         - 712.9
@@ -882,7 +886,7 @@ follows.
 
    Until release 1.2 these notes asked for 1 ns, from the controllers alone
    on route-3, and until ECO 2 for 1.3 ns, which the 1.0 GHz block from
-   ECO 2's sources misses at its SE pins. The SE pins need more, since
+   ECO 2's sources (run std-1, 1,459.2 ps at its SE pins) missed. The SE pins need more, since
    ``scan_en`` reaches them through a long buffer chain. The SS bench, run by hand with seeds 3 to 12 and
    without its exclusion, showed the controllers' case: falls 0.06 to 0.59 ns
    ahead of the edge gave both domains two pulses, and a fall 0.74 ns ahead

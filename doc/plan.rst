@@ -1675,3 +1675,18 @@ the spare cells, so all three builds that ``make signoff`` makes are laid
 out anew from ECO 3's sources (``eco/eco3.patch`` on a copy of ECO 2's),
 with the flows of ECO 2. ECO 2's sources remain the base of the patch, and
 ``make std-race-eco2`` shows the fault on them.
+
+The 1.0 GHz block and the grade from ECO 3's sources closed in their first
+builds, runs std-2 and g1250-4, with ECO 2's flows (the grade's closes only
+in part, below). The block reads +133.0 ps
+of setup at SS and +11.7 ps of hold at FF at 46.24 mW and passed sign-off
+with its record rows written. The grade reads +4.6 ps and +14.2 ps at
+53.03 mW but failed sign-off on a clock slew of 102.42 ps at TT at seven
+clock pins of the correlator (limit 60 ps), so it is not signed off. The
+decision flop now starts the grade's worst path from ``ctl_clk`` into the
+DAC domain (+16.0 ps at SS), which holds the late side of the grade's
+``ctl_clk`` window, so each build has a new integration row (runs/std-2,
+runs/g1250-4). The four-state check needed the ``SET_MAP`` byte lanes
+written out for Icarus, a text change that synthesis maps to the same
+netlist. The low-power build from ECO 3's sources is placed and globally
+routed but not yet routed, so its layout is still run lp-6's.

@@ -440,7 +440,28 @@ nine macros (4,253 um²).
      - 49,262 (fill, taps and macros left out)
      - 7,159
      - `lp-6 <lp-6.rst>`_
+   * - std-2, the 1.0 GHz block from ECO 3's sources
+     - final database; SIGNOFF PASS txeq-std, 29 passed, power 46.24 mW
+     - +133.0
+     - 0
+     - +11.7 (FF)
+     - 0
+     - 0
+     - 51,604 (fill, taps and macros left out)
+     - 7,364
+     - `std-2 <std-2.rst>`_
+   * - g1250-4, the 1.25 GHz grade from ECO 3's sources
+     - final database; SIGNOFF FAIL txeq1250, clock slew at TT (7 pins), power 53.03 mW
+     - +4.6
+     - 0
+     - +14.2 (FF)
+     - 0
+     - 0
+     - 51,123 (fill, taps and macros left out)
+     - 7,330
+     - `g1250-4 <g1250-4.rst>`_
 
 Records of other kinds: the release runs (`release-1.0 <release-1.0.rst>`_,
-`release-1.1 <release-1.1.rst>`_, `release-1.2 <release-1.2.rst>`_, `release-1.3 <release-1.3.rst>`_) and the bench's feedback clock period
-(`bench-fb-period <bench-fb-period.rst>`_).
+`release-1.1 <release-1.1.rst>`_, `release-1.2 <release-1.2.rst>`_, `release-1.3 <release-1.3.rst>`_), the bench's feedback clock period
+(`bench-fb-period <bench-fb-period.rst>`_) and the control reset swept across
+a write's ready edge (`race-1 <race-1.rst>`_).

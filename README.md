@@ -22,95 +22,81 @@ Release 1.1 changes eight nets of this layout and no cell.
 
 ## Status
 
-Work since release 1.3 (commit 3f925bd) is ECO 2, which is not released.
-It is laid out and signed off in all three builds that `make signoff`
-makes: the 1.0 GHz block (run std-1), the 1.25 GHz grade (run g1250-3) and
-the low-power build (run lp-6). It mends two faults that were found after release 1.3's layouts were built
-(doc/design_review.rst, rows W1 and W2):
+Work since release 1.3 (commit 3f925bd) is ECO 2 and ECO 3, neither of
+them released. Both mend the AXI4-Lite slave `txeq_regs` for a master that
+shares `ctl_rst_n` and drops its valids as the port falls (design review,
+rows W1 and W3), and ECO 2 also fixes the timing of the `capture` paths
+between `scan_clk` and `dac_clk` (row W2):
 
-- A write, read or `COMMAND` that a master in reset withdraws between the
-  slave's ready and the next `ctl_clk` edge was carried out with no
-  handshake (release 1.1: 8 of 16 withdrawn tap writes, 4 of 8 withdrawn
-  starts). `eco/eco2.patch` on release 1.1's sources makes the slave act
-  only where the valids are still high with its readies, and adds the bench
-  run `withdrawn`. On ECO 2's RTL all eight bench runs pass (`make
-  eco2-bench`), and the four-state check passes on the RTL (`make
-  std-xcheck-rtl`); `make eco2-bench-release11` sees `withdrawn` fail on
-  release 1.1's RTL with 54 errors. Every build is now made from ECO 2's
-  sources.
-- In `capture` the paths between `scan_clk` and `dac_clk` were timed as if
-  the two clocks shared an edge, and the grade's 9.6 ns capture period
-  rested on that. The tester now keeps `scan_clk` low from 5 ns before each
-  rise of `occ_trigger` until 25 ns after it (interface specification, Test
-  modes), the constraints hold these paths to one fast period without clock
-  latency and with no hold check, and every grade times `scan_clk` at the
-  tester's 10 ns. `make crossings` fails when one of these endpoints is
-  timed without the bound or keeps a hold check (`make crossings-broken`).
+- ECO 2 (`eco/eco2.patch` on release 1.1's sources): a transfer whose
+  valids are gone at the edge where its readies are high has no effect and
+  no response (release 1.1 carried out 8 of 16 such tap writes). Its bench
+  run `withdrawn` fails on release 1.1's RTL (`make eco2-bench-release11`).
+  In `capture` the tester keeps `scan_clk` low around each trigger, and the
+  constraints hold these crossings to one fast period with no hold check.
+- ECO 3 (`eco/eco3.patch` on ECO 2's sources): in ECO 2's slave every flop
+  that a transfer changes still sampled the valids for itself, and a
+  timing simulation of its synthesized netlist carried a `SET_MAP` write
+  out in part when the valids fell 0.21 to 0.23 ns before the ready edge
+  at SS, which loaded a tap set that no master wrote. In ECO 3's slave one
+  flop decides, and the registers, request toggle and response valids show
+  its decision in the next cycle, so no response takes a cycle more.
+  `make std-race` sweeps the fall across the ready edge in 5 ps steps for
+  `SET_MAP`, `SET_SEL`, `CTRL` and tap writes on the slave's netlist with
+  its cell delays at SS and TT: 0 partial writes in 728 cases. `make
+  std-race-eco2` passes only when the same bench fails on ECO 2's sources,
+  where it sees 5 partial `SET_MAP` writes at SS and 3 at TT (run race-1).
 
-`make signoff` now builds the 1.0 GHz block (`txeq-std`, `make std-TARGET`
-in `build/std`), the 1.25 GHz grade and the low-power build from ECO 2's
-sources, with release 1.0's outline, and signs off all three. The 1.0 GHz
-block is built and signed off (run std-1, with release 1.0's flow
-unchanged): `signoff run signoff/txeq_std.toml --record` at commit e83fbc8
-gave `SIGNOFF PASS txeq-std: 29 passed` and wrote its rows of
-`runs/signoff.csv`, a second run without `--record` at commit f3f5cb9
-compared them (record 18 of 18, `SIGNOFF PASS txeq-std: 30 passed`), and every own check passes on its final database, the
-integration window and `scan_en` lead with the build's own figures (table
-below). The grade and the low-power build from ECO 2's sources (runs
-g1250-3 and lp-6) went to GDS with `make g1250-gds` and `make lp-gds`, after
-a fix to the post-route ECO stage's route step (commit dd23725): OpenROAD
-26Q2's incremental global route had given no guides to the nets that the
-stage's repairs made, and the detailed route left 3 and 27 of them without
-a wire. `signoff run --record` on each final database at commit dd23725
-gave `SIGNOFF PASS txeq1250: 29 passed` and `SIGNOFF PASS txeq-lp: 29
-passed` and wrote their rows of `runs/signoff.csv` (commits adc124b and
-72606cf), second runs without `--record` at those commits compared them
-(record 18 of 18, `SIGNOFF PASS txeq1250: 30 passed` and `SIGNOFF PASS
-txeq-lp: 30 passed`), and every own check of `make signoff`'s lanes passes on both,
-the integration window with each build's own row (commit 1431163) after
-failing on the released layouts' rows (second table below). Release 1.0's build (`make gds`) and ECO 1's metal
-change (`make eco1`) stay in the tree, outside `make signoff` and CI; they
-give the released layouts at commit 3f925bd, whose constraints they need.
-`.ci/run` passed 11 of 11 steps on a clean clone of commit 1431163 with an
-empty HOME, in 44 minutes beside two sign-off runs: sign-off's bench, coverage (99.27% of lines, 97.48% of
-branches) and mutants (29 of 30 and 19 of 20, the survivors of earlier
-runs) on ECO 2's RTL, the 1.0 GHz block placed from ECO 2's sources with
-its early sign-off and floorplan check, and `withdrawn` failing on release
-1.1's RTL. The commits after 1431163 change only this README, `doc/` and
-`runs/` (the record rows of `runs/signoff.csv` among them), which CI does
-not read.
+`make signoff` builds the 1.0 GHz block (`txeq-std`, in `build/std`), the
+1.25 GHz grade and the low-power build from ECO 3's sources on release
+1.0's outline, macro positions and pins, and signs off all three. The
+1.0 GHz block and the grade carry ECO 3: runs std-2 and g1250-4 went to GDS
+with `make std-gds` and `make g1250-gds` at commit f338599, with ECO 2's
+flows unchanged, and `signoff run --record` on the block's final database gave `SIGNOFF PASS
+txeq-std: 29 passed` (commit d20b740) and wrote its rows of
+`runs/signoff.csv`. The grade is **not signed off**: its run at commit
+bdebe3e gave `SIGNOFF FAIL txeq1250: 28 passed; failed: clocks`, with a
+clock slew of 102.42 ps at TT against 60 ps at 7 of 4,809 clock pins, the
+worst at `u_corr/u_dac_re/sum[5]`, in every mode; every other check passed,
+setup +4.6 ps at SS and hold +14.2 ps at FF among them. Its record rows
+were not committed, so `runs/signoff.csv` still holds run g1250-3's for the
+grade. Commit bdebe3e writes `SET_MAP`'s byte lanes out
+because Icarus rejects the loop that selected them, which stopped the
+four-state check on the RTL; synthesis maps the new text to a netlist equal
+byte for byte, at both grades' clocks, so the layouts stand for it.
+No second sign-off run compared the block's record rows: one was started
+at commit 1a21020 and did not finish in the session.
+The own checks of `make signoff`'s lanes pass on both final databases, the
+integration window with each build's own row (run std-2's 11.7 ps and run g1250-4's 16.0 ps on the late side, both narrower than run std-1's and run g1250-3's, after failing on those rows; the four-state check first failed on the RTL as described above).
 
-| Target | Limit | 1.0 GHz block from ECO 2's sources (run std-1) |
-|---|---|---|
-| Withdrawn transfers | no effect without a handshake | bench `withdrawn` passes on the RTL and, in sign-off, on both netlists (16 of 16 gate-level runs) |
-| Setup, func and capture, at SS | slack not negative | +136.8 ps (`frame_strobe` to `u_taps/ready`); +247.0 ps at TT |
-| Hold, every mode, at FF | slack not negative | +12.9 ps |
-| Output ports, setup at SS; shift setup at SS | slack not negative | +234.7 ps; +634.1 ps |
-| Capture crossings, `scan_clk` and `dac_clk` | under the 1.0 ns bound, no hold check | +364.7 ps over 137 endpoints and +496.0 ps over 44 at SS, no hold path (`make std-crossings`) |
-| Exceptions | every one with a reason | 27 over 5,640 of 30,373 endpoints; the four capture lines of ECO 2 match 137, 137, 44 and 44 |
-| Cells, area | about 50,000 placed | 46,173 synthesized; 51,768 without fill, taps and macros; 7,380.3 um² |
-| Die, macros, pins | release 1.0's | die, core, nine macros and 326 pins equal to release 1.0's (`make std-check-floorplan`); abstract's 328 pins equal to release 1.0's |
-| Trees | 350 ps, 80 ps; DAC margin at least 20 ps | DAC 259.0 to 298.8 ps, skew 39.8 ps, margin 51.2 ps; feedback 199.3 and 20.4 ps; control 299.3 and 5.1 ps on final wires |
-| Power, `workload` at TT; static drop | figure only; 2% | 46.26 mW; 1.20% VDD, 1.18% VSS |
-| Routing, DRC, LVS | clean | 0 markers, 291,086 um; DRC 3 of 3 (45 of 225 windows), LVS 7 of 7 |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.27% lines, 97.48% branches; 29 of 30, 19 of 20 |
-| Own checks | pass | scan shift (16 chains), four-state check, capture entry, clock controllers (shortest phase 474.6 ps), scan input proof, views (0 figures outside): pass; integration window 16.5 ps late and 93.5 ps early at FF and `scan_en` lead 1,459.2 ps at the SE pins, pass with the build's own row and the 1.5 ns lead after failing on release 1.0's row and 1.3 ns |
+The low-power build does not carry ECO 3 yet: from ECO 3's sources it is
+synthesized, placed, given its trees and globally routed (+57.0 ps of
+setup at SS after the global route's repair) but not routed. Its last
+layout, run lp-6, is from ECO 2's sources and passed sign-off there
+(42.26 mW, +109.6 ps).
 
-| Target | Limit | 1.25 GHz grade from ECO 2's sources (run g1250-3) | Low-power build from ECO 2's sources (run lp-6) |
+Release 1.0's build (`make gds`) and ECO 1's metal change (`make eco1`)
+stay in the tree, outside `make signoff` and CI; they give the released
+layouts at commit 3f925bd, whose constraints they need. `.ci/run` passed 13 of 13 steps on a clean clone of commit bdebe3e with an empty HOME, in 45 minutes beside the sign-off runs, the race test and its failing run on ECO 2's sources among them; the commits after bdebe3e change only the window rows of `tests/scan/crossings.mk`, which CI does not read, this README, `doc/` and `runs/`.
+
+The figures below come from runs std-2 and g1250-4, their sign-off runs at
+commits d20b740 and bdebe3e and their own checks at commits 1a21020 and
+c4e69de.
+
+| Target | Limit | 1.0 GHz block from ECO 3's sources (run std-2) | 1.25 GHz grade from ECO 3's sources (run g1250-4) |
 |---|---|---|---|
-| Withdrawn transfers | no effect without a handshake | bench `withdrawn` passes on the RTL and on both netlists in sign-off (16 of 16 gate-level runs) | the same |
-| Setup, func and capture, at SS | slack not negative (low-power goal at least +50 ps) | +6.3 ps at 800 ps (`obs_data[35]` to `u_capture/u_fb/write_word[43]`); +97.1 ps at TT | +109.6 ps; +246.8 ps at TT |
-| Hold, every mode, at FF | slack not negative | +14.3 ps | +15.7 ps |
-| Output ports, setup at SS; shift setup at SS | slack not negative | +37.8 ps; +444.1 ps | +216.9 ps; +560.6 ps |
-| Capture crossings | under the fast bound, no hold check | +194.8 ps (137 endpoints) and +292.5 ps (44) at the 0.8 ns bound, no hold path | +323.9 ps and +423.9 ps, no hold path |
-| Exceptions | every one with a reason | 27 over 5,640 of 30,373 endpoints | 27 over 5,644 of 30,376 endpoints |
-| Cells, area | about 50,000 placed | 46,173 synthesized; 50,989 without fill, taps and macros; 7,326.4 um² | 46,078 synthesized; 49,262; 7,159.3 um² |
-| Die, macros, pins | release 1.0's | equal to release 1.0's (`make g1250-check-floorplan`); abstract's 328 pins equal | the same (`make lp-check-floorplan`) |
-| Trees | 350 ps, 80 ps; DAC margin at least 20 ps | DAC 267.6 to 316.1 ps, skew 48.5 ps, margin 33.9 ps | DAC 264.9 to 306.0 ps, skew 41.1 ps, margin 44.0 ps |
-| Port register skew | 40 ps in the grade, 50 ps | `dac_clk` 28.3 ps, `fb_clk` 32.7 ps | 21.7 ps, 31.5 ps |
-| Power, `workload` at TT; static drop | figure only (low-power goal at most 43.0 mW); 2% | 53.00 mW; 1.38% VDD, 1.34% VSS | 42.26 mW; 0.98% VDD, 0.81% VSS |
-| Routing, DRC, LVS | clean | 0 markers, 290,340 um; DRC 3 of 3, LVS 7 of 7 | 0 markers, 288,865 um; DRC 3 of 3, LVS 7 of 7 |
-| Own checks | pass | scan shift, four-state check, capture entry, clock controllers (shortest phase 374.2 ps against 360 ps), scan input proof, views (0 figures outside): pass; integration window 17.8 ps late and 80.6 ps early at FF, `scan_en` lead 1,283.3 ps, pass with the build's own row after failing on release 1.2's | the same checks and the power patch proof pass; window 20.1 and 81.0 ps at FF, lead 1,402.5 ps, pass with the build's own row after failing on run lp-5's; the power report (`make lp-power-report`) read 42.272 mW at the tree stage and was not finished on the final database |
+| Withdrawn transfers | no effect without a handshake, whole effect or none at any fall | bench `withdrawn` passes on the RTL and on both netlists in sign-off (16 of 16 gate-level runs); `make std-race` 0 partial writes in 728 cases on the slave's netlist | the same bench and gate-level runs; the race test runs on the 1.0 GHz block's sources, whose slave is the same |
+| Setup, func and capture, at SS | slack not negative | +133.0 ps | +4.6 ps at 800 ps |
+| Hold, every mode, at FF | slack not negative | +11.7 ps | +14.2 ps |
+| Capture crossings, `scan_clk` and `dac_clk` | under the fast bound, no hold check | +282.4 ps (137 endpoints, from `u_regs/taken`) and +478.5 ps (44) at SS, no hold path | +114.8 ps (from `u_regs/taken`) and +281.9 ps at the 0.8 ns bound, no hold path |
+| Exceptions | every one with a reason | 27 over 5,664 of 30,487 endpoints | 27 over 5,664 of 30,487 endpoints |
+| Cells, area | about 50,000 placed | 46,169 synthesized; 51,604 without fill, taps and macros; 7,363.8 um² | 46,169 synthesized; 51,123; 7,330.0 um² |
+| Die, macros, pins | release 1.0's | equal to release 1.0's (`make std-check-floorplan`) | equal (`make g1250-check-floorplan`); abstract's 328 pins equal to the 1.0 GHz block's |
+| Trees | 350 ps, 80 ps; DAC margin at least 20 ps | DAC 266.9 to 310.3 ps, skew 43.4 ps, margin 39.7 ps; feedback 203.5 and 20.9 ps; control 300.4 and 5.1 ps | DAC 255.1 to 299.3 ps, skew 44.2 ps, margin 50.7 ps; feedback 210.9 and 20.4 ps; control 301.6 and 3.9 ps |
+| Power, `workload` at TT; static drop | figure only; 2% | 46.24 mW; the drop passed sign-off's 2% (figure not kept, the report was emptied by the compare run) | 53.03 mW; 1.38% VDD, 1.34% VSS |
+| Routing, DRC, LVS | clean | 0 markers, 291,201 um; DRC 3 of 3, LVS 7 of 7 | 0 markers, 292,510 um; DRC 3 of 3, LVS 7 of 7; **clock slew 102.42 ps at TT at 7 pins, limit 60 ps: sign-off fails** |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.28% lines, 98.77% branches; 29 of 30, 19 of 20 | 99.28% lines, 98.78% branches; 29 of 30, 19 of 20 |
+| Own checks | pass | scan shift (16 chains), four-state check on RTL and netlist, capture entry, clock controllers (shortest phase 474.7 ps), scan input proof, crossings, views: pass; integration window 11.7 ps late and 93.5 ps early at FF, `scan_en` lead 1,248.3 ps at the SE pins, pass with the build's own row after failing on run std-1's | scan shift, four-state check on RTL and netlist, capture entry, clock controllers (shortest phase 376.5 ps against 360 ps), scan input proof, crossings, views, abstract pins: pass; integration window 16.0 ps late and 96.5 ps early at FF, `scan_en` lead 1,220.5 ps, pass with the build's own row after failing on run g1250-3's |
 
 Release 1.3 is commit 3f925bd (runs/release-1.3). It adds the low-power
 build (`txeq-lp`): release 1.1's function at the 1.0 GHz clocks in release
@@ -143,7 +129,7 @@ are run lp-5's, which the first and fourth release runs gave again.
 | Levers tried | tap memory's gate, RVT flops and recovery: 43.018 mW, goal missed by 0.018 mW (lp-3); BUFx6f leaf buffers: 42.229 mW, but one capture leaf 74.5 um from its registers gave 71 ps of clock slew (lp-4); that leaf buffered: SIGNOFF PASS (lp-5). Digit gating, one gate per slice or per tap: dropped, no balanced DAC tree (lp-1, lp-2) | lp-1 to lp-5 |
 | Integration notes | the build's own window for `ctl_clk` (17.7 ps late at FF, 4.2 ps narrower than release 1.1's; the check failed on release 1.1's row first) and `scan_en` lead; power and views of the build | lp-5 |
 | DRT-1231 | cause found: a wire cut on its own pin at a router box edge; the build's post-route route removes such wires first and converged on its first attempt in lp-3, lp-4 and lp-5. The grade keeps its released retry, since its route would change | lp-3 to lp-5 |
-| `make signoff` | stops at once when less than 41 GB of memory is available; rebuilds the 1.0 GHz block, the 1.25 GHz grade and the low-power build to GDS from ECO 2's sources, no more than two at once, then runs `signoff run` for `txeq-std` with `txeq1250` and then `txeq-lp`, on four cores a run (`SIGNOFF_CORES`), and after them the project's own checks on the three final databases in seven lanes, with the peak memory of each phase in `build/signoff-steps/memory.txt` (hours from an empty build folder; `SIGNOFF_ARGS=--record` renews the three builds' rows of `runs/signoff.csv`, one run at a time, `--release` applies the release bars). Release 1.0's build and ECO 1 are made by `make gds` and `make eco1`, outside it |
+| `make signoff` | stops at once when less than 41 GB of memory is available; rebuilds the 1.0 GHz block, the 1.25 GHz grade and the low-power build to GDS from ECO 3's sources, no more than two at once, then runs `signoff run` for `txeq-std` with `txeq1250` and then `txeq-lp`, on four cores a run (`SIGNOFF_CORES`), and after them the project's own checks on the three final databases in seven lanes, with the peak memory of each phase in `build/signoff-steps/memory.txt` (hours from an empty build folder; `SIGNOFF_ARGS=--record` renews the three builds' rows of `runs/signoff.csv`, one run at a time, `--release` applies the release bars). Release 1.0's build and ECO 1 are made by `make gds` and `make eco1`, outside it |
 | CI | `.ci/run` adds `lock,design,bench` of `txeq-lp` (10 steps) | |
 
 Release 1.2 is commit 974d853 (runs/release-1.2). It adds the 1.25 GHz
@@ -275,18 +261,24 @@ What is closed:
   steps, SIGNOFF PASS for the four configurations with their record checks
   and every own check, release 1.0's integration window among them
   (runs/release-1.3);
-- ECO 2 in the 1.0 GHz block: the mend and the capture constraints laid out
-  in run std-1, `SIGNOFF PASS txeq-std` with its record rows written and
-  compared by a second run (18 of 18), every own check passing with the
-  build's own integration row, the exceptions of lines 226 to 229 counted;
-- ECO 2 in the 1.25 GHz grade and the low-power build: laid out in runs
-  g1250-3 and lp-6, `SIGNOFF PASS txeq1250` and `SIGNOFF PASS txeq-lp`
-  with their record rows written and compared by second runs (18 of 18),
-  every own check of `make signoff`'s lanes
-  passing on both final databases with each build's own integration row,
-  the low-power goals met (42.26 mW, +109.6 ps); the post-route ECO
-  stage's route step mended for OpenROAD 26Q2's incremental global route,
-  with a stop when a net to reroute has no guide;
+- design review row W3 in the RTL (ECO 3): one flop decides each
+  transfer's handshake, with no cycle added to any response; `make
+  std-race` gives 0 partial writes in 728 cases on the slave's netlist with
+  its cell delays at SS and TT, and fails on ECO 2's sources (`make
+  std-race-eco2`, run race-1); the integration notes no longer ask for
+  `ctl_rst_n` clear of `ctl_clk`'s edges;
+- ECO 3 in the 1.0 GHz block: laid out in run std-2, `SIGNOFF PASS
+  txeq-std` with its record rows written, every own check of `make
+  signoff`'s lanes passing with the build's own integration row, after the
+  four-state check's RTL fix (commit bdebe3e), which synthesis maps to the
+  same netlist; the grade's run g1250-4 passes every own check but not
+  sign-off (open list);
+- ECO 2 (runs std-1, g1250-3, lp-6): the mend and the capture constraints
+  laid out in all three builds and signed off with their record rows
+  compared by second runs (18 of 18); the post-route ECO stage's route step
+  mended for OpenROAD 26Q2's incremental global route, with a stop when a
+  net to reroute has no guide; these layouts are superseded by ECO 3's in
+  the 1.0 GHz block and the grade;
 
 - the interface specification's open points: thirteen places where the
   behaviour at the ports was left open, each settled by the RTL and checked
@@ -343,31 +335,46 @@ What is closed:
 
 What is open:
 
-- ECO 2 is not released: no release run of its `make signoff` (all three
-  builds and their sign-off with `--release`) has been made; the grade's
-  and the low-power build's sign-off runs ran in second working trees of
+- the low-power build does not carry ECO 3: from ECO 3's sources it is
+  placed, given its trees and globally routed (+57.0 ps at SS after the
+  global route's repair), but not routed, laid out or signed off; its
+  layout and figures are still run lp-6's, from ECO 2's sources, and its
+  integration row is lp-6's;
+- ECO 2 and ECO 3 are not released: no release run of `make signoff` (all
+  three builds and their sign-off with `--release`) has been made; the
+  sign-off runs of runs std-2 and g1250-4 ran in second working trees of
   the checkout that share the build folder, not in `make signoff`;
-  the low-power build's power report (`make lp-power-report`) reads
-  42.272 mW at the tree stage of run lp-6 and was not finished on its final
-  database, so the split of sign-off's 42.26 mW is not read; the stop of the post-route route step on a net without guides has
-  not been seen failing on a bad input (a session on the low-power build's
-  repaired database showed the old order leaving 27 of 47 nets without
-  guides, which is the case it stops on);
-- the grade's setup margin from ECO 2's sources is +6.3 ps at SS, on an
-  `obs_data` capture behind the hold buffers for the port's 0 ps minimum at
-  FF (run g1250-3), 2.4 ps under release 1.2's +8.7 ps: it meets the
-  limit, with little room for a change on the chip's side of that port's
-  budget;
+  the block's record rows were not compared by a second run;
+  the low-power build's power report (`make lp-power-report`) was not
+  finished on run lp-6's final database; the stop of the post-route route
+  step on a net without guides has not been seen failing on a bad input;
+- `tests/race/race_synth.tcl` repeats `flow/synth.tcl`'s library and
+  dont_use lists (13 lines); sharing them would change `flow/synth.tcl`, a
+  synthesis input, and was left for a change that rebuilds anyway;
+- the slave's netlist is simulated with its cell delays only as synthesized
+  alone, without wires, clock tree or metastability; the laid-out netlists
+  were not simulated across the ready edge, and the race bench does not
+  see bit 2 of a set number, map entries other than entry 4, a write that
+  loses only its arming or a repeat of the tap access before the racing one
+  (test plan, ECO 3);
+- ECO 3 puts the slave's decision flop and a multiplexer level on the paths
+  from the registers into the DAC domain: in the grade that path leaves
+  16.0 ps of setup at SS at 800 ps, which now holds the late side of the
+  grade's `ctl_clk` window (16.0 ps, against 17.8 ps at FF in run
+  g1250-3), and the 1.0 GHz block's late side is 11.7 ps at FF (run std-2);
+- the 1.25 GHz grade from ECO 3's sources (run g1250-4) fails sign-off on
+  clock slew: 102.42 ps at TT at 7 of 4,809 clock pins (limit 60 ps), the
+  worst at `u_corr/u_dac_re/sum[5]`, in func, shift and capture; the cause
+  (a leaf net of the correlator's gated tree, likely lengthened in the
+  post-route ECO stage's reroute of 31 nets) was not read, and no fix was
+  tried; its record rows were not committed; its setup margin is +4.6 ps
+  at SS, under release 1.2's +8.7 ps, so it meets the limit with little
+  room;
 - the 1.0 GHz block's `scan_en` net is a chain of sixteen large buffers
   with hold buffers on its trunk, one a BUFx2 driving 17 loads: its SE pins
-  need the fall 1,459.2 ps ahead of a `scan_clk` edge, and the integration
-  notes now ask 1.5 ns of every build (1.3 ns before); the chain was not
-  rebuilt (run std-1);
-- the mend leaves a window (design review row W3): the valids fall
-  asynchronously and several flops sample them, so a fall within about
-  0.2 ns of a `ctl_clk` edge can still carry a transfer out; the integration
-  notes ask for `ctl_rst_n` asserted clear of `ctl_clk`'s rising edges, and
-  no bench run drops the valids near an edge;
+  needed the fall 1,459.2 ps ahead of a `scan_clk` edge in run std-1
+  (1,248.3 ps in run std-2), and the integration notes ask 1.5 ns of every
+  build; the chain was not rebuilt;
 - release 1.0's first detailed route gave two different layouts from equal
   inputs in two release runs, and the cause was not found; release 1.3's
   first release run's builds peaked at 41.7 GB, of which about 1.1 GB was
@@ -443,17 +450,19 @@ Verilog, Python 3, and the ASAP7 platform of OpenROAD-flow-scripts under
 | `make capture-entry-timing` | setup and hold of the scan pulse that enters capture, at SS and FF on the final netlist and wires |
 | `make eco1-sources`, `make eco1-synth` | release 1.1's sources: `eco/eco1.patch` applied to a copy under `build/eco1/src`, and their synthesis |
 | `make eco2-sources`, `make eco2-bench`, `make eco2-bench-release11` | ECO 2's sources: `eco/eco2.patch` applied to a copy of release 1.1's under `build/eco2/src`, their bench's eight runs, and the run `withdrawn` seen failing on release 1.1's RTL |
+| `make std-eco3-sources`, `make std-eco3-bench` | ECO 3's sources: `eco/eco3.patch` applied to a copy of ECO 2's under `build/std/eco3/src`, and their bench's eight runs |
+| `make std-race`, `make std-race-eco2` | the control reset swept across a write's ready edge on the slave's netlist with its cell delays at SS and TT, on ECO 3's sources (no partial write may come) and on ECO 2's (the bench must fail with a partial write) |
 | `make eco1-bench`, `make eco1-bench-release-rtl`, `make eco1-xcheck`, `make eco1-model-test` | the patched bench's seven runs, its port word check seen failing on release 1.0's RTL, the patched four-state check, the patched model's self-test |
 | `make eco1-link-windows` | which windows of a sign-off DRC run (`ECO1_LINK_DRC`, by default the last `txeq-eco1` run) draw each new link of ECO 1 whole; fails when a link is in none |
 | `make eco1`, `make eco1-gds`, `make eco1-views`, `make eco1-image` | ECO 1 on release 1.0's final database (edit, route of the edits alone, refill, port slack before and after), its GDS, its views with the abstract's pins compared with release 1.0's, and the picture of its nets |
-| `make std-TARGET` | any target above for the 1.0 GHz block from ECO 2's sources (`txeq-std`), at the 1.0 GHz clocks on release 1.0's outline, in `build/std` |
-| `make g1250-TARGET` | any target above for the 1.25 GHz grade (`txeq1250`): it writes the grade's design file (ECO 2's sources at 0.8, 0.8, 1.6 and 10 ns) and runs `make GRADE=1250 TARGET` in `build/g1250` with the grade's clock periods; `make g1250-gds` builds the grade to GDS |
+| `make std-TARGET` | any target above for the 1.0 GHz block from ECO 3's sources (`txeq-std`), at the 1.0 GHz clocks on release 1.0's outline, in `build/std` |
+| `make g1250-TARGET` | any target above for the 1.25 GHz grade (`txeq1250`): it writes the grade's design file (ECO 3's sources at 0.8, 0.8, 1.6 and 10 ns) and runs `make GRADE=1250 TARGET` in `build/g1250` with the grade's clock periods; `make g1250-gds` builds the grade to GDS |
 | `make outline`, `make check-outline` | release 1.0's die, core, macro origins and pin shapes written from its final database into `flow/outline_release10.tcl`, which the grade's floorplan takes as fixed; the check fails when the committed file differs |
-| `make lp-TARGET` | any target above for the low-power build (`txeq-lp`): ECO 2's sources with `eco/lp_power.patch` on them, at the 1.0 GHz clocks, in `build/lp` with `LOW_POWER` set; `make lp-cts` adds the power report at the tree stage |
+| `make lp-TARGET` | any target above for the low-power build (`txeq-lp`): ECO 3's sources with `eco/lp_power.patch` on them, at the 1.0 GHz clocks, in `build/lp` with `LOW_POWER` set; `make lp-cts` adds the power report at the tree stage |
 | `make power-report`, `make power-agree` | power at TT on the workload run by group, unit, cell class and SRAM clock pin, for `POWER_DB` (a tree-stage or final database) with the bench of `POWER_DESIGN`; the agreement check against `POWER_EXPECT_MW` within 1% (`make power-agree-bad` shows it failing) |
 | `make lp-power-proof` | the power patch proved against release 1.1's RTL at `txeq_taps`'s ports, and its broken variants rejected |
 | `make crossings`, `make crossings-integration` | on a final database: the `scan_clk` and `dac_clk` crossings in capture, each held to the fast bound with no hold check (design review W2), and the integration notes' `ctl_clk` window and `scan_en` lead for the build (`make crossings-broken` shows the first failing on constraints without the bounds or without the hold cuts) |
-| `make signoff` | stops at once when less than 41 GB of memory is available; rebuilds the 1.0 GHz block, the 1.25 GHz grade and the low-power build to GDS from ECO 2's sources, no more than two at once, then runs `signoff run` for `txeq-std` with `txeq1250` and then `txeq-lp`, on four cores a run (`SIGNOFF_CORES`), and after them the project's own checks on the three final databases in seven lanes, with the peak memory of each phase in `build/signoff-steps/memory.txt` (hours from an empty build folder; `SIGNOFF_ARGS=--record` renews the three builds' rows of `runs/signoff.csv`, one run at a time, `--release` applies the release bars). Release 1.0's build and ECO 1 are made by `make gds` and `make eco1`, outside it |
+| `make signoff` | stops at once when less than 41 GB of memory is available; rebuilds the 1.0 GHz block, the 1.25 GHz grade and the low-power build to GDS from ECO 3's sources, no more than two at once, then runs `signoff run` for `txeq-std` with `txeq1250` and then `txeq-lp`, on four cores a run (`SIGNOFF_CORES`), and after them the project's own checks on the three final databases in seven lanes, with the peak memory of each phase in `build/signoff-steps/memory.txt` (hours from an empty build folder; `SIGNOFF_ARGS=--record` renews the three builds' rows of `runs/signoff.csv`, one run at a time, `--release` applies the release bars). Release 1.0's build and ECO 1 are made by `make gds` and `make eco1`, outside it |
 
 A stage reruns when the content of its inputs changes, not their dates.
 
@@ -464,10 +473,10 @@ A stage reruns when the content of its inputs changes, not their dates.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | testbench and macro models |
 | `model/` | bit-exact Python reference model and vector generator |
-| `tests/` | vectors, clock controller, four-state and scan shift tests, mutant proofs |
+| `tests/` | vectors, clock controller, four-state, scan shift and reset race tests, mutant proofs |
 | `constraints/` | SDC for `func`, `shift` and `capture` |
 | `flow/` | synthesis, floorplan, power grid, scan, placement, clock tree, routing, ECO, finish and view scripts, the ECO 1 stage, the grades' settings (`grade.mk`) and release 1.0's outline for the grade with its generator |
-| `eco/` | ECO 1 and ECO 2: the patches of release 1.1's and ECO 2's RTL, bench, model and four-state check, their make rules, the low-power build's power patch, the abstract pin comparison, the DRC window check of ECO 1's links |
-| `signoff/` | sign-off configurations of release 1.0 (`txeq.toml`), 1.1 (`txeq_eco1.toml`), the 1.0 GHz block from ECO 2's sources (`txeq_std.toml`), the 1.25 GHz grade (`txeq1250.toml`) and the low-power build (`txeq_lp.toml`), with the 1.0 GHz modes and the parts that all of them share, the specification's locked limits of each grade and of the low-power build, the generated bump feed points |
+| `eco/` | ECO 1, ECO 2 and ECO 3: the patches of release 1.1's, ECO 2's and ECO 3's RTL, bench, model and four-state check, their make rules, the low-power build's power patch, the abstract pin comparison, the DRC window check of ECO 1's links |
+| `signoff/` | sign-off configurations of release 1.0 (`txeq.toml`), 1.1 (`txeq_eco1.toml`), the 1.0 GHz block from ECO 3's sources (`txeq_std.toml`), the 1.25 GHz grade (`txeq1250.toml`) and the low-power build (`txeq_lp.toml`), with the 1.0 GHz modes and the parts that all of them share, the specification's locked limits of each grade and of the low-power build, the generated bump feed points |
 | `doc/` | plan, interface, design review, integration notes, test plan |
 | `runs/` | run table, run records and layout pictures |

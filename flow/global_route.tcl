@@ -41,8 +41,38 @@ slack_lines "before repair"
 # Hold came out 6.5 ps short at FF on the global routes of an earlier tree,
 # which had met it on placement wires. The repair runs on the routed estimate
 # with the tree stage's margin, and the moved cells are routed again.
+#
+# The repair leaves the clock network as the tree stage built it: every clock
+# net and every cell that drives one (tree buffers, clock gates, the
+# controllers' merge cells) is held for both steps and released before the
+# database is written. Free, the setup repair removes, swaps and adds buffers
+# in the tree as on data nets: a leaf buffer removed, or a BUFx2 put on a
+# leaf, leaves registers on a weak or distant driver, over sign-off's clock
+# slew limit at TT.
+set block [ord::get_db_block]
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  if {![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+}
+puts "global_route: [llength $held] clock nets and cells held for the repair"
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin 10
+foreach object $held {
+  $object setDoNotTouch 0
+}
 global_route -start_incremental
 detailed_placement
 global_connect

@@ -529,11 +529,11 @@ direction. The figures include the 10 ps hold uncertainty.
      - 93.5
      - 43.2
      - 216.4
-   * - 1.25 GHz grade from ECO 3's sources (run g1250-4)
-     - 16.0
-     - 96.5
-     - 16.0
-     - 218.3
+   * - 1.25 GHz grade from ECO 3's sources (run g1250-5)
+     - 20.3
+     - 90.7
+     - 20.7
+     - 209.8
    * - low-power build from ECO 2's sources (run lp-6)
      - 20.1
      - 81.0
@@ -873,11 +873,11 @@ follows.
         - 837.6
         - 1,248.3
         - 1,163.2
-      * - 1.25 GHz grade from ECO 3's sources (run g1250-4)
-        - 683.2
-        - 796.1
-        - 1,220.5
-        - 1,089.6
+      * - 1.25 GHz grade from ECO 3's sources (run g1250-5)
+        - 726.4
+        - 847.7
+        - 1,218.1
+        - 1,138.6
       * - low-power build from ECO 2's sources (run lp-6)
         - 692.9
         - 712.9

@@ -66,16 +66,16 @@ txeq-std,wire_length_um,291201
 txeq1250,bench_cycles,10394
 txeq1250,bench_latency_cycles,6
 txeq1250,bench_samples_per_cycle,4
-txeq1250,cell_area_um2,7326.44
+txeq1250,cell_area_um2,7327.79
 txeq1250,core_area_um2,19924.9
 txeq1250,die_area_um2,21163.2
-txeq1250,excepted_endpoints,5640
+txeq1250,excepted_endpoints,5664
 txeq1250,exceptions,27
-txeq1250,hold_slack_ns,0.014333
+txeq1250,hold_slack_ns,0.014317
 txeq1250,max_delays_ns,0.8
 txeq1250,period_ns,0.8
-txeq1250,power_mw,53.0016
-txeq1250,setup_slack_ns,0.006305
-txeq1250,synth_cells,46173
-txeq1250,timed_endpoints,30373
-txeq1250,wire_length_um,290338
+txeq1250,power_mw,53.0114
+txeq1250,setup_slack_ns,0.004534
+txeq1250,synth_cells,46169
+txeq1250,timed_endpoints,30487
+txeq1250,wire_length_um,292363

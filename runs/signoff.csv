@@ -34,19 +34,19 @@ txeq-eco1,wire_length_um,289770
 txeq-lp,bench_cycles,10394
 txeq-lp,bench_latency_cycles,6
 txeq-lp,bench_samples_per_cycle,4
-txeq-lp,cell_area_um2,7159.33
+txeq-lp,cell_area_um2,7176.9
 txeq-lp,core_area_um2,19924.9
 txeq-lp,die_area_um2,21163.2
-txeq-lp,excepted_endpoints,5644
+txeq-lp,excepted_endpoints,5668
 txeq-lp,exceptions,27
-txeq-lp,hold_slack_ns,0.015708
+txeq-lp,hold_slack_ns,0.01308
 txeq-lp,max_delays_ns,1
 txeq-lp,period_ns,1
-txeq-lp,power_mw,42.2618
-txeq-lp,setup_slack_ns,0.109555
-txeq-lp,synth_cells,46078
-txeq-lp,timed_endpoints,30376
-txeq-lp,wire_length_um,288865
+txeq-lp,power_mw,42.2156
+txeq-lp,setup_slack_ns,0.118046
+txeq-lp,synth_cells,46155
+txeq-lp,timed_endpoints,30490
+txeq-lp,wire_length_um,286735
 txeq-std,bench_cycles,10394
 txeq-std,bench_latency_cycles,6
 txeq-std,bench_samples_per_cycle,4

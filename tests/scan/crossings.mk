@@ -11,13 +11,13 @@ CROSSINGS_OPENROAD := timeout 1800 openroad -no_init -no_splash -threads $(CROSS
 # Control and DAC clock alignment, At-speed capture), in ps: how far the
 # ctl_clk edge may come after and before the dac_clk edge at FF and at SS in
 # the build's row, and how early scan_en must fall ahead of a scan_clk edge.
-# Each build has its own row (runs g1250-5, lp-6, std-2).
+# Each build has its own row (runs g1250-5, lp-7, std-2).
 ifeq ($(GRADE),1250)
 CROSSINGS_WINDOW_FF := 20.3 90.7
 CROSSINGS_WINDOW_SS := 20.7 209.8
 else ifeq ($(GRADE),lp)
-CROSSINGS_WINDOW_FF := 20.1 81.0
-CROSSINGS_WINDOW_SS := 62.9 190.0
+CROSSINGS_WINDOW_FF := 16.4 92.4
+CROSSINGS_WINDOW_SS := 55.1 209.9
 else ifeq ($(GRADE),std)
 CROSSINGS_WINDOW_FF := 11.7 93.5
 CROSSINGS_WINDOW_SS := 43.2 216.4

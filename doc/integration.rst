@@ -58,8 +58,7 @@ The 1.25 GHz grade (``txeq1250``) is the block for the chip variant with
 5 GS/s DACs. It has release 1.1's function, offset binary on ``dac_data``
 included, synthesized and laid out afresh at its own clocks: from release
 1.1's sources in releases 1.2 and 1.3, and since ECO 3 from ECO 3's sources,
-with the withdrawn-transfer mends (run g1250-4, which fails sign-off on
-clock slew at seven correlator clock pins and is not signed off). It keeps release 1.0's outline, pin positions and abstract pins,
+with the withdrawn-transfer mends (run g1250-5). It keeps release 1.0's outline, pin positions and abstract pins,
 so it goes into the same eight slots. These notes apply to it with the
 differences below. Their figures are release 1.0's, and the grade's own come
 from its sign-off run (implementation plan, section 1.25 GHz grade).
@@ -112,7 +111,8 @@ the leakage of the faster cells. The grade's sign-off run (run g1250-2) gives
 52.97 mW on the ``workload`` run at TT, against release 1.1's 46.27 mW, and a
 static drop of 1.38% on VDD and 1.34% on VSS, which leaves the chip about
 0.6% at the M9 straps instead of 0.80%. The grade from ECO 2's sources (run
-g1250-3) gives 53.00 mW and the same drop. As for every release, the SRAM share
+g1250-3) gives 53.00 mW and the same drop, and the grade from ECO 3's
+sources (run g1250-5) 53.01 mW and the same drop. As for every release, the SRAM share
 rests on the kit's typical-only fakeram views, so the figure is an estimate.
 
 The chip takes every view of the grade from the grade's own build folder,
@@ -129,8 +129,8 @@ The low-power build (``txeq-lp``) is the block for the chip's next
 tape-out, which asks each of the eight copies for at most 43.0 mW on the
 testbench's ``workload`` run. It has release 1.1's function, offset binary
 on ``dac_data`` included, at the 1.0 GHz clocks, built with the power patch
-on release 1.1's sources in release 1.3 (run lp-5) and on ECO 2's sources
-since ECO 2 (run lp-6), and it keeps release 1.0's outline, pin positions
+on release 1.1's sources in release 1.3 (run lp-5), on ECO 2's sources in
+ECO 2 (run lp-6) and on ECO 3's sources since ECO 3 (run lp-7), and it keeps release 1.0's outline, pin positions
 and abstract pins, so it goes into the same eight slots (implementation
 plan, section Low-power build). These notes apply to it with the
 differences below, whose figures come from its sign-off runs.
@@ -141,7 +141,7 @@ differences below, whose figures come from its sign-off runs.
    * - Item
      - Release 1.1
      - Low-power build, release 1.3 (run lp-5)
-     - Low-power build from ECO 2's sources (run lp-6)
+     - Low-power build from ECO 3's sources (run lp-7)
    * - clocks, port budgets, modes, pins, registers
      - as in these notes
      - the same
@@ -153,11 +153,11 @@ differences below, whose figures come from its sign-off runs.
    * - workload power at TT, 2.0 mW for each SRAM included
      - 46.27 mW
      - 42.23 mW; eight copies about 338 mW instead of 370 mW
-     - 42.26 mW
+     - 42.22 mW
    * - setup slack at SS, ``func`` and ``capture``
      - +130.5 ps
      - +69.6 ps
-     - +109.6 ps
+     - +118.05 ps
    * - tap memory's clock
      - the ungated DAC clock
      - behind a clock gate enabled by the memory's own enable; the memory's
@@ -166,7 +166,7 @@ differences below, whose figures come from its sign-off runs.
    * - window for the ``ctl_clk`` edge against the ``dac_clk`` edge
      - 21.9 ps late, 82.5 ps early at FF
      - 17.7 ps late, 92.8 ps early at FF (Control and DAC clock alignment)
-     - 20.1 ps late, 81.0 ps early at FF
+     - 16.4 ps late, 92.4 ps early at FF
    * - hand-off views, in the build folder
      - ``eco1/views/``, ``eco1/pnr/6_final.gds``
      - ``lp/views/``, ``lp/pnr/6_final.gds`` at commit 3f925bd
@@ -534,11 +534,11 @@ direction. The figures include the 10 ps hold uncertainty.
      - 90.7
      - 20.7
      - 209.8
-   * - low-power build from ECO 2's sources (run lp-6)
-     - 20.1
-     - 81.0
-     - 62.9
-     - 190.0
+   * - low-power build from ECO 3's sources (run lp-7)
+     - 16.4
+     - 92.4
+     - 55.1
+     - 209.9
 
 Release 1.0's build has given two layouts from the same inputs. Route-7 and
 release 1.3's release run rebuilt the released one (setup +130.5 ps at SS),
@@ -560,11 +560,13 @@ The builds since ECO 2 are new layouts, and their rows are narrower than
 the rows of their released layouts on at least one side, so
 ``tests/scan/crossings.mk`` gives each build its own row. In the 1.0 GHz
 block the late side is held by the hold of ``u_mem_access/ack_resync`` to
-``u_regs/req_resync`` (11.7 ps at FF). In the grade it is held by setup at
-SS, from the slave's decision flop ``u_regs/taken`` through the register
-multiplexers to ``u_taps/mem_addr``, which leaves 16.0 ps at 800 ps, so a
-late ``ctl_clk`` edge costs the grade setup before it costs hold. The
-low-power build's row is still run lp-6's, from ECO 2's sources.
+``u_regs/req_resync`` (11.7 ps at FF). In the grade it is held at FF by the
+same hold (20.3 ps) and at SS by setup, from the slave's decision flop
+``u_regs/taken`` through the register multiplexers to ``u_taps/mem_addr``,
+which leaves 20.7 ps at 800 ps, so at SS a late ``ctl_clk`` edge costs the
+grade setup before it costs hold. In the low-power build it is held by the
+hold of ``u_mem_access/events[3]`` to ``u_regs/events_q[3]`` (16.4 ps at
+FF).
 
 Port timing
 -----------
@@ -878,11 +880,11 @@ follows.
         - 847.7
         - 1,218.1
         - 1,138.6
-      * - low-power build from ECO 2's sources (run lp-6)
-        - 692.9
-        - 712.9
-        - 1,402.5
-        - 1,170.3
+      * - low-power build from ECO 3's sources (run lp-7)
+        - 791.7
+        - 931.4
+        - 1,197.1
+        - 1,241.8
 
    Until release 1.2 these notes asked for 1 ns, from the controllers alone
    on route-3, and until ECO 2 for 1.3 ns, which the 1.0 GHz block from

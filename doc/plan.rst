@@ -1676,17 +1676,24 @@ out anew from ECO 3's sources (``eco/eco3.patch`` on a copy of ECO 2's),
 with the flows of ECO 2. ECO 2's sources remain the base of the patch, and
 ``make std-race-eco2`` shows the fault on them.
 
-The 1.0 GHz block and the grade from ECO 3's sources closed in their first
-builds, runs std-2 and g1250-4, with ECO 2's flows (the grade's closes only
-in part, below). The block reads +133.0 ps
-of setup at SS and +11.7 ps of hold at FF at 46.24 mW and passed sign-off
-with its record rows written. The grade reads +4.6 ps and +14.2 ps at
-53.03 mW but failed sign-off on a clock slew of 102.42 ps at TT at seven
-clock pins of the correlator (limit 60 ps), so it is not signed off. The
-decision flop now starts the grade's worst path from ``ctl_clk`` into the
-DAC domain (+16.0 ps at SS), which holds the late side of the grade's
-``ctl_clk`` window, so each build has a new integration row (runs/std-2,
-runs/g1250-4). The four-state check needed the ``SET_MAP`` byte lanes
+The 1.0 GHz block from ECO 3's sources closed in its first build, run
+std-2, with ECO 2's flows: +133.0 ps of setup at SS and +11.7 ps of hold at
+FF at 46.24 mW, signed off with its record rows written. The grade closed
+in run g1250-5: +4.5 ps and +14.3 ps at 53.01 mW, signed off with its
+record rows written. Its first build from these sources, run g1250-4,
+failed sign-off on 102.42 ps of clock slew at TT at seven correlator
+registers (limit 60 ps), because the global route's setup repair had
+removed their leaf buffer and left them on a buffer 75 um away. The global
+route's repair now holds every clock net and every cell that drives one,
+and the trees reach the final database as the tree stage built them (worst
+clock slew at TT 46.28 ps in run g1250-5). The 1.0 GHz block and the
+low-power build repair no setup path at global route, and both their
+global routes give the same databases as before. The decision flop now
+starts the grade's worst path from ``ctl_clk`` into the DAC domain
+(+20.7 ps at SS), which holds the late side of the grade's ``ctl_clk``
+window at SS, so each build has a new integration row (runs/std-2,
+runs/g1250-5). The four-state check needed the ``SET_MAP`` byte lanes
 written out for Icarus, a text change that synthesis maps to the same
-netlist. The low-power build from ECO 3's sources is placed and globally
-routed but not yet routed, so its layout is still run lp-6's.
+netlist. The low-power build from ECO 3's sources, run lp-7, reads
++118.05 ps of setup at SS and +13.1 ps of hold at FF at 42.22 mW and is
+signed off with its record rows written; its integration row is its own.

@@ -460,6 +460,26 @@ nine macros (4,253 um²).
      - 51,123 (fill, taps and macros left out)
      - 7,330
      - `g1250-4 <g1250-4.rst>`_
+   * - g1250-5, the 1.25 GHz grade with the clock network held at global route
+     - final database; SIGNOFF PASS txeq1250, 29 passed, power 53.01 mW
+     - +4.5
+     - 0
+     - +14.3 (FF)
+     - 0
+     - 0
+     - 51,089 (fill, taps and macros left out)
+     - 7,328
+     - `g1250-5 <g1250-5.rst>`_
+   * - lp-7, the low-power build from ECO 3's sources
+     - final database; SIGNOFF PASS txeq-lp, 29 passed, power 42.22 mW
+     - +118.0
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0
+     - 49,371 (fill, taps and macros left out)
+     - 7,177
+     - `lp-7 <lp-7.rst>`_
 
 Records of other kinds: the release runs (`release-1.0 <release-1.0.rst>`_,
 `release-1.1 <release-1.1.rst>`_, `release-1.2 <release-1.2.rst>`_, `release-1.3 <release-1.3.rst>`_), the bench's feedback clock period

@@ -86,10 +86,10 @@ Every other check passed: slack (+4.6 ps setup at SS, +14.2 ps hold at
 FF), DRC, LVS, routing, the drop (1.38% VDD, 1.34% VSS), power (53.03 mW),
 coverage (99.28% of lines, 98.78% of branches) and mutants (29 of 30, 19 of
 20). The seven pins are clock pins of the correlator's registers in
-``u_corr/u_dac_re``. Which net drives them and why its slew grew was not
-read in the session; the post-route ECO stage rerouted 31 nets and its
-route step took 34 minutes, so a detour of a leaf net there is the first
-suspect, but that is not shown. The run's rows of ``runs/signoff.csv`` were
+``u_corr/u_dac_re``. The global route's setup repair had removed their
+leaf buffer, which left them on a buffer of the tree 75 um away; run
+g1250-5 reads the cause and builds the grade with the clock network held
+during that repair. The run's rows of ``runs/signoff.csv`` were
 not committed, so the file still holds run g1250-3's for the grade, and the
 grade from ECO 3's sources is not signed off.
 

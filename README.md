@@ -49,54 +49,77 @@ between `scan_clk` and `dac_clk` (row W2):
 
 `make signoff` builds the 1.0 GHz block (`txeq-std`, in `build/std`), the
 1.25 GHz grade and the low-power build from ECO 3's sources on release
-1.0's outline, macro positions and pins, and signs off all three. The
-1.0 GHz block and the grade carry ECO 3: runs std-2 and g1250-4 went to GDS
-with `make std-gds` and `make g1250-gds` at commit f338599, with ECO 2's
-flows unchanged, and `signoff run --record` on the block's final database gave `SIGNOFF PASS
-txeq-std: 29 passed` (commit d20b740) and wrote its rows of
-`runs/signoff.csv`. The grade is **not signed off**: its run at commit
-bdebe3e gave `SIGNOFF FAIL txeq1250: 28 passed; failed: clocks`, with a
-clock slew of 102.42 ps at TT against 60 ps at 7 of 4,809 clock pins, the
-worst at `u_corr/u_dac_re/sum[5]`, in every mode; every other check passed,
-setup +4.6 ps at SS and hold +14.2 ps at FF among them. Its record rows
-were not committed, so `runs/signoff.csv` still holds run g1250-3's for the
-grade. Commit bdebe3e writes `SET_MAP`'s byte lanes out
-because Icarus rejects the loop that selected them, which stopped the
-four-state check on the RTL; synthesis maps the new text to a netlist equal
-byte for byte, at both grades' clocks, so the layouts stand for it.
-No second sign-off run compared the block's record rows: one was started
-at commit 1a21020 and did not finish in the session.
-The own checks of `make signoff`'s lanes pass on both final databases, the
-integration window with each build's own row (run std-2's 11.7 ps and run g1250-4's 16.0 ps on the late side, both narrower than run std-1's and run g1250-3's, after failing on those rows; the four-state check first failed on the RTL as described above).
+1.0's outline, macro positions and pins, and signs off all three. All
+three carry ECO 3 and are signed off, each by `signoff run --record` in a
+second working tree of the checkout, not in one `make signoff`:
 
-The low-power build does not carry ECO 3 yet: from ECO 3's sources it is
-synthesized, placed, given its trees and globally routed (+57.0 ps of
-setup at SS after the global route's repair) but not routed. Its last
-layout, run lp-6, is from ECO 2's sources and passed sign-off there
-(42.26 mW, +109.6 ps).
+- the 1.0 GHz block, run std-2 (`make std-gds` at commit f338599):
+  `SIGNOFF PASS txeq-std: 29 passed` with `--record` at commit d20b740,
+  which wrote its rows of `runs/signoff.csv`;
+- the grade, run g1250-5 (`make g1250-gds`, global routes onward at commit
+  72fa8df): `SIGNOFF PASS txeq1250: 29 passed` with `--record` at commit
+  72fa8df, which wrote its rows (commit bd04137); a second run at commit
+  bd04137 compared every figure with those rows: record 18 of 18,
+  `SIGNOFF PASS txeq1250: 30 passed`;
+- the low-power build, run lp-7 (`make lp-gds`, placement onward at commit
+  72fa8df): `SIGNOFF PASS txeq-lp: 29 passed` with `--record` at commit
+  bd04137, which wrote its rows.
+
+The grade's previous layout, run g1250-4, failed sign-off on 102.42 ps of
+clock slew at TT (limit 60 ps) at seven correlator registers, and its
+record rows were not written, so a `make signoff` at commit eba055a failed
+on that slew and on the record check's excepted endpoints (5,664 built
+against run g1250-3's 5,640). Both came from the global route's timing
+repair, which removed the registers' leaf buffer as if it were a data
+buffer and left them on a buffer 75 um away (runs/g1250-5). The global
+route now holds every clock net and every cell that drives one during its
+repair (`flow/global_route.tcl`), and the grade's trees reach the final
+database as the tree stage built them: the worst clock slew at TT is now
+46.28 ps. The change leaves the 1.0 GHz block and the low-power build as
+they were: with the old and the new script on the same inputs, both global
+routes of each gave databases equal byte for byte, and the 1.0 GHz block
+rebuilt to GDS read run std-2's figures and cell count.
+
+The own checks of `make signoff`'s lanes pass on the three final
+databases, the integration window with each build's own row (run g1250-5's
+20.3 ps late and 90.7 ps early at FF, after the check failed on run
+g1250-4's row, whose early side was wider). The 1.0 GHz block's record
+rows were not compared by a second run.
+
+Run lp-7 is the low-power build's first layout from ECO 3's sources, and
+the layout that `make signoff` builds at commit eba055a, since the held
+clock network leaves both its global routes unchanged. On run lp-6's
+record rows its sign-off failed only the record check (5,668 excepted
+endpoints against lp-6's 5,644), and its integration window failed against
+lp-6's row (16.4 ps late at FF against 20.1 ps), so a `make signoff` at
+eba055a fails on these two items of the low-power build as well. Its rows
+of `runs/signoff.csv` and its integration row are now lp-7's. Its goals
+hold: 42.22 mW (at most 43.0) and +118.05 ps (at least +50), and every own
+check of `make signoff`'s lanes passes on its final database, the power
+report there among them (42.206 mW, runs/lp-7).
 
 Release 1.0's build (`make gds`) and ECO 1's metal change (`make eco1`)
 stay in the tree, outside `make signoff` and CI; they give the released
 layouts at commit 3f925bd, whose constraints they need. `.ci/run` passed 13 of 13 steps on a clean clone of commit bdebe3e with an empty HOME, in 45 minutes beside the sign-off runs, the race test and its failing run on ECO 2's sources among them; the commits after bdebe3e change only the window rows of `tests/scan/crossings.mk`, which CI does not read, this README, `doc/` and `runs/`.
 
-The figures below come from runs std-2 and g1250-4, their sign-off runs at
-commits d20b740 and bdebe3e and their own checks at commits 1a21020 and
-c4e69de.
+The figures below come from runs std-2 and g1250-5, their sign-off runs at
+commits d20b740 and 72fa8df and their own checks at commits 1a21020 and
+72fa8df (the grade's integration row at bd04137).
 
-| Target | Limit | 1.0 GHz block from ECO 3's sources (run std-2) | 1.25 GHz grade from ECO 3's sources (run g1250-4) |
+| Target | Limit | 1.0 GHz block from ECO 3's sources (run std-2) | 1.25 GHz grade from ECO 3's sources (run g1250-5) |
 |---|---|---|---|
 | Withdrawn transfers | no effect without a handshake, whole effect or none at any fall | bench `withdrawn` passes on the RTL and on both netlists in sign-off (16 of 16 gate-level runs); `make std-race` 0 partial writes in 728 cases on the slave's netlist | the same bench and gate-level runs; the race test runs on the 1.0 GHz block's sources, whose slave is the same |
-| Setup, func and capture, at SS | slack not negative | +133.0 ps | +4.6 ps at 800 ps |
-| Hold, every mode, at FF | slack not negative | +11.7 ps | +14.2 ps |
-| Capture crossings, `scan_clk` and `dac_clk` | under the fast bound, no hold check | +282.4 ps (137 endpoints, from `u_regs/taken`) and +478.5 ps (44) at SS, no hold path | +114.8 ps (from `u_regs/taken`) and +281.9 ps at the 0.8 ns bound, no hold path |
+| Setup, func and capture, at SS | slack not negative | +133.0 ps | +4.5 ps at 800 ps |
+| Hold, every mode, at FF | slack not negative | +11.7 ps | +14.3 ps |
+| Capture crossings, `scan_clk` and `dac_clk` | under the fast bound, no hold check | +282.4 ps (137 endpoints, from `u_regs/taken`) and +478.5 ps (44) at SS, no hold path | +112.2 ps (from `u_regs/taken`) and +283.3 ps at the 0.8 ns bound, no hold path |
 | Exceptions | every one with a reason | 27 over 5,664 of 30,487 endpoints | 27 over 5,664 of 30,487 endpoints |
-| Cells, area | about 50,000 placed | 46,169 synthesized; 51,604 without fill, taps and macros; 7,363.8 um² | 46,169 synthesized; 51,123; 7,330.0 um² |
+| Cells, area | about 50,000 placed | 46,169 synthesized; 51,604 without fill, taps and macros; 7,363.8 um² | 46,169 synthesized; 51,089; 7,327.8 um² |
 | Die, macros, pins | release 1.0's | equal to release 1.0's (`make std-check-floorplan`) | equal (`make g1250-check-floorplan`); abstract's 328 pins equal to the 1.0 GHz block's |
-| Trees | 350 ps, 80 ps; DAC margin at least 20 ps | DAC 266.9 to 310.3 ps, skew 43.4 ps, margin 39.7 ps; feedback 203.5 and 20.9 ps; control 300.4 and 5.1 ps | DAC 255.1 to 299.3 ps, skew 44.2 ps, margin 50.7 ps; feedback 210.9 and 20.4 ps; control 301.6 and 3.9 ps |
-| Power, `workload` at TT; static drop | figure only; 2% | 46.24 mW; the drop passed sign-off's 2% (figure not kept, the report was emptied by the compare run) | 53.03 mW; 1.38% VDD, 1.34% VSS |
-| Routing, DRC, LVS | clean | 0 markers, 291,201 um; DRC 3 of 3, LVS 7 of 7 | 0 markers, 292,510 um; DRC 3 of 3, LVS 7 of 7; **clock slew 102.42 ps at TT at 7 pins, limit 60 ps: sign-off fails** |
+| Trees | 350 ps, 80 ps; DAC margin at least 20 ps | DAC 266.9 to 310.3 ps, skew 43.4 ps, margin 39.7 ps; feedback 203.5 and 20.9 ps; control 300.4 and 5.1 ps | DAC 264.9 to 307.9 ps, skew 43.1 ps, margin 42.1 ps; feedback 211.8 and 20.1 ps; control 301.4 and 4.9 ps; clock slew at TT at most 46.28 ps (limit 60) |
+| Power, `workload` at TT; static drop | figure only; 2% | 46.24 mW; the drop passed sign-off's 2% (figure not kept, the report was emptied by the compare run) | 53.01 mW; 1.38% VDD, 1.34% VSS |
+| Routing, DRC, LVS | clean | 0 markers, 291,201 um; DRC 3 of 3, LVS 7 of 7 | 0 markers, 292,363 um; DRC 3 of 3, LVS 7 of 7 |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.28% lines, 98.77% branches; 29 of 30, 19 of 20 | 99.28% lines, 98.78% branches; 29 of 30, 19 of 20 |
-| Own checks | pass | scan shift (16 chains), four-state check on RTL and netlist, capture entry, clock controllers (shortest phase 474.7 ps), scan input proof, crossings, views: pass; integration window 11.7 ps late and 93.5 ps early at FF, `scan_en` lead 1,248.3 ps at the SE pins, pass with the build's own row after failing on run std-1's | scan shift, four-state check on RTL and netlist, capture entry, clock controllers (shortest phase 376.5 ps against 360 ps), scan input proof, crossings, views, abstract pins: pass; integration window 16.0 ps late and 96.5 ps early at FF, `scan_en` lead 1,220.5 ps, pass with the build's own row after failing on run g1250-3's |
+| Own checks | pass | scan shift (16 chains), four-state check on RTL and netlist, capture entry, clock controllers (shortest phase 474.7 ps), scan input proof, crossings, views: pass; integration window 11.7 ps late and 93.5 ps early at FF, `scan_en` lead 1,248.3 ps at the SE pins, pass with the build's own row after failing on run std-1's | scan shift, four-state check on RTL and netlist, capture entry, clock controllers (shortest phase 375.2 ps against 360 ps), scan input proof, crossings, views, abstract pins: pass; integration window 20.3 ps late and 90.7 ps early at FF, `scan_en` lead 1,218.1 ps, pass with the build's own row after failing on run g1250-4's |
 
 Release 1.3 is commit 3f925bd (runs/release-1.3). It adds the low-power
 build (`txeq-lp`): release 1.1's function at the 1.0 GHz clocks in release
@@ -271,14 +294,18 @@ What is closed:
   txeq-std` with its record rows written, every own check of `make
   signoff`'s lanes passing with the build's own integration row, after the
   four-state check's RTL fix (commit bdebe3e), which synthesis maps to the
-  same netlist; the grade's run g1250-4 passes every own check but not
-  sign-off (open list);
+  same netlist;
+- ECO 3 in the 1.25 GHz grade: laid out in run g1250-5 with the global
+  route's repair holding the clock network, `SIGNOFF PASS txeq1250` with
+  its record rows written (worst clock slew at TT 46.28 ps, limit 60 ps;
+  run g1250-4 read 102.42 ps), every own check of `make signoff`'s lanes
+  passing with the build's own integration row;
 - ECO 2 (runs std-1, g1250-3, lp-6): the mend and the capture constraints
   laid out in all three builds and signed off with their record rows
   compared by second runs (18 of 18); the post-route ECO stage's route step
   mended for OpenROAD 26Q2's incremental global route, with a stop when a
   net to reroute has no guide; these layouts are superseded by ECO 3's in
-  the 1.0 GHz block and the grade;
+  all three builds;
 
 - the interface specification's open points: thirteen places where the
   behaviour at the ports was left open, each settled by the RTL and checked
@@ -335,19 +362,13 @@ What is closed:
 
 What is open:
 
-- the low-power build does not carry ECO 3: from ECO 3's sources it is
-  placed, given its trees and globally routed (+57.0 ps at SS after the
-  global route's repair), but not routed, laid out or signed off; its
-  layout and figures are still run lp-6's, from ECO 2's sources, and its
-  integration row is lp-6's;
 - ECO 2 and ECO 3 are not released: no release run of `make signoff` (all
   three builds and their sign-off with `--release`) has been made; the
-  sign-off runs of runs std-2 and g1250-4 ran in second working trees of
-  the checkout that share the build folder, not in `make signoff`;
-  the block's record rows were not compared by a second run;
-  the low-power build's power report (`make lp-power-report`) was not
-  finished on run lp-6's final database; the stop of the post-route route
-  step on a net without guides has not been seen failing on a bad input;
+  sign-off runs of runs std-2, g1250-5 and lp-7 ran in second working
+  trees of the checkout that share the build folder, not in `make
+  signoff`; the 1.0 GHz block's record rows were not compared by a second
+  run; the stop of the post-route route step on a net without guides has
+  not been seen failing on a bad input;
 - `tests/race/race_synth.tcl` repeats `flow/synth.tcl`'s library and
   dont_use lists (13 lines); sharing them would change `flow/synth.tcl`, a
   synthesis input, and was left for a change that rebuilds anyway;
@@ -359,17 +380,18 @@ What is open:
   (test plan, ECO 3);
 - ECO 3 puts the slave's decision flop and a multiplexer level on the paths
   from the registers into the DAC domain: in the grade that path leaves
-  16.0 ps of setup at SS at 800 ps, which now holds the late side of the
-  grade's `ctl_clk` window (16.0 ps, against 17.8 ps at FF in run
-  g1250-3), and the 1.0 GHz block's late side is 11.7 ps at FF (run std-2);
-- the 1.25 GHz grade from ECO 3's sources (run g1250-4) fails sign-off on
-  clock slew: 102.42 ps at TT at 7 of 4,809 clock pins (limit 60 ps), the
-  worst at `u_corr/u_dac_re/sum[5]`, in func, shift and capture; the cause
-  (a leaf net of the correlator's gated tree, likely lengthened in the
-  post-route ECO stage's reroute of 31 nets) was not read, and no fix was
-  tried; its record rows were not committed; its setup margin is +4.6 ps
-  at SS, under release 1.2's +8.7 ps, so it meets the limit with little
-  room;
+  20.7 ps of setup at SS at 800 ps, which holds the late side of the
+  grade's `ctl_clk` window at SS (20.3 ps at FF, run g1250-5), and the
+  1.0 GHz block's late side is 11.7 ps at FF (run std-2);
+- the grade's setup margin is +4.5 ps at SS (run g1250-5), under release
+  1.2's +8.7 ps, so it meets the limit with little room;
+- the global route's hold on the clock network was shown to leave the
+  1.0 GHz block and the low-power build unchanged by comparing databases
+  in one session; release 1.0's build at this commit (`make gds`, whose
+  released layouts come from commit 3f925bd) runs the new script too, and
+  whether its layout moves was not read; the tree stage's and the
+  post-route ECO stage's repairs do not hold the tree, and changed no tree
+  cell in run g1250-5 (compared in the session, not by a project check);
 - the 1.0 GHz block's `scan_en` net is a chain of sixteen large buffers
   with hold buffers on its trunk, one a BUFx2 driving 17 loads: its SE pins
   needed the fall 1,459.2 ps ahead of a `scan_clk` edge in run std-1

@@ -1680,13 +1680,12 @@ The 1.0 GHz block from ECO 3's sources closed in its first build, run
 std-2, with ECO 2's flows: +133.0 ps of setup at SS and +11.7 ps of hold at
 FF at 46.24 mW, signed off with its record rows written. The grade closed
 in run g1250-5: +4.5 ps and +14.3 ps at 53.01 mW, signed off with its
-record rows written. Its first build from these sources, run g1250-4,
-failed sign-off on 102.42 ps of clock slew at TT at seven correlator
-registers (limit 60 ps), because the global route's setup repair had
-removed their leaf buffer and left them on a buffer 75 um away. The global
-route's repair now holds every clock net and every cell that drives one,
-and the trees reach the final database as the tree stage built them (worst
-clock slew at TT 46.28 ps in run g1250-5). The 1.0 GHz block and the
+record rows written. The global route's repair holds every clock net and
+every cell that drives one, so the trees reach the final database as the
+tree stage built them (worst clock slew at TT 46.28 ps in run g1250-5).
+Left free, the setup repair removes tree buffers as it removes data
+buffers: in the grade it left seven correlator registers on a buffer 75 um
+away, over sign-off's clock slew limit at TT (run g1250-4). The 1.0 GHz block and the
 low-power build repair no setup path at global route, and both their
 global routes give the same databases as before. The decision flop now
 starts the grade's worst path from ``ctl_clk`` into the DAC domain

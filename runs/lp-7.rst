@@ -85,7 +85,9 @@ in the other two builds (5,640 to 5,664 in the grade).
 ``signoff run signoff/txeq_lp.toml -j 4 --record`` on the same database at
 commit bd04137 gave the same figures and ``SIGNOFF PASS txeq-lp: 29 passed;
 not applicable: frozen, antenna, levels, faults, record``, and wrote the
-build's 16 rows of ``runs/signoff.csv``.
+build's 16 rows of ``runs/signoff.csv``. A second run without
+``--record`` at commit e7e6fe5 compared every figure with them: record 18
+of 18, ``SIGNOFF PASS txeq-lp: 30 passed``.
 
 Own checks
 ----------

@@ -73,10 +73,16 @@ at commit d20b740, took 3,552 s:
    SIGNOFF PASS txeq-std: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 The run wrote the build's 16 rows of ``runs/signoff.csv`` (commit 1a21020).
-A second run without ``--record`` at commit 1a21020, where the rows are
-committed, was started and did not finish in the session, so the rows are
-not compared yet, and the run's IR drop figure was not kept (the second
-run empties the report folder; the first passed its 2% check).
+A second run without ``--record`` at commit 1a21020 was started and did
+not finish in its session, and the first run's IR drop figure was not
+kept (a later run empties the report folder; the first passed its 2%
+check). The build was made again from the same inputs with the global
+route of commit 72fa8df (run g1250-5), whose global routes gave databases
+equal byte for byte to this run's script on the block; ``signoff run
+signoff/txeq_std.toml -j 4`` on that final database at commit e7e6fe5
+compared every figure with the rows: record 18 of 18, ``SIGNOFF PASS
+txeq-std: 30 passed``, with a drop of 1.20% on VDD and 1.18% on VSS and a
+clock slew at TT of 40.90 ps at most.
 
 .. list-table:: Against run std-1, the same block from ECO 2's sources
    :header-rows: 1

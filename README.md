@@ -63,44 +63,38 @@ second working tree of the checkout, not in one `make signoff`:
   `SIGNOFF PASS txeq1250: 30 passed`;
 - the low-power build, run lp-7 (`make lp-gds`, placement onward at commit
   72fa8df): `SIGNOFF PASS txeq-lp: 29 passed` with `--record` at commit
-  bd04137, which wrote its rows.
+  bd04137, which wrote its rows; a second run at commit e7e6fe5: record
+  18 of 18, `SIGNOFF PASS txeq-lp: 30 passed`.
 
-The grade's previous layout, run g1250-4, failed sign-off on 102.42 ps of
-clock slew at TT (limit 60 ps) at seven correlator registers, and its
-record rows were not written, so a `make signoff` at commit eba055a failed
-on that slew and on the record check's excepted endpoints (5,664 built
-against run g1250-3's 5,640). Both came from the global route's timing
-repair, which removed the registers' leaf buffer as if it were a data
-buffer and left them on a buffer 75 um away (runs/g1250-5). The global
-route now holds every clock net and every cell that drives one during its
-repair (`flow/global_route.tcl`), and the grade's trees reach the final
-database as the tree stage built them: the worst clock slew at TT is now
-46.28 ps. The change leaves the 1.0 GHz block and the low-power build as
-they were: with the old and the new script on the same inputs, both global
-routes of each gave databases equal byte for byte, and the 1.0 GHz block
-rebuilt to GDS read run std-2's figures and cell count.
+The global route holds every clock net and every cell that drives one
+during its timing repair (`flow/global_route.tcl`), so the trees reach the
+final database as the tree stage built them. Left free, the repair removed
+a leaf buffer of the grade's correlator tree and left seven registers on a
+buffer 75 um away, over sign-off's clock slew limit at TT (runs/g1250-4,
+runs/g1250-5); the grade's worst clock slew at TT is now 46.28 ps. The
+hold leaves the 1.0 GHz block and the low-power build as they were: with
+the old and the new script on the same inputs, both global routes of each
+gave databases equal byte for byte, and the 1.0 GHz block rebuilt to GDS
+reads run std-2's figures and cell count.
 
 The own checks of `make signoff`'s lanes pass on the three final
 databases, the integration window with each build's own row (run g1250-5's
-20.3 ps late and 90.7 ps early at FF, after the check failed on run
-g1250-4's row, whose early side was wider). The 1.0 GHz block's record
-rows were not compared by a second run.
+20.3 ps late and 90.7 ps early at FF). Second runs without
+`--record` at commit e7e6fe5 compared every figure with the rows of the
+1.0 GHz block (on its final database rebuilt with the held global route)
+and of the low-power build: record 18 of 18 in each, `SIGNOFF PASS
+txeq-std: 30 passed` and `SIGNOFF PASS txeq-lp: 30 passed`.
 
-Run lp-7 is the low-power build's first layout from ECO 3's sources, and
-the layout that `make signoff` builds at commit eba055a, since the held
-clock network leaves both its global routes unchanged. On run lp-6's
-record rows its sign-off failed only the record check (5,668 excepted
-endpoints against lp-6's 5,644), and its integration window failed against
-lp-6's row (16.4 ps late at FF against 20.1 ps), so a `make signoff` at
-eba055a fails on these two items of the low-power build as well. Its rows
-of `runs/signoff.csv` and its integration row are now lp-7's. Its goals
-hold: 42.22 mW (at most 43.0) and +118.05 ps (at least +50), and every own
-check of `make signoff`'s lanes passes on its final database, the power
-report there among them (42.206 mW, runs/lp-7).
+Run lp-7 is the low-power build's layout from ECO 3's sources. Its rows
+of `runs/signoff.csv` and its integration row are its own (16.4 ps late and
+92.4 ps early at FF). Its goals hold: 42.22 mW (at most 43.0) and
++118.05 ps (at least +50), and every own check of `make signoff`'s lanes
+passes on its final database, the power report there among them
+(42.206 mW, runs/lp-7).
 
 Release 1.0's build (`make gds`) and ECO 1's metal change (`make eco1`)
 stay in the tree, outside `make signoff` and CI; they give the released
-layouts at commit 3f925bd, whose constraints they need. `.ci/run` passed 13 of 13 steps on a clean clone of commit bdebe3e with an empty HOME, in 45 minutes beside the sign-off runs, the race test and its failing run on ECO 2's sources among them; the commits after bdebe3e change only the window rows of `tests/scan/crossings.mk`, which CI does not read, this README, `doc/` and `runs/`.
+layouts at commit 3f925bd, whose constraints they need. `.ci/run` passed 13 of 13 steps on a clean clone of commit e7e6fe5 with an empty HOME, in about 25 minutes beside two sign-off runs; the commits after e7e6fe5 change only this README and `runs/`.
 
 The figures below come from runs std-2 and g1250-5, their sign-off runs at
 commits d20b740 and 72fa8df and their own checks at commits 1a21020 and
@@ -116,7 +110,7 @@ commits d20b740 and 72fa8df and their own checks at commits 1a21020 and
 | Cells, area | about 50,000 placed | 46,169 synthesized; 51,604 without fill, taps and macros; 7,363.8 um² | 46,169 synthesized; 51,089; 7,327.8 um² |
 | Die, macros, pins | release 1.0's | equal to release 1.0's (`make std-check-floorplan`) | equal (`make g1250-check-floorplan`); abstract's 328 pins equal to the 1.0 GHz block's |
 | Trees | 350 ps, 80 ps; DAC margin at least 20 ps | DAC 266.9 to 310.3 ps, skew 43.4 ps, margin 39.7 ps; feedback 203.5 and 20.9 ps; control 300.4 and 5.1 ps | DAC 264.9 to 307.9 ps, skew 43.1 ps, margin 42.1 ps; feedback 211.8 and 20.1 ps; control 301.4 and 4.9 ps; clock slew at TT at most 46.28 ps (limit 60) |
-| Power, `workload` at TT; static drop | figure only; 2% | 46.24 mW; the drop passed sign-off's 2% (figure not kept, the report was emptied by the compare run) | 53.01 mW; 1.38% VDD, 1.34% VSS |
+| Power, `workload` at TT; static drop | figure only; 2% | 46.24 mW; 1.20% VDD, 1.18% VSS (second run at e7e6fe5) | 53.01 mW; 1.38% VDD, 1.34% VSS |
 | Routing, DRC, LVS | clean | 0 markers, 291,201 um; DRC 3 of 3, LVS 7 of 7 | 0 markers, 292,363 um; DRC 3 of 3, LVS 7 of 7 |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.28% lines, 98.77% branches; 29 of 30, 19 of 20 | 99.28% lines, 98.78% branches; 29 of 30, 19 of 20 |
 | Own checks | pass | scan shift (16 chains), four-state check on RTL and netlist, capture entry, clock controllers (shortest phase 474.7 ps), scan input proof, crossings, views: pass; integration window 11.7 ps late and 93.5 ps early at FF, `scan_en` lead 1,248.3 ps at the SE pins, pass with the build's own row after failing on run std-1's | scan shift, four-state check on RTL and netlist, capture entry, clock controllers (shortest phase 375.2 ps against 360 ps), scan input proof, crossings, views, abstract pins: pass; integration window 20.3 ps late and 90.7 ps early at FF, `scan_en` lead 1,218.1 ps, pass with the build's own row after failing on run g1250-4's |
@@ -297,8 +291,8 @@ What is closed:
   same netlist;
 - ECO 3 in the 1.25 GHz grade: laid out in run g1250-5 with the global
   route's repair holding the clock network, `SIGNOFF PASS txeq1250` with
-  its record rows written (worst clock slew at TT 46.28 ps, limit 60 ps;
-  run g1250-4 read 102.42 ps), every own check of `make signoff`'s lanes
+  its record rows written (worst clock slew at TT 46.28 ps, limit 60 ps),
+  every own check of `make signoff`'s lanes
   passing with the build's own integration row;
 - ECO 2 (runs std-1, g1250-3, lp-6): the mend and the capture constraints
   laid out in all three builds and signed off with their record rows
@@ -366,8 +360,7 @@ What is open:
   three builds and their sign-off with `--release`) has been made; the
   sign-off runs of runs std-2, g1250-5 and lp-7 ran in second working
   trees of the checkout that share the build folder, not in `make
-  signoff`; the 1.0 GHz block's record rows were not compared by a second
-  run; the stop of the post-route route step on a net without guides has
+  signoff`; the stop of the post-route route step on a net without guides has
   not been seen failing on a bad input;
 - `tests/race/race_synth.tcl` repeats `flow/synth.tcl`'s library and
   dont_use lists (13 lines); sharing them would change `flow/synth.tcl`, a

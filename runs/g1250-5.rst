@@ -32,8 +32,8 @@ registers (``u_corr/u_dac_re/sum[5]`` to ``sum[7]`` and ``result[0]`` to
        75 um from ``sum[5]``; the leaf buffer is gone
    * - ``5_route.odb``, ``5_5_route.odb``
      - the same; ``sum[5]`` reads 18 ps of clock slew at TT on the first
-       route's wires and 72 ps on the second route's (the session's own
-       probe, OpenRCX and OpenSTA at TT)
+       route's wires and 72 ps on the second route's (a script outside the
+       project: OpenRCX extraction and OpenSTA at TT)
 
 The global route's setup repair (``repair_timing -setup``) had removed the
 leaf buffer as it removes a data buffer (``RSZ-0059 Removed 5 buffers``).
@@ -44,15 +44,15 @@ Holding only the tree's cells was not enough: the repair then put a BUFx2
 (``rebuffer5966``) on the same leaf net to drive four of the seven
 registers. With the nets held as well, the first global route keeps every
 tree buffer's name, master, place and fanout as the tree stage built them,
-and so does every later stage to the final database (compared in the
-session by a probe script, not by a project check).
+and so does every later stage to the final database (compared by a
+script outside the project, not by a project check).
 
 The change leaves the other builds as they were. With the old and the new
 script on the same input databases, the global routes of the 1.0 GHz block
 (first and second) and of the low-power build (first and second) gave
 databases equal byte for byte: none of them had a setup path to repair at
 global route, and the hold repair gives the same result with the tree held.
-The 1.0 GHz block rebuilt to GDS in this session read the same post-route
+The 1.0 GHz block rebuilt to GDS with the new script read the same post-route
 figures as run std-2 (func +135.9 ps setup at SS, +11.7 ps hold at FF
 before the post-route stage, which found nothing to repair) and has
 51,604 cells, as run std-2.

@@ -94,7 +94,7 @@ passes on its final database, the power report there among them
 
 Release 1.0's build (`make gds`) and ECO 1's metal change (`make eco1`)
 stay in the tree, outside `make signoff` and CI; they give the released
-layouts at commit 3f925bd, whose constraints they need. `.ci/run` passed 13 of 13 steps on a clean clone of commit e7e6fe5 with an empty HOME, in about 25 minutes beside two sign-off runs; the commits after e7e6fe5 change only this README and `runs/`.
+layouts at commit 3f925bd, whose constraints they need. `.ci/run` passed 13 of 13 steps on a clean clone of commit e7e6fe5 with an empty HOME, in about 25 minutes beside two sign-off runs; the commits after e7e6fe5 change only this README, `doc/` and `runs/`.
 
 The figures below come from runs std-2 and g1250-5, their sign-off runs at
 commits d20b740 and 72fa8df and their own checks at commits 1a21020 and
@@ -380,11 +380,11 @@ What is open:
   1.2's +8.7 ps, so it meets the limit with little room;
 - the global route's hold on the clock network was shown to leave the
   1.0 GHz block and the low-power build unchanged by comparing databases
-  in one session; release 1.0's build at this commit (`make gds`, whose
+  by a script outside the project; release 1.0's build at this commit (`make gds`, whose
   released layouts come from commit 3f925bd) runs the new script too, and
   whether its layout moves was not read; the tree stage's and the
   post-route ECO stage's repairs do not hold the tree, and changed no tree
-  cell in run g1250-5 (compared in the session, not by a project check);
+  cell in run g1250-5 (compared by a script outside the project, not by a project check);
 - the 1.0 GHz block's `scan_en` net is a chain of sixteen large buffers
   with hold buffers on its trunk, one a BUFx2 driving 17 loads: its SE pins
   needed the fall 1,459.2 ps ahead of a `scan_clk` edge in run std-1
